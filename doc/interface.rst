@@ -1,0 +1,178 @@
+Interface
+=========
+
+This document gives what is seen at the ports and registers of ``ovsf_rake``,
+fully enough to verify the block from. The datapaths and rules behind them
+are in the document titled OVSF despreader and rake combiner.
+
+Ports
+-----
+
+Every input is sampled on the rising edge of its clock. Port timing budgets
+are the specification's limits and count from the mean clock arrival.
+
+==================  ====  ======  =====  ==============================================
+Port                Dir   Width   Clock  Use
+==================  ====  ======  =====  ==============================================
+``clk``             in    1              Core clock, 122.88 MHz
+``rst_n``           in    1              Core reset, active low, asynchronous assert
+``pclk``            in    1              APB clock, 40 MHz
+``presetn``         in    1              APB reset, active low, asynchronous assert
+``fe_valid``        in    1       clk    One sample this cycle
+``fe_i``            in    8       clk    Sample I, two's complement
+``fe_q``            in    8       clk    Sample Q, two's complement
+``srch_slot``       in    1       clk    Slot strobe, with ``fe_valid`` of the slot's first sample
+``srch_delay_valid``  in  1       clk    Finger delay update
+``srch_finger``     in    2       clk    Finger number of the update
+``srch_delay``      in    8       clk    New delay in half chips
+``sym_valid``       out   1       clk    Combined symbol offered
+``sym_tag``         out   4       clk    Code list entry of the symbol
+``sym_i``           out   16      clk    Symbol I, two's complement
+``sym_q``           out   16      clk    Symbol Q, two's complement
+``sym_ready``       in    1       clk    Receiver takes the symbol
+``apb_sel``         in    1       pclk   APB select
+``apb_enable``      in    1       pclk   APB access phase
+``apb_write``       in    1       pclk   APB write
+``apb_addr``        in    12      pclk   APB byte address
+``apb_wdata``       in    32      pclk   APB write data
+``apb_rdata``       out   32      pclk   APB read data
+``apb_ready``       out   1       pclk   APB ready
+``apb_slverr``      out   1       pclk   APB error
+``test_mode``       in    1              Scan test, bypasses the reset synchronizers
+``scan_en``         in    1              Scan shift enable
+``scan_in``         in    8              Scan chain inputs
+``scan_out``        out   8              Scan chain outputs
+==================  ====  ======  =====  ==============================================
+
+Samples and searcher link
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fe_valid`` is asserted for one cycle a sample, nominally every 16 cycles and
+never closer than 8. The samples have no ready: the block takes every sample.
+
+``srch_slot`` is asserted together with ``fe_valid`` of a slot's first sample,
+every 5,120 samples. Held for two cycles it marks slot 0 of a frame, and for
+one cycle any other slot. Nothing is captured before the first frame strobe
+after ``CTRL.RUN`` is set. A finger delay update (``srch_delay_valid`` with
+``srch_finger`` and ``srch_delay``) takes effect at the first aligned block
+boundary after it. The last update of a finger before that boundary wins, and
+an update in the boundary cycle itself waits for the following one.
+
+Symbol output
+~~~~~~~~~~~~~
+
+A symbol is transferred in a cycle with ``sym_valid`` and ``sym_ready`` both
+high. While ``sym_valid`` is high and ``sym_ready`` low, the tag and data hold.
+``sym_ready`` may stay low for any time. The output queue, then the combiner
+queue fill, and the stall holds the FHT. If a block is still unfinished at the
+next aligned boundary, the newly captured block is discarded and counted in
+``OVERRUN_COUNT``. No symbol is ever dropped.
+
+Symbols of a block leave in tap order: by stage (SF 4 first), then symbol
+index, then code number.
+
+APB
+~~~
+
+The port follows APB with wait states: a setup cycle with ``apb_sel`` high
+and ``apb_enable`` low, then access cycles with both high until ``apb_ready``
+is high. Only full 32-bit words are accessed, and ``apb_addr[1:0]`` is
+ignored. An access to an address outside the map, or a write to a read-only
+register, ends with ``apb_slverr`` high and has no effect. An access takes
+about 4 ``pclk`` cycles and 4 ``clk`` cycles through the bridge.
+
+Registers
+---------
+
+All registers are in the core domain and reset with ``rst_n``.
+
+=========  ==================  ====  ============  ===================================================
+Offset     Name                Type  Reset         Fields
+=========  ==================  ====  ============  ===================================================
+0x000      ``ID``              RO    0x4F56_5200   [31:4] identifier, [3:0] ``FINGERS``
+                                     + FINGERS
+0x004      ``CTRL``            RW    0x0           [0] RUN, [1] AUTO, [2] CPICH_EN, [3] PCCPCH_EN
+0x008      ``CODE``            RW    0x0           [12:0] scrambling code number n
+0x00C      ``WINDOW``          RW    0x1           [2:0] window length in blocks
+0x010      ``THRESHOLD``       RW    0x0010_0000   [31:0] scheduler energy threshold T
+0x014      ``RULE``            RW    0x208         [4:0] evidence pairs N, [9:8] split shift s
+0x018      ``COMB_SHIFT``      RW    0x10          [4:0] combiner output shift
+0x01C      ``COMMIT``          RW    0x0           [0] write 1 to commit the shadow list. Reads 1 while pending
+0x020      ``STATUS``          RO    0x0           [0] RUNNING, [1] CODE_READY, [7:4] aligned slot,
+                                                   [10:8] aligned block in slot, [16] OVERRUN
+0x024      ``OVERRUN_COUNT``   RW    0x0           [15:0] discarded blocks. A write clears it and
+                                                   ``STATUS.OVERRUN``
+0x028      ``WINDOW_COUNT``    RO    0x0           [15:0] completed windows
+0x030+4f   ``DELAY0..3``       RO    0x0           [7:0] capture delay of finger f in half chips
+0x040+4e   ``SHADOW0..15``     RW    0x0           [31] valid, [19:16] stage k (2 to 9), [8:0] code
+0x080+4e   ``ACTIVE0..15``     RO    0x0           Same layout, the list in use
+0x0C0      ``ENERGY_INDEX``    RW    0x0           [9:0] node index n for ``ENERGY_DATA``
+0x0C4      ``ENERGY_DATA``     RO    0x0           [31:0] energy word of node ``ENERGY_INDEX``
+=========  ==================  ====  ============  ===================================================
+
+Field rules:
+
+* ``WINDOW`` holds the written value. The window length used is 1 for 0 and 5
+  for 6 or 7. It is sampled at the first block of each window.
+* ``THRESHOLD`` and ``RULE`` are sampled when the scheduler starts.
+* ``CODE`` must be written while ``CTRL.RUN`` is 0. The generator loads it
+  when RUN rises, and ``STATUS.CODE_READY`` is set n + 1 cycles later.
+* ``CTRL.AUTO`` is sampled at each boundary at which the FHT takes a block.
+* ``COMB_SHIFT`` is sampled at the same boundaries.
+* ``ACTIVE0`` and ``ACTIVE1`` always read stage 8 with codes 0 and 1, with
+  the valid bits of ``CTRL.CPICH_EN`` and ``CTRL.PCCPCH_EN``. ``SHADOW0`` and
+  ``SHADOW1`` are stored but not used.
+* A read of ``ENERGY_DATA`` waits until the energy banks are idle (between
+  the energy update of a block and the next block, and not while the
+  scheduler runs), so it can take up to about 6,000 cycles. The node index
+  is n = 2^k - 4 + c for code c at stage k. An index of 1,020 or more reads 0.
+  The words of a window stay readable until the first energy update of the
+  next window.
+* A shadow entry with a stage outside 2 to 9 or a code of 2^k or more is
+  stored as written and treated as invalid when committed.
+
+Requests that meet
+------------------
+
+===================================================  ===========================================================
+Case                                                 Outcome
+===================================================  ===========================================================
+``COMMIT`` written in a boundary cycle               Applied at the following boundary
+Shadow entry written while a commit is pending       The commit takes the shadow list as it is at the boundary
+Scheduler result and pending commit at one boundary  ``CTRL.AUTO`` decides: set takes the scheduler's entries,
+                                                     clear takes the shadow list. The other is kept for later
+Delay update in a boundary cycle                     Applied at the following boundary
+Two delay updates of one finger in a block           The last one is applied
+``OVERRUN_COUNT`` write as a block is discarded      The count is cleared and the discard is lost from it
+APB access while ``rst_n`` is asserted               Ends at once with ``apb_slverr``, no effect
+===================================================  ===========================================================
+
+Resets
+------
+
+========================  ==============================  =====================================================
+Reset                     Minimum length                  Effect
+========================  ==============================  =====================================================
+``rst_n`` alone           8 ``pclk`` cycles (200 ns)      Core domain to reset values, configuration included.
+                                                          ``sym_valid`` low, samples and delay updates ignored,
+                                                          every APB access ends at once with ``apb_slverr``.
+                                                          Processing restarts only after RUN and a frame strobe.
+``presetn`` alone         8 ``pclk`` cycles (200 ns)      APB side of the bridge to idle. ``apb_ready`` stays low
+                                                          while it is asserted. The core keeps its configuration
+                                                          and runs on.
+Both                      8 ``pclk`` cycles               Both of the above.
+========================  ==============================  =====================================================
+
+The minimum length covers the two-stage release of the other domain's view
+of the reset and the bridge's handshake. Each reset is released
+synchronously, two cycles of its own clock after the port rises, unless
+``test_mode`` is high.
+
+An access cut by a reset:
+
+* A write cut by ``presetn`` is done fully or not at all. The held address and
+  data do not change, so the core never writes a mixed word.
+* A write cut by ``rst_n`` may complete or be lost. The APB side sees the core
+  reset and ends the access with ``apb_slverr``.
+* A read cut by ``rst_n`` returns ``apb_slverr``. A read cut by ``presetn``
+  is abandoned. The first access after either reset is served normally.

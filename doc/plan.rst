@@ -1,0 +1,406 @@
+OVSF despreader and rake combiner
+=================================
+
+``ovsf_rake`` despreads the downlink of one WCDMA cell for a base-station test
+receiver. Complex samples arrive at two per chip. Up to four rake fingers align
+and descramble them, and a fast Hadamard transform (FHT) gives the despread
+symbols of every OVSF code from SF 4 to SF 512 at once. Node energies select
+the active codes, and the fingers of those codes are weighted by a CPICH
+channel estimate and summed. Combined symbols leave on a valid/ready port with
+a channel tag.
+
+The block is flat, in IHP SG13G2, with the kit's standard cells and nine
+single-port SRAMs. The core clock ``clk`` runs at 122.88 MHz (32 cycles a chip)
+and the APB clock ``pclk`` at 40 MHz, asynchronous to it. Ports and registers
+are specified in the document titled Interface. This document fixes every
+datapath, timeline and rule that the reference model (``model/``) and the RTL
+must agree on bit for bit.
+
+Two revisions build from one tree. ``base`` is described here. ``sttd`` adds
+space-time transmit diversity decoding and is described in the section on the
+diversity revision.
+
+Sizes and terms
+---------------
+
+=====================  =========================================
+Term                   Value
+=====================  =========================================
+Chip                   32 cycles of ``clk``, two samples
+Block                  512 chips, 1,024 samples, 16,384 cycles
+Slot                   5 blocks, 2,560 chips
+Frame                  15 slots, 38,400 chips
+Fingers                ``FINGERS`` (2 to 4), set to 4
+Window                 1 to 5 processed blocks
+Block budget           6,000 cycles from the aligned boundary
+=====================  =========================================
+
+The parameter ``FINGERS`` sets the number of fingers, FHT lanes, squarers and
+channel estimates. Memories keep their size whatever its value. A finger field
+above ``FINGERS - 1`` is written as zero and read as zero.
+
+Units
+-----
+
+============  ==========================  =============================================
+Unit          Module                      Memory
+============  ==========================  =============================================
+Delay line    ``delay_line``              ``u_dl_ram``, 256x16
+Fingers       ``rake_finger``,            none
+              ``gold_code``
+Capture       (in ``fht_engine``)         ``u_capture0_ram``, ``u_capture1_ram``, 512x64
+FHT           ``fht_engine``,             ``u_work0_ram`` to ``u_work3_ram``, 512x64
+              ``fht_lane``
+Energy        ``energy_acc``              ``u_energy0_ram``, ``u_energy1_ram``, 512x32
+Scheduler     ``tree_scheduler``          none
+Estimator     ``chan_est``                none
+Combiner      ``combiner``                none
+Output        ``sym_queue``               none
+APB           ``apb_bridge``, ``reg_file``  none
+Sequencer     ``block_seq``               none
+Wrappers      ``sram_256x16``,            every SRAM, clock gate and synchronizer
+              ``sram_512x64``,
+              ``sram_512x32``,
+              ``clock_gate``,
+              ``sync_2ff``, ``reset_sync``
+============  ==========================  =============================================
+
+Every SRAM wrapper ties the BIST inputs off, ties ``A_DLY`` to 1 and the bit
+mask to all ones. ``A_DOUT`` holds its value until the next read.
+
+Sample timeline
+---------------
+
+Samples are counted, not cycles. ``fe_valid`` marks one sample (8-bit I and Q,
+two's complement). It is asserted nominally every 16 cycles, and never closer
+than 8 cycles.
+
+``srch_slot`` is asserted in the cycle of ``fe_valid`` for the first sample of
+a slot. Asserted for one cycle, it marks an ordinary slot. Asserted for two
+consecutive cycles, it marks slot 0 of a frame. The slot number is the
+frame reference for the scrambling code, so nothing is captured before the
+first frame strobe.
+
+The slot sample index r counts samples from the strobe's sample (r = 0). The
+aligned sample index is a = r - 255, taken modulo 5,120, and it belongs to
+the slot of the strobe 255 samples earlier. So the aligned timeline is the
+strobe delayed by a fixed 255 samples (4,080 cycles), whatever the finger
+delays are.
+
+* Chip c of the aligned slot (0 to 2,559) is processed at the sample with
+  a = 2c. A finger at delay d (half chips, 0 to 255) then reads the sample
+  with slot index 2c + d, which was written 255 - d samples earlier. The delay
+  line holds exactly the last 256 samples.
+* An aligned block boundary is the ``fe_valid`` cycle with a a multiple of
+  1,024. Block j of the aligned slot holds chips 512j to 512j + 511.
+* Capture bank swap, new finger delays, window counting and the start of the
+  block budget all happen at the aligned block boundary.
+* The capture write of a chip completes within 16 cycles of its ``fe_valid``.
+
+Processing starts at the aligned boundary of slot 0, block 0, of the first
+frame strobe after ``CTRL.RUN`` is set and the code generator is ready. When
+``CTRL.RUN`` is cleared, capture stops at the next boundary. The block
+captured before it is still processed.
+
+Delay line and fingers
+----------------------
+
+Each sample is written once, at the delay line's write pointer, which steps by
+one for every sample. For chip c, finger f reads the word at write pointer
+minus (255 - d_f), modulo 256, where the write pointer is that of the sample
+with a = 2c.
+
+The scrambling code follows the standard's downlink scrambling code
+(3GPP TS 25.213, section 5.2.2). With the x sequence
+x(i+18) = x(i+7) + x(i), x(0) = 1, x(1..17) = 0, and the y sequence
+y(i+18) = y(i+10) + y(i+7) + y(i+5) + y(i), y(0..17) = 1, all modulo 2:
+
+* z_n(i) = x(i + n) + y(i), and the I chip bit is z_n(i).
+* The Q chip bit is z_n(i + 131,072). In the generator it is
+  x(i+4) + x(i+6) + x(i+15) + y(i+5) + y(i+6) + y(i+8) + ... + y(i+15)
+  (taps 5, 6, 8, 9, 10, 11, 12, 13, 14, 15 of y).
+* Bit 0 stands for +1 and bit 1 for -1.
+
+Code numbers 0 to 8,191 are supported. When ``CTRL.RUN`` rises, the generator
+loads x(0..17) and steps it n times (n + 1 cycles), then reports ready. Aligned
+chip c of aligned slot s uses code chip i = 2,560 s + c. The generator reloads
+at chip 0 of slot 0 and steps once a chip.
+
+Each finger multiplies its sample (x + jy) by the conjugate code
+(c_I - j c_Q), with c_I and c_Q in {+1, -1}:
+
+* u = x c_I + y c_Q and v = y c_I - x c_Q (10-bit signed).
+* The captured I is u >>> 1 and Q is v >>> 1 (arithmetic shift, floor),
+  each clamped to [-127, 127].
+
+The symmetric clamp keeps every FHT value within 16 bits.
+
+A new delay from the searcher link is held as pending and takes effect at the
+first aligned boundary after the cycle in which ``srch_delay_valid`` is
+sampled. A later update for the same finger before that boundary replaces it.
+An update for a finger number of ``FINGERS`` or more is ignored.
+
+Capture banks
+-------------
+
+Chip c of a block is written at address c mod 512 of the capture bank in use.
+Finger f occupies bits [16f+15:16f] with I in the upper byte. Banks C0 and C1
+alternate at every boundary at which the FHT takes a block.
+
+Overrun. At a boundary the FHT takes the just-captured block only if the FHT,
+the energy update, the combiner and the scheduler are all idle. Otherwise the
+block is discarded whole: the banks do not swap, the next block overwrites it,
+the discarded block does not count toward the window, and the sticky overrun
+status and the overrun count are updated. A block that sustained traffic
+keeps within the budget never meets this.
+
+FHT
+---
+
+The FHT walks the OVSF tree bottom up in nine stages of 512 reads. Stage k
+(1 to 9) produces the despread symbols of all 2^k codes at SF 2^k. Values are
+stored symbol-major: stage k keeps symbol m of code c at address
+m 2^k + c.
+
+Reads and writes. For butterfly j (0 to 255) of stage k, with
+m = j >> (k-1) and p = j mod 2^(k-1):
+
+* Operand A is read at m 2^k + p, then operand B at m 2^k + p + 2^(k-1), in
+  consecutive cycles.
+* The sum goes to address 2j and the difference to 2j + 1, in consecutive
+  cycles. Writes are in address order.
+* The sum is code 2p and the difference code 2p + 1, so the child numbering
+  is the standard's OVSF numbering.
+
+Banks by stage:
+
+=======  ========================  =====================
+Stage    Reads                     Writes
+=======  ========================  =====================
+1        capture bank of the block  pair A (W0, W1)
+even     pair A                    pair B (W2, W3)
+odd > 1  pair B                    pair A
+=======  ========================  =====================
+
+Working words hold two fingers. W0 and W2 hold fingers 0 and 1, W1 and W3
+fingers 2 and 3. Finger f uses bits [32g+31:32g] with g = f mod 2, I in the
+upper half (16-bit, two's complement).
+
+Arithmetic, separately on I and Q:
+
+* Stage 1 takes the 8-bit captured values, sign-extended. Stages 1 to 8
+  give a + b and a - b exactly. After stage k every value lies within
+  127 x 2^k, at most 32,512.
+* Stage 9 gives (a + b + 1) >>> 1 and (a - b + 1) >>> 1, from 17-bit sums.
+
+Pipeline. Each lane does one butterfly every two cycles, and the four lanes
+run in lockstep on the same addresses. From a read address register to the
+SRAM's sampling of the butterfly result takes at most 6 cycles: address, SRAM
+read, ``A_DOUT`` register, butterfly, result register at the destination
+pins, write. Every ``A_DOUT`` bit enters a register with no logic in between,
+because the SRAM's clock-to-output leaves under 1 ns of the period at the
+slow corner. Stage k + 1 starts only after the last write of stage k.
+
+Taps. Each result of stages 2 to 9 is offered, in write order, to the energy
+update, the estimator and the combiner as one tap: stage k, code c = address
+mod 2^k, symbol m = address >> k, and the values of all fingers.
+
+Stall
+-----
+
+The stall is a register output of the combiner, raised when its input queue
+can take no more taps. In the cycle that it rises it holds the FHT side as
+one pipeline: the capture bank's read in stage 1, every working bank enable,
+every lane register, every register across the bend, the squarers and the
+energy update. A held read loses nothing, because ``A_DOUT`` holds until the
+next read.
+
+The stall never reaches the delay line, the fingers, the code generator, the
+capture writes, the combiner, the estimator, the output queue or the register
+file. The samples have no ready, and the combiner must drain its queue for
+the stall to fall.
+
+Energy update
+-------------
+
+Every tap updates one node word. Node (k, c), for k from 2 to 9, has index
+n = 2^k - 4 + c (0 to 1,019), and lives in bank E(n mod 2) at address n >> 1.
+
+* Each finger gives e_f = (I^2 + Q^2) >> 8. The tap's energy is the sum over
+  the fingers, at most 2^25.
+* The node word becomes e if this is the node's first update of the window,
+  and min(word + e, 2^32 - 1) otherwise.
+* The first update of a node in a window is its symbol 0 in the window's
+  first block. A node at SF 2^k recurs every 2^k taps within a stage, so only
+  symbol 0 may skip the read.
+
+Consecutive taps alternate between the banks, and the read-modify-write
+distance is 3 cycles. So each bank alternates one read and one write, and no
+bank sees two accesses in one cycle. The next update of a node comes at least
+4 taps later, after its write. The stall holds the whole chain from the lane
+registers to the energy write, so the alternation survives a stall.
+
+Scheduler
+---------
+
+The scheduler runs once a window, after the energy update of the window's last
+block has finished, in the cycles left in that block period. It reads the
+1,020 node words two a cycle (a sibling pair from E0 and E1 at one address).
+
+Energy alone can't give the SF. A butterfly keeps
+|a+b|^2 + |a-b|^2 = 2(|a|^2 + |b|^2), so the two children of a node always
+hold twice its energy between them. A node that carries a channel of random
+data shows two children of about its own energy. A child that carries the
+channel shows about twice its parent's energy and a silent sibling. The rule
+is built on this.
+
+Normalized energy. E(k, c) is the node word, times 4 at stage 9, which undoes
+the stage-9 scaling (34-bit compare).
+
+Pairs. A node at stage k sees P(k) = W x 2^(8-k) pairs of symbols in a window
+of W blocks. Each pair gives one symbol to each child.
+
+Tests, with ``THRESHOLD`` (T) and the fields of ``RULE`` (evidence N and
+split shift s):
+
+* split(k, c) is true at k = 9. Below that it is true if
+  min(E(k+1, 2c), E(k+1, 2c+1)) << s >= E(k, c), or if P(k) < N (too few
+  pairs to judge, so the tree is not descended).
+* Node (k, c) is selected if all of these hold:
+
+  1. E(k, c) >= T.
+  2. split(k, c).
+  3. k = 2, or split(k-1, c >> 1) is false (the parent's energy is not shared
+     evenly, so it carries no channel of its own). Both children of such a
+     parent can be selected when both pass the other tests.
+  4. The node is not a fixed entry, an ancestor of one or a descendant of one
+     (c = 0 at k <= 7, c <= 1 at k = 8, c <= 3 at k = 9).
+  5. No ancestor is selected already.
+
+Nodes are visited by stage (2 to 9) and code (ascending), and the selected
+ones fill list entries 2 to 15 in that order until the list is full. The new
+list takes effect at the next aligned block boundary if ``CTRL.AUTO`` is set
+then. The scheduler writes every entry from 2 to 15, marking unused ones
+invalid.
+
+Known limits of the rule:
+
+* Two sibling channels of nearly equal power look like their parent. With a
+  split shift of 2, siblings within a power ratio of 7 are taken as the parent.
+* With few pairs a random-data channel can look like a child with a silent
+  sibling. The evidence gate N stops the descent until the window holds N
+  pairs at that level, and the parent is used meanwhile, which loses no data
+  (each child symbol appears as two parent symbols). The pairs are counted in
+  one window only. With the default N of 8 and windows of 5 blocks, SF 512
+  codes are never inferred. They can be set by the code list.
+
+Code list
+---------
+
+The active code list has 16 entries, each valid, stage (2 to 9) and code
+number. Entry 0 is fixed to CPICH (SF 256, code 0) and entry 1 to P-CCPCH
+(SF 256, code 1). Their valid bits are ``CTRL.CPICH_EN`` and
+``CTRL.PCCPCH_EN``. They are never inferred.
+
+Entries 2 to 15 come from the scheduler when ``CTRL.AUTO`` is set, and from the
+shadow list otherwise. APB writes go to the shadow list only. A write of 1 to
+``COMMIT`` sets a pending flag, and at the next aligned boundary at which the
+FHT takes a block the whole shadow list becomes active and the flag clears. A
+commit in the boundary cycle itself waits for the following boundary. The
+list used for a block never changes while that block is processed.
+
+Channel estimator
+-----------------
+
+The CPICH (SF 256, code 0) gives two symbols a block at stage 8. For each
+finger the pilot is p = ((I + Q) >>> 1, (Q - I) >>> 1), the symbol turned by
+(1 - j)/2, since the CPICH symbol is 1 + j.
+
+* A finger's estimate h restarts with p at the first pilot after a restart.
+  After that h becomes h + ((p - h) >>> 2) for each pilot, on I and Q
+  separately.
+* At each boundary at which the FHT takes a block, the estimator compares each
+  finger's delay for that block with the delay of the block processed before.
+  If it differs, or the block is the first since ``CTRL.RUN``, the finger
+  restarts and its estimate is marked invalid.
+* The weight w_f used for the whole block is taken at that boundary: h if the
+  estimate is valid and zero otherwise. A finger's estimate becomes valid once
+  both pilots of a block have updated it.
+
+So block n is combined with an estimate from blocks before n, and a moved
+finger gets zero weight until its new path has given an estimate. An
+estimate of the old path could cancel the other fingers.
+
+Combiner
+--------
+
+A tap whose stage and code match a valid active entry becomes a symbol with
+that entry's number as its tag (the lowest entry wins on duplicates). The
+combiner queue takes it, and two complex multipliers weight and sum the
+fingers:
+
+* y = sum over f of conj(w_f) S_f, exact (35-bit).
+* The output is each part of y >>> ``COMB_SHIFT`` (floor), clamped to 16 bits.
+
+Two multipliers take two cycles a symbol with four fingers. With the whole
+tree active at one SF the combiner is slower than the taps, and the stall
+holds the FHT for about 512 cycles of a block.
+
+Symbols leave in tap order. The output queue holds 8 symbols and presents
+them on ``sym_valid``, ``sym_tag``, ``sym_i`` and ``sym_q``.
+
+Cycle budget
+------------
+
+=============================================  ======
+Step                                           Cycles
+=============================================  ======
+Nine stages of 512 reads                       4,608
+Drain between stages, at most 6 each           54
+Combiner stall, worst case                     512
+Start and tail                                 100
+Total, against 6,000                           5,274
+=============================================  ======
+
+The cycles count from the aligned block boundary. The workload run reports
+``block_cycles``, the largest number of cycles from a block's boundary until
+its last symbol is accepted, and ``dropped_symbols``.
+
+Clocks, resets and test
+-----------------------
+
+======  =========  ==========================  ============
+Clock   Port       func                        shift
+======  =========  ==========================  ============
+core    ``clk``    8.138 ns (122.88 MHz)       40 ns
+APB     ``pclk``   25 ns, asynchronous to clk  40 ns
+======  =========  ==========================  ============
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
+asserted asynchronously and released through a two-stage ``reset_sync`` in
+its own domain, bypassed by ``test_mode``. The reset behaviour seen at the
+ports is given in the document titled Interface.
+
+The APB bridge carries each access to the core domain by a four-phase
+handshake. The request and acknowledge each cross through ``sync_2ff``. The
+address, write data and read data are held in registers with no reset, so a
+reset of one side never changes a word that the other side is sampling. Only
+the handshake flip-flops are reset, and the APB side's copy of the core reset
+state resets to "in reset".
+
+Full scan uses eight chains, chains 0 to 6 on ``clk`` and chain 7 on ``pclk``,
+so no chain mixes clocks. No chain ends on a synchronizer's first stage. Clock
+gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with ``scan_en`` on the
+test input. Only the FHT side's gates take the stall.
+
+Diversity revision
+------------------
+
+``sttd`` adds a second channel estimate per finger from the diversity CPICH
+pattern and pairwise (Alamouti) combining, with at least eight real products
+in three cycles. A pair is combined and counted in the block of its second
+symbol. Pairs that span two blocks (SF 512, and SF 256 codes whose pairing
+phase is odd, such as P-CCPCH in even slots) keep the first symbol's partial
+sums in the idle capture bank's last 16 words. Each code list entry carries a
+pairing phase, and the P-CCPCH phase follows the slot number. The code list
+changes such codes only at pair boundaries. This revision is not built yet.
