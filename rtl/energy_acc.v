@@ -13,7 +13,9 @@ module energy_acc #(
     input  wire [3:0]   tap_stage,
     input  wire [8:0]   tap_code,
     input  wire [8:0]   tap_sym,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [127:0] tap_data,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire         tap_last,
     output wire [1:0]   energy_men,
     output wire [1:0]   energy_wen,
@@ -51,13 +53,12 @@ module energy_acc #(
     reg [8:0]            read_node;
     reg                  read_skip;
     reg                  read_last;
-    reg [31*FINGERS-1:0] square_i;
-    reg [31*FINGERS-1:0] square_q;
     reg                  output_bank;
     reg [8:0]            output_node;
     reg                  output_skip;
     reg                  output_last;
     reg [24*FINGERS-1:0] finger_energy;
+    reg [25:0]           output_energy;
     reg                  add_bank;
     reg [8:0]            add_node;
     reg                  add_skip;
@@ -105,9 +106,7 @@ module energy_acc #(
     wire       entry_bank = entry_code[0];
     wire       entry_skip = window_first && entry_sym_zero;
 
-    // Square I and Q of each finger, then sum them and drop 8 bits
-    wire [31*FINGERS-1:0] next_square_i;
-    wire [31*FINGERS-1:0] next_square_q;
+    // Square and sum I and Q of each finger, and drop 8 bits
     wire [24*FINGERS-1:0] next_finger_energy;
 
     genvar finger;
@@ -115,17 +114,11 @@ module energy_acc #(
         for (finger = 0; finger < FINGERS; finger = finger + 1) begin : g_square
             wire signed [15:0] value_i = entry_data[32*finger+16 +: 16];
             wire signed [15:0] value_q = entry_data[32*finger +: 16];
-            wire [30:0]        product_i = value_i * value_i;
-            wire [30:0]        product_q = value_q * value_q;
-            wire [30:0]        held_i = square_i[31*finger +: 31];
-            wire [30:0]        held_q = square_q[31*finger +: 31];
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [31:0]        power = value_i * value_i + value_q * value_q;
+            /* verilator lint_on UNUSEDSIGNAL */
 
-            // The low bytes carry into bit 8 exactly when one exceeds the complement of the other
-            wire               low_carry = (held_i[7:0] > ~held_q[7:0]);
-
-            assign next_square_i[31*finger +: 31] = product_i;
-            assign next_square_q[31*finger +: 31] = product_q;
-            assign next_finger_energy[24*finger +: 24] = {1'b0, held_i[30:8]} + {1'b0, held_q[30:8]} + {23'd0, low_carry};
+            assign next_finger_energy[24*finger +: 24] = power[31:8];
         end
     endgenerate
 
@@ -168,18 +161,17 @@ module energy_acc #(
         read_node <= entry_node;
         read_skip <= entry_skip;
         read_last <= entry_last;
-        square_i <= next_square_i;
-        square_q <= next_square_q;
+        finger_energy <= next_finger_energy;
         output_bank <= read_bank;
         output_node <= read_node;
         output_skip <= read_skip;
         output_last <= read_last;
-        finger_energy <= next_finger_energy;
+        output_energy <= next_tap_energy;
         add_bank <= output_bank;
         add_node <= output_node;
         add_skip <= output_skip;
         add_last <= output_last;
-        tap_energy <= next_tap_energy;
+        tap_energy <= output_energy;
         word0 <= energy_dout[31:0];
         word1 <= energy_dout[63:32];
         write_word <= next_write_word;

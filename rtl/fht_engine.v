@@ -18,13 +18,17 @@ module fht_engine #(
     output wire [1:0]   capture_ren,
     output wire [17:0]  capture_addr,
     output wire [127:0] capture_din,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [127:0] capture_dout,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [3:0]   work_men,
     output wire [3:0]   work_wen,
     output wire [3:0]   work_ren,
     output wire [35:0]  work_addr,
     output wire [255:0] work_din,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [255:0] work_dout,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg          tap_valid,
     output reg  [3:0]   tap_stage,
     output reg  [8:0]   tap_code,
