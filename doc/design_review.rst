@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reading only, against the
+requirements. Each finding below was worked through as a concrete case, and
+the plan was fixed before the RTL was written. The table keeps the case, its
+severity, the fix and the test or run that covers it. A test stays named here
+until it exists and passes, and the status column says where it stands.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With the whole tree active at one SF the stall is high for about 512
+       cycles. Gating the capture writes with it lost about 16 chips of the
+       next block, and gating the combiner with it deadlocked the queue.
+     - high
+     - The stall holds only the FHT side: the stage-1 capture read, working
+       banks, lanes, bend registers, squarers and energy update.
+     - Bench run ``whole_tree`` (SF 4 and SF 16 lists, block_cycles and a
+       stall watchdog), ``backpressure`` (ready low for 300 cycles in mid
+       stage), the capture write spacing assertion in ``delay_line``.
+   * - R2
+     - Counting blocks from the slot strobe put chips 385 to 511 of a finger
+       at delay 255 into the next block's bank.
+     - high
+     - The sequencer runs on the aligned index, the strobe delayed by 255
+       samples. Bank swap, delay updates, windows and the budget start there.
+     - Bench run ``delays`` (fingers at 0 and 255, changes between blocks),
+       block_cycles from the aligned boundary in every run.
+   * - R3
+     - A threshold that accepts P-CCPCH also accepts C128,0 and blocks both
+       real channels, and a largest-first pick walks every code down to
+       SF 256.
+     - high
+     - A rule on the energy identity with an evidence gate. CPICH and
+       P-CCPCH are fixed entries.
+     - Model check over 100 windows of a standard downlink (wrong picks must
+       be zero), bench run ``scheduler``.
+   * - R4
+     - A one-cycle stall made the squarer take an item twice, lost one at the
+       bend's exit and broke the energy banks' read and write alternation.
+     - medium
+     - The chain from the lane registers to the energy write is one stalled
+       pipeline.
+     - Bench run ``energy_w5`` (two sibling SF 16 codes toggle the stall,
+       all 1,020 words read back), the bank access assertion in
+       ``energy_acc``.
+   * - R5
+     - A finger moved onto a path in antiphase to its old one was weighted by
+       the old estimate, so the block combined to zero.
+     - medium
+     - A delay change restarts the finger's estimate and gives it zero
+       weight until the new path has an estimate.
+     - Bench run ``delays`` (two equal paths in antiphase and a finger move).
+   * - R6
+     - A node at SF 2^k recurs every 2^k taps, so skipping the read for the
+       whole first block kept only each node's last symbol.
+     - high
+     - Only a node's first update in a window skips the read.
+     - Bench runs ``energy_w1`` (one SF 8 code, windows of 1) and
+       ``energy_w5``, all 1,020 words against the model.
+   * - R7
+     - presetn during a core sample of the held address wrote 0 to address 0,
+       and rst_n during a read returned cleared data with no error.
+     - high
+     - The held address, write data and read data have no reset. Only the
+       handshake flip-flops are reset. The APB side's view of the core reset
+       starts as "in reset".
+     - Bench run ``resets`` (presetn in each clk cycle of a write, rst_n in
+       each pclk cycle of a read, minimum lengths, read back every
+       register).
+   * - R8
+     - sttd pairs at SF 512 span two blocks and were overwritten or dropped.
+     - high
+     - A pair is combined in the block of its second symbol, with the first
+       symbol's partial sums in the idle capture bank.
+     - Diversity revision, not built yet.
+   * - R9
+     - Four complex multipliers for sttd cost about 42% of the base logic.
+     - medium
+     - At least eight products in three cycles, chosen from a synthesis
+       count.
+     - Diversity revision, not built yet.
+   * - R10
+     - The SRAM input hold at the slow corner was taken from the smallest
+       slew entry and left about -0.21 ns on 384 data-in pins.
+     - medium
+     - The SRAM clock advance is sized from the data-in hold table at the
+       measured clock slew, at least 0.8 ns at the slow corner.
+     - Post-tree hold report to every SRAM pin at both corners, not run yet.
+   * - R11
+     - A cells-only utilization leaves the west leg 270 um short for the two
+       capture strips.
+     - medium
+     - Utilization counts cells and macros over the L. The floorplan fails
+       when the west leg is under 1,659 um.
+     - Floorplan step and the CI floorplan check.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The slot strobe looks the same in every slot, so a start in slot 7
+       ran the scrambling code out of phase for good.
+     - high
+     - A two-cycle strobe marks slot 0. Nothing is captured before it.
+     - Bench run ``frame``, model check.
+   * - S2
+     - A block kept unfinished by back-pressure at the next boundary had no
+       rule, so units could mix two blocks.
+     - high
+     - The newly captured block is discarded whole, left out of the window,
+       and counted in a sticky overrun status.
+     - Bench run ``overrun``.
+   * - S3
+     - With short windows a random-data channel often looks like a child
+       with a silent sibling.
+     - medium
+     - The evidence gate keeps the parent until the window holds enough
+       pairs. Counting pairs across windows is not built.
+     - Model check with windows of 1 and 5.
+   * - S4
+     - sttd pairs of P-CCPCH straddle blocks in even slots.
+     - high
+     - Each code list entry gets a pairing phase, P-CCPCH's from the slot
+       number.
+     - Diversity revision, not built yet.
+   * - S5
+     - A code list write in mid-block lost or mixed a channel's block.
+     - medium
+     - APB writes go to a shadow list that a commit makes active at the next
+       block start.
+     - Bench run ``apb`` (commit pending), model check.
