@@ -1,0 +1,88 @@
+# ovsf_rake implementation
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+REVISION ?= base
+THREADS ?= 8
+FINGERS ?= 4
+DESIGN := designs/ovsf_rake_$(REVISION).json
+BUILD := build/flow/$(REVISION)
+
+# Top, sources and macros come from the design description
+design_field = $(shell python3 -c "import json; value = json.load(open('$(DESIGN)'))['$(1)']; print(' '.join(value) if isinstance(value, list) else value)")
+DESIGN_TOP := $(call design_field,top)
+DESIGN_MACROS := $(call design_field,macros)
+RTL := $(call design_field,files)
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/cells.tcl flow/views.tcl
+FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/outline.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/report.tcl $(CONSTRAINTS)
+
+export DESIGN_TOP DESIGN_MACROS THREADS
+export DESIGN_PARAMETERS := FINGERS=$(FINGERS)
+export DESIGN_SOURCES := $(BUILD)/synth/sources.f
+export SYNTH_DIR := $(BUILD)/synth
+export SYNTH_SDC := constraints/func.sdc
+export SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_TOP).v
+export FLOW_BUILD := $(BUILD)
+
+include tools/tools.mk
+
+.PHONY: tools-check all synth floorplan place image early check-floorplan equiv ci clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(BUILD)/synth.done
+floorplan: $(BUILD)/floorplan.done
+place: $(BUILD)/place.done
+image: $(BUILD)/place.png
+
+# Each stage has a key, the hash of what it reads. A key file changes only when its content does,
+# so a stage reruns after a real change and not after a touch.
+define update_key
+	@mkdir -p $(dir $@)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+$(BUILD)/synth.key: FORCE
+	$(call update_key,$(DESIGN) $(RTL) $(CONSTRAINTS) tools/synth.tcl flow/cells.tcl flow/views.tcl,FINGERS=$(FINGERS))
+
+$(BUILD)/synth.done: $(BUILD)/synth.key
+	@mkdir -p $(SYNTH_DIR)
+	@printf '%s\n' $(RTL) > $(DESIGN_SOURCES)
+	$(SYNTHESIZE) 2>&1 | tee $(BUILD)/synth.log
+	@touch $@
+
+$(BUILD)/floorplan.key: $(BUILD)/synth.done FORCE
+	$(call update_key,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS),FLOOR_UTILIZATION=$(FLOOR_UTILIZATION))
+
+$(BUILD)/floorplan.done: $(BUILD)/floorplan.key
+	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan.log
+	@touch $@
+
+$(BUILD)/place.key: $(BUILD)/floorplan.done FORCE
+	$(call update_key,$(BUILD)/floorplan.def $(PLACE_SCRIPTS),PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SEED=$(PLACE_SEED))
+
+$(BUILD)/place.done: $(BUILD)/place.key
+	$(LAYOUT) flow/place.tcl 2>&1 | tee $(BUILD)/place.log
+	@touch $@
+
+$(BUILD)/place.png: $(BUILD)/place.done flow/image.tcl
+	IMAGE_DEF=$(BUILD)/place.def IMAGE_PNG=$@ $(PICTURE) flow/image.tcl
+
+# Constraints and taps of the placed block, as sign-off reads them
+early: $(BUILD)/place.done
+	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def
+
+check-floorplan: $(BUILD)/place.done
+	CHECK_DEF=$(BUILD)/place.def $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+
+ci: place check-floorplan early equiv
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

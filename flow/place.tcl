@@ -1,0 +1,45 @@
+# Placement stage
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+source $flow_dir/report.tcl
+source $build_dir/outline.tcl
+
+flow_step "read the floorplan"
+flow_read_kit
+flow_read_liberty
+read_db $build_dir/floorplan.odb
+flow_read_constraints
+flow_routing_setup_layers
+
+flow_step "place for scan order"
+global_placement -density $place_density -random_seed $place_seed
+
+flow_step "stitch the scan chains"
+scan_stitch
+
+flow_step "place for timing"
+global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+
+flow_step "buffer ports and the scan enable"
+buffer_ports -inputs -outputs
+scan_buffer_tree scan_en $cells_port_driver
+scan_buffer_tree test_mode $cells_port_driver
+
+flow_step "repair slew, load and fanout"
+estimate_parasitics -placement
+repair_design
+
+flow_step "legalize"
+detailed_placement
+check_placement -verbose
+
+flow_step "report timing at the slow corner"
+estimate_parasitics -placement
+report_stage place
+
+flow_step "save"
+global_connect
+flow_save place
+write_verilog $build_dir/place.v
+flow_step "done"

@@ -1,0 +1,39 @@
+# Flow settings
+
+# Outline
+set floor_utilization 0.51
+set floor_aspect 1.6
+set floor_notch_width 0.30
+set floor_notch_width_least 0.28
+set floor_notch_height 0.40
+set floor_margin 9.6
+set floor_west_leg_least 1659.0
+
+# Macro strips
+set strip_edge_gap 30.0
+set strip_column_gap 30.0
+set strip_energy_gap 30.0
+set strip_lane_share 0.40
+set macro_halo 10.0
+set notch_inset 0.5
+set row_least_width 110.0
+
+# Routing
+set route_layer_low Metal2
+set route_layer_high Metal5
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Placement
+set place_density 0.60
+set place_seed 1
+
+# Scan
+set scan_chains_clk 7
+set scan_chains_pclk 1
+
+# Overrides from the make command line
+foreach {variable name} {floor_utilization FLOOR_UTILIZATION place_density PLACE_DENSITY place_seed PLACE_SEED} {
+    if {[info exists ::env($name)]} {
+        set $variable $::env($name)
+    }
+}

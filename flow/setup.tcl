@@ -1,0 +1,106 @@
+# Flow setup
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/cells.tcl
+source $flow_dir/settings.tcl
+source $flow_dir/views.tcl
+
+set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set design_top $::env(DESIGN_TOP)
+set design_macros $::env(DESIGN_MACROS)
+set build_dir $::env(FLOW_BUILD)
+
+set_thread_count $::env(THREADS)
+
+# Report a step with its wall time
+proc flow_step {text} {
+    global flow_step_start
+    set now [clock milliseconds]
+    if {[info exists flow_step_start]} {
+        puts [format "flow: %.1f s" [expr {($now - $flow_step_start) / 1000.0}]]
+    }
+    set flow_step_start $now
+    puts "flow: $text"
+}
+
+# Stop the stage with a message
+proc flow_fail {text} {
+    puts "flow: FAIL $text"
+    exit 1
+}
+
+# Read technology, cells and macros
+proc flow_read_kit {} {
+    global design_macros
+    read_lef [view_tech_lef]
+    foreach lef [view_lefs $design_macros] {
+        read_lef $lef
+    }
+}
+
+# Read the slow corner views
+proc flow_read_liberty {} {
+    global design_macros
+    foreach lib [view_libs slow_1p08V_125C slow_1p08V_125C $design_macros] {
+        read_liberty $lib
+    }
+}
+
+# Read the functional constraints and wire values
+proc flow_read_constraints {} {
+    global kit_platform cells_dont_use
+    read_sdc constraints/func.sdc
+    source $kit_platform/setRC.tcl
+    set_dont_use $cells_dont_use
+}
+
+# Make tracks on the cells' grid
+proc flow_routing_setup {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1
+    make_tracks TopMetal2
+    flow_routing_setup_layers
+}
+
+# Route signals on Metal2 to Metal5
+proc flow_routing_setup_layers {} {
+    global route_layer_low route_layer_high route_adjustments
+    set_routing_layers -signal $route_layer_low-$route_layer_high
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# Save a stage as database and DEF
+proc flow_save {stage} {
+    global build_dir
+    write_db $build_dir/$stage.odb
+    write_def $build_dir/$stage.def
+    puts "flow: saved $build_dir/$stage.odb and .def"
+}
+
+# Find the instances of a macro master
+proc flow_macro_instances {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command flow_compare_names $found]
+}
+
+proc flow_compare_names {a b} {
+    string compare [$a getName] [$b getName]
+}
+
+# Micron and database unit conversions
+proc flow_dbu {microns} {
+    expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc flow_um {dbu} {
+    expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
