@@ -33,7 +33,7 @@ equiv: $(BUILD)/place.done tools/equiv.yaml tools/strip_ports.py
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBERTY)))|' -e 's|@TOP@|$(DESIGN_TOP)|' \
 	    -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
-	cd $(realpath $(EQUIV_DIR)) && $(PROVE) --config job.yaml 2>&1 | tee prove.log
+	cd "$$(realpath $(EQUIV_DIR))" && $(PROVE) --config job.yaml 2>&1 | tee prove.log
 
 # Versions of the installed tools
 tools-check:
