@@ -78,7 +78,13 @@ early: $(BUILD)/place.done
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place.def
 
 check-floorplan: $(BUILD)/place.done
-	CHECK_DEF=$(BUILD)/place.def $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+	CHECK_DEF=$(BUILD)/place.def CHECK_LEF=$(BUILD)/place.lef $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+	@echo "check: turning C0's pins north in a copy, which the check must refuse"
+	sed -e '/- u_capture0_ram.u_macro RM_/s/) N ;/) FS ;/' $(BUILD)/place.def > $(BUILD)/damaged.def
+	@if CHECK_DEF=$(BUILD)/damaged.def $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/check_damaged.log 2>&1; then \
+	    echo "check: FAIL the damaged floorplan passed"; exit 1; fi
+	@grep "FAIL macro u_capture0_ram" $(BUILD)/check_damaged.log
+	@echo "check: the damaged floorplan was refused"
 
 ci: place check-floorplan early equiv
 

@@ -28,18 +28,28 @@ scan_buffer_tree test_mode $cells_port_driver
 
 flow_step "repair slew, load and fanout"
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $place_max_wire
 
 flow_step "legalize"
+detailed_placement
+
+flow_step "repair setup after legalizing"
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 
 flow_step "report timing at the slow corner"
 estimate_parasitics -placement
-report_stage place
+set setup_faults [report_stage place]
+if {$setup_faults ne ""} {
+    puts $setup_faults
+    flow_fail "the constraints leave endpoints or clocks open"
+}
 
 flow_step "save"
 global_connect
 flow_save place
 write_verilog $build_dir/place.v
+write_abstract_lef $build_dir/place.lef
 flow_step "done"

@@ -49,6 +49,7 @@ proc report_stage {stage} {
     puts [format "flow: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" \
         [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold_wns]]
     puts "flow: [report_utilization_line]"
+    return [string trim $unconstrained]
 }
 
 # Count cells and the utilization over the L

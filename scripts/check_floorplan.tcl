@@ -154,6 +154,56 @@ foreach net [$block getNets] {
 }
 check notch_power [expr {$notch_wires == 0}] "$notch_wires supply shapes in the notch"
 
+# The block's abstract shows the L by obstructions that cover the notch on every layer
+proc covers {rects x y} {
+    foreach rect $rects {
+        lassign $rect x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+if {[info exists ::env(CHECK_LEF)]} {
+    set file [open $::env(CHECK_LEF)]
+    set in_obs 0
+    set layer ""
+    set obstructions {}
+    foreach line [split [read $file] \n] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            OBS { set in_obs 1 }
+            END { set in_obs 0 }
+            LAYER { set layer [lindex $words 1] }
+            RECT {
+                if {$in_obs} {
+                    dict lappend obstructions $layer [lrange $words 1 4]
+                }
+            }
+        }
+    }
+    close $file
+    set open {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        set rects [expr {[dict exists $obstructions [$layer getName]] ? [dict get $obstructions [$layer getName]] : {}}]
+        set whole 1
+        for {set i 0} {$i <= 16 && $whole} {incr i} {
+            for {set j 0} {$j <= 16 && $whole} {incr j} {
+                set x [expr {$notch_x + 1.0 + $i * ($die_ux - $notch_x - 1.0) / 16}]
+                set y [expr {$notch_y + 1.0 + $j * ($die_uy - $notch_y - 1.0) / 16}]
+                set whole [covers $rects $x $y]
+            }
+        }
+        if {!$whole} {
+            lappend open [$layer getName]
+        }
+    }
+    check abstract_notch [expr {![llength $open]}] "layers that the abstract leaves open in the notch: [expr {[llength $open] ? $open : {none}}]"
+}
+
 # Macros: placed, inside the core, apart, unrotated and facing their logic
 set faces {
     *capture0* R0 *capture1* R0
@@ -318,6 +368,57 @@ check supply_connections [expr {$floating == 0}] "$floating supply pins off VDD 
 # Buffers and inverters that repair puts on a net
 proc is_repeater {inst} {
     string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]
+}
+
+# A VDD strap on Metal5 across the periphery band at each SRAM's pin edge, and a VSS strap across each SRAM
+set band 38.8
+set m5_straps {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "Metal5"} {
+                lappend m5_straps [concat [list [$net getName]] [box_um $wire]]
+            }
+        }
+    }
+}
+set unfed {}
+foreach inst $macros {
+    lassign [box_um [$inst getBBox]] mx1 my1 mx2 my2
+    if {[$inst getOrient] eq "MX"} {
+        set band_low [expr {$my2 - $band}]
+        set band_high $my2
+    } else {
+        set band_low $my1
+        set band_high [expr {$my1 + $band}]
+    }
+    set vdd 0
+    set vss 0
+    foreach strap $m5_straps {
+        lassign $strap name x1 y1 x2 y2
+        if {min($x2, $mx2) - max($x1, $mx1) < 0.9 * ($mx2 - $mx1)} {
+            continue
+        }
+        if {$name eq "VDD" && $y1 >= $band_low && $y2 <= $band_high} {
+            incr vdd
+        }
+        if {$name eq "VSS" && $y1 >= $my1 && $y2 <= $my2} {
+            incr vss
+        }
+    }
+    if {!$vdd || !$vss} {
+        lappend unfed "[$inst getName] ($vdd VDD straps on the band, $vss VSS straps)"
+    }
+}
+check sram_straps [expr {![llength $unfed]}] "SRAMs without their Metal5 straps: [expr {[llength $unfed] ? $unfed : {none}}]"
+
+# Every supply shape joined to the grid
+foreach net {VDD VSS} {
+    set ok [expr {![catch {check_power_grid -net $net} message]}]
+    check "grid $net" $ok [expr {$ok ? "all shapes joined" : $message}]
 }
 
 # Follow a net through buffers and inverters to the pins that it reaches
