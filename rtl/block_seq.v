@@ -1,0 +1,255 @@
+// Block sequencer
+
+module block_seq #(
+    parameter FINGERS = 4
+) (
+    input  wire       clk,
+    input  wire       rst_n,
+    input  wire       scan_en,
+    input  wire       fe_valid,
+    input  wire       srch_slot,
+    input  wire       srch_delay_valid,
+    input  wire [1:0] srch_finger,
+    input  wire [7:0] srch_delay,
+    input  wire       cfg_run,
+    input  wire [2:0] cfg_window,
+    input  wire       code_ready,
+    input  wire       fht_busy,
+    input  wire       energy_busy,
+    input  wire       comb_busy,
+    input  wire       sched_busy,
+    input  wire       energy_done,
+    output reg        chip_go,
+    output reg  [8:0] chip_index,
+    output wire       chip_bank,
+    output reg        chip_capture,
+    output reg        frame_chip0,
+    output reg        boundary,
+    output reg        block_start,
+    output reg        block_first,
+    output wire       fht_bank,
+    output reg        win_first,
+    output reg        win_last,
+    output reg  [2:0] win_len,
+    output reg        sched_start,
+    output reg        overrun,
+    output reg        running,
+    output wire [3:0] slot_num,
+    output wire [2:0] block_num,
+    output reg        upd_valid,
+    output reg  [1:0] upd_finger,
+    output reg  [7:0] upd_delay
+);
+
+    // The strobe sample has aligned index -255 modulo 5,120
+    localparam [12:0] SLOT_LAST = 13'd5119;
+    localparam [12:0] STROBE_ALIGNED = 13'd4865;
+    localparam [3:0] FRAME_LAST = 4'd14;
+    localparam [2:0] FINGER_COUNT = FINGERS[2:0];
+
+    // Register the ports
+    reg       sample_in;
+    reg       strobe_in;
+    reg       update_in;
+    reg [1:0] update_finger_in;
+    reg [7:0] update_delay_in;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_in <= 1'b0;
+            strobe_in <= 1'b0;
+            update_in <= 1'b0;
+            update_finger_in <= 2'd0;
+            update_delay_in <= 8'd0;
+        end else begin
+            sample_in <= fe_valid;
+            strobe_in <= srch_slot;
+            update_in <= srch_delay_valid && ({1'b0, srch_finger} < FINGER_COUNT);
+            update_finger_in <= srch_finger;
+            update_delay_in <= srch_delay;
+        end
+    end
+
+    // Pass delay updates on one cycle later, so that an update in the
+    // boundary sample's cycle reaches the fingers with the boundary
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            upd_valid <= 1'b0;
+            upd_finger <= 2'd0;
+            upd_delay <= 8'd0;
+        end else begin
+            upd_valid <= update_in;
+            upd_finger <= update_finger_in;
+            upd_delay <= update_delay_in;
+        end
+    end
+
+    // Sample counters
+    reg        strobe_seen;
+    reg        strobe_sample;
+    reg [3:0]  slot;
+    reg [12:0] aligned;
+    reg [3:0]  aligned_slot;
+    reg        frame_armed;
+
+    wire strobe_now = sample_in && strobe_in;
+    wire frame_now = strobe_sample && strobe_in;
+
+    wire [12:0] aligned_next = strobe_in ? STROBE_ALIGNED
+                             : (aligned == SLOT_LAST) ? 13'd0
+                             : aligned + 13'd1;
+    wire slot_wrap = !strobe_in && (aligned_next == STROBE_ALIGNED);
+    wire [3:0] slot_next = (slot == FRAME_LAST) ? 4'd0 : slot + 4'd1;
+    wire aligned_start = (aligned_next == 13'd0);
+
+    wire count_enable = sample_in || strobe_sample;
+    wire count_clk;
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (count_enable),
+        .test_enable (scan_en),
+        .gclk        (count_clk)
+    );
+
+    // Count samples, and number slots by the strobes
+    always @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            strobe_seen <= 1'b0;
+            strobe_sample <= 1'b0;
+            slot <= 4'd0;
+            aligned <= 13'd0;
+            aligned_slot <= 4'd0;
+        end else begin
+            strobe_sample <= strobe_now;
+            if (strobe_now) begin
+                strobe_seen <= 1'b1;
+            end
+            if (frame_now) begin
+                slot <= 4'd0;
+            end else if (sample_in && (strobe_in || slot_wrap)) begin
+                slot <= slot_next;
+            end
+            if (sample_in) begin
+                aligned <= aligned_next;
+            end
+            if (sample_in && aligned_start) begin
+                aligned_slot <= slot;
+            end
+        end
+    end
+
+    // Arm the start with a frame strobe seen while RUN is set
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_armed <= 1'b0;
+        end else if (!cfg_run) begin
+            frame_armed <= 1'b0;
+        end else if (frame_now) begin
+            frame_armed <= 1'b1;
+        end else if (sample_in && (strobe_in || slot_wrap)) begin
+            frame_armed <= 1'b0;
+        end
+    end
+
+    assign slot_num = aligned_slot;
+    assign block_num = aligned[12:10];
+
+    // Decide the chip, the boundary and the block in the sample's cycle
+    wire chip_now = sample_in && (strobe_seen || strobe_in) && !aligned_next[0];
+    wire boundary_now = chip_now && (aligned_next[9:0] == 10'd0);
+    wire frame_chip0_now = chip_now && aligned_start && (slot == 4'd0);
+    wire start_now = boundary_now && !running && aligned_start && frame_armed && cfg_run && code_ready;
+    wire keep_running = cfg_run && code_ready;
+    wire running_next = boundary_now ? (running ? keep_running : start_now) : running;
+
+    // Count a scheduler start on its way as busy, because the scheduler
+    // raises its busy flag only after sched_start
+    reg sched_start_late;
+
+    wire busy = fht_busy || energy_busy || comb_busy || sched_busy
+             || energy_done || sched_start || sched_start_late;
+    wire take_now = boundary_now && running && !busy;
+    wire discard_now = boundary_now && running && busy;
+
+    // Window length used, 0 reads as 1 and 6 or 7 as 5
+    wire [2:0] window_length = (cfg_window == 3'd0) ? 3'd1
+                             : (cfg_window > 3'd5) ? 3'd5
+                             : cfg_window;
+
+    reg       write_bank;
+    reg       first_pending;
+    reg [2:0] window_position;
+
+    wire [2:0] position_next = window_position + 3'd1;
+    wire window_end = (position_next == win_len);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chip_go <= 1'b0;
+            chip_index <= 9'd0;
+            chip_capture <= 1'b0;
+            frame_chip0 <= 1'b0;
+            boundary <= 1'b0;
+            block_start <= 1'b0;
+            overrun <= 1'b0;
+            running <= 1'b0;
+        end else begin
+            chip_go <= chip_now;
+            if (chip_now) begin
+                chip_index <= aligned_next[9:1];
+            end
+            chip_capture <= running_next;
+            frame_chip0 <= frame_chip0_now;
+            boundary <= boundary_now;
+            block_start <= take_now;
+            overrun <= discard_now;
+            running <= running_next;
+        end
+    end
+
+    // Swap the capture banks and count the window for each block taken
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_bank <= 1'b0;
+            first_pending <= 1'b0;
+            window_position <= 3'd0;
+            block_first <= 1'b0;
+            win_first <= 1'b0;
+            win_last <= 1'b0;
+            win_len <= 3'd1;
+        end else if (start_now) begin
+            first_pending <= 1'b1;
+            window_position <= 3'd0;
+        end else if (take_now) begin
+            write_bank <= !write_bank;
+            first_pending <= 1'b0;
+            block_first <= first_pending;
+            if (window_position == 3'd0) begin
+                win_len <= window_length;
+                win_first <= 1'b1;
+                win_last <= (window_length == 3'd1);
+                window_position <= (window_length == 3'd1) ? 3'd0 : 3'd1;
+            end else begin
+                win_first <= 1'b0;
+                win_last <= window_end;
+                window_position <= window_end ? 3'd0 : position_next;
+            end
+        end
+    end
+
+    assign chip_bank = write_bank;
+    assign fht_bank = !write_bank;
+
+    // Start the scheduler when the last block of a window has its energies
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sched_start <= 1'b0;
+            sched_start_late <= 1'b0;
+        end else begin
+            sched_start <= energy_done && win_last;
+            sched_start_late <= sched_start;
+        end
+    end
+
+endmodule
