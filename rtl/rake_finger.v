@@ -20,11 +20,13 @@ module rake_finger #(
     output reg  [15:0] capture
 );
 
+    localparam [1:0] FINGER = INDEX[1:0];
+
     reg       pending_valid;
     reg [7:0] pending_delay;
 
-    wire update_hit = upd_valid && (upd_finger == INDEX);
-    wire sample_hit = sample_valid && (sample_finger == INDEX);
+    wire update_hit = upd_valid && (upd_finger == FINGER);
+    wire sample_hit = sample_valid && (sample_finger == FINGER);
 
     // Hold the pending delay and apply it at the boundary
     always @(posedge clk or negedge rst_n) begin
