@@ -29,15 +29,14 @@ export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: tools-check all synth floorplan place image early check-floorplan equiv ci clean-flow FORCE
+.PHONY: tools-check all synth floorplan place early check-floorplan equiv ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
 
 synth: $(BUILD)/synth.done
-floorplan: $(BUILD)/floorplan.done
-place: $(BUILD)/place.done
-image: $(BUILD)/place.png
+floorplan: $(BUILD)/floorplan.done $(BUILD)/floorplan.png
+place: $(BUILD)/place.done $(BUILD)/place.png
 
 # Each stage has a key, the hash of what it reads. A key file changes only when its content does,
 # so a stage reruns after a real change and not after a touch.
@@ -70,8 +69,9 @@ $(BUILD)/place.done: $(BUILD)/place.key
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(BUILD)/place.log
 	@touch $@
 
-$(BUILD)/place.png: $(BUILD)/place.done flow/image.tcl
-	IMAGE_DEF=$(BUILD)/place.def IMAGE_PNG=$@ $(PICTURE) flow/image.tcl
+# Pictures of the saved stages
+$(BUILD)/%.png: $(BUILD)/%.done flow/image.tcl
+	IMAGE_DEF=$(BUILD)/$*.def IMAGE_PNG=$@ $(PICTURE) flow/image.tcl > $(BUILD)/$*.png.log 2>&1
 
 # Constraints and taps of the placed block, as sign-off reads them
 early: $(BUILD)/place.done
