@@ -1,6 +1,5 @@
 # Tool commands
 
-
 # Synthesis
 SYNTHESIZE = gatesyn tools/synth.tcl
 
