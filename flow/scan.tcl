@@ -15,6 +15,7 @@ proc scan_twins {} {
     return $twins
 }
 
+# Find or make the net of a port
 proc scan_port_net {name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
