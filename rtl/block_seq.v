@@ -102,7 +102,9 @@ module block_seq #(
     wire [3:0] slot_next = (slot == FRAME_LAST) ? 4'd0 : slot + 4'd1;
     wire aligned_start = (aligned_next == 13'd0);
 
-    wire count_enable = sample_in || strobe_sample;
+    // Keep the clock running in reset, so that a simulation that starts in
+    // reset, with no reset edge, still loads the reset values
+    wire count_enable = sample_in || strobe_sample || !rst_n;
     wire count_clk;
 
     clock_gate u_count_gate (

@@ -63,9 +63,10 @@ module delay_line #(
     wire last_finger = (addr_finger == LAST_FINGER);
     wire last_sample = sample_valid && (sample_finger == LAST_FINGER);
 
-    // Clock the sequence only around a sample or a chip
+    // Clock the sequence only around a sample or a chip, and in reset so
+    // that a simulation with no reset edge still loads the reset values
     wire sequence_busy = write_valid || chip_go || addr_active || read_active
-                      || dout_active || sample_valid || cap_we;
+                      || dout_active || sample_valid || cap_we || !rst_n;
     wire sequence_clk;
 
     clock_gate u_sequence_gate (

@@ -66,8 +66,9 @@ module gold_code (
     wire [17:0] x_next = {x_now[7] ^ x_now[0], x_now[17:1]};
     wire [17:0] y_next = {y_now[10] ^ y_now[7] ^ y_now[5] ^ y_now[0], y_now[17:1]};
 
-    // Clock the sequences only for captured chips
-    wire chip_step = chip_go && chip_capture;
+    // Clock the sequences only for captured chips, and in reset so that a
+    // simulation with no reset edge still loads the reset values
+    wire chip_step = (chip_go && chip_capture) || !rst_n;
     wire chip_clk;
 
     clock_gate u_chip_gate (

@@ -65,12 +65,13 @@ module rake_finger #(
     wire [7:0] u_clamped = (u_half > 9'sd127) ? 8'sd127 : (u_half < -9'sd127) ? -8'sd127 : u_half[7:0];
     wire [7:0] v_clamped = (v_half > 9'sd127) ? 8'sd127 : (v_half < -9'sd127) ? -8'sd127 : v_half[7:0];
 
-    // Clock the capture only for this finger's samples
+    // Clock the capture only for this finger's samples, and in reset so that
+    // a simulation with no reset edge still loads the reset values
     wire capture_clk;
 
     clock_gate u_capture_gate (
         .clk         (clk),
-        .enable      (sample_hit),
+        .enable      (sample_hit || !rst_n),
         .test_enable (scan_en),
         .gclk        (capture_clk)
     );
