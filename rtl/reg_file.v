@@ -1,0 +1,351 @@
+// Register file
+
+module reg_file #(
+    parameter FINGERS = 4
+) (
+    input  wire                 clk,
+    input  wire                 rst_n,
+    input  wire                 scan_en,
+    input  wire                 reg_req,
+    input  wire                 reg_write,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [11:0]          reg_addr,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [31:0]          reg_wdata,
+    output reg                  reg_ack,
+    output reg  [31:0]          reg_rdata,
+    output reg                  reg_err,
+    output wire                 cfg_run,
+    output wire [12:0]          cfg_code,
+    output wire [2:0]           cfg_window,
+    output wire [31:0]          cfg_threshold,
+    output wire [4:0]           cfg_evidence,
+    output wire [1:0]           cfg_split,
+    output wire [4:0]           cfg_shift,
+    input  wire                 block_start,
+    input  wire                 sched_done,
+    input  wire [14*14-1:0]     sched_list,
+    output wire [16*14-1:0]     active_list,
+    input  wire                 running,
+    input  wire                 code_ready,
+    input  wire [3:0]           slot_num,
+    input  wire [2:0]           block_num,
+    input  wire                 overrun,
+    input  wire [8*FINGERS-1:0] finger_delay,
+    output reg                  energy_rd_req,
+    output wire [9:0]           energy_rd_index,
+    input  wire                 energy_rd_ack,
+    input  wire [31:0]          energy_rd_data
+);
+
+    // Word addresses
+    localparam [9:0] ADDR_ID            = 10'h000;
+    localparam [9:0] ADDR_CTRL          = 10'h001;
+    localparam [9:0] ADDR_CODE          = 10'h002;
+    localparam [9:0] ADDR_WINDOW        = 10'h003;
+    localparam [9:0] ADDR_THRESHOLD     = 10'h004;
+    localparam [9:0] ADDR_RULE          = 10'h005;
+    localparam [9:0] ADDR_COMB_SHIFT    = 10'h006;
+    localparam [9:0] ADDR_COMMIT        = 10'h007;
+    localparam [9:0] ADDR_STATUS        = 10'h008;
+    localparam [9:0] ADDR_OVERRUN_COUNT = 10'h009;
+    localparam [9:0] ADDR_WINDOW_COUNT  = 10'h00A;
+    localparam [9:0] ADDR_ENERGY_INDEX  = 10'h030;
+    localparam [9:0] ADDR_ENERGY_DATA   = 10'h031;
+
+    localparam [31:0] ID_VALUE = 32'h4F56_5200 + FINGERS;
+
+    wire [9:0] word = reg_addr[11:2];
+    wire       word_delay = (word[9:2] == 8'h03);
+    wire       word_shadow = (word[9:4] == 6'h01);
+    wire       word_active = (word[9:4] == 6'h02);
+    wire [3:0] entry = word[3:0];
+
+    // Decode the access
+    reg mapped;
+    reg writable;
+
+    always @(*) begin
+        mapped = 1'b1;
+        writable = 1'b0;
+        case (word)
+            ADDR_ID:            writable = 1'b0;
+            ADDR_CTRL:          writable = 1'b1;
+            ADDR_CODE:          writable = 1'b1;
+            ADDR_WINDOW:        writable = 1'b1;
+            ADDR_THRESHOLD:     writable = 1'b1;
+            ADDR_RULE:          writable = 1'b1;
+            ADDR_COMB_SHIFT:    writable = 1'b1;
+            ADDR_COMMIT:        writable = 1'b1;
+            ADDR_STATUS:        writable = 1'b0;
+            ADDR_OVERRUN_COUNT: writable = 1'b1;
+            ADDR_WINDOW_COUNT:  writable = 1'b0;
+            ADDR_ENERGY_INDEX:  writable = 1'b1;
+            ADDR_ENERGY_DATA:   writable = 1'b0;
+            default: begin
+                mapped = word_delay || word_shadow || word_active;
+                writable = word_shadow;
+            end
+        endcase
+    end
+
+    wire access_error = !mapped || (reg_write && !writable);
+    wire write_ok = reg_req && reg_write && !access_error;
+    wire energy_read = reg_req && !reg_write && (word == ADDR_ENERGY_DATA);
+
+    // Configuration, written only by the bus
+    reg [3:0]  ctrl;
+    reg [12:0] code;
+    reg [2:0]  window;
+    reg [31:0] threshold;
+    reg [4:0]  evidence;
+    reg [1:0]  split;
+    reg [4:0]  shift;
+    reg [9:0]  energy_index;
+    reg [13:0] shadow [0:15];
+
+    // Keep the gated clocks running in reset, so that a simulation that
+    // starts in reset, with no reset edge, still loads the reset values
+    wire config_clk;
+
+    clock_gate u_config_gate (
+        .clk         (clk),
+        .enable      (write_ok || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (config_clk)
+    );
+
+    always @(posedge config_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ctrl <= 4'd0;
+            code <= 13'd0;
+            window <= 3'd1;
+            threshold <= 32'h0010_0000;
+            evidence <= 5'd8;
+            split <= 2'd2;
+            shift <= 5'd16;
+            energy_index <= 10'd0;
+        end else begin
+            case (word)
+                ADDR_CTRL: ctrl <= reg_wdata[3:0];
+                ADDR_CODE: code <= reg_wdata[12:0];
+                ADDR_WINDOW: window <= reg_wdata[2:0];
+                ADDR_THRESHOLD: threshold <= reg_wdata;
+                ADDR_RULE: begin
+                    evidence <= reg_wdata[4:0];
+                    split <= reg_wdata[9:8];
+                end
+                ADDR_COMB_SHIFT: shift <= reg_wdata[4:0];
+                ADDR_ENERGY_INDEX: energy_index <= reg_wdata[9:0];
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    genvar e;
+    generate
+        for (e = 0; e < 16; e = e + 1) begin : g_shadow
+            always @(posedge config_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    shadow[e] <= 14'd0;
+                end else if (word_shadow && (entry == e)) begin
+                    shadow[e] <= {reg_wdata[31], reg_wdata[19:16], reg_wdata[8:0]};
+                end
+            end
+        end
+    endgenerate
+
+    assign cfg_run = ctrl[0];
+    assign cfg_code = code;
+    assign cfg_window = window;
+    assign cfg_threshold = threshold;
+    assign cfg_evidence = evidence;
+    assign cfg_split = split;
+    assign cfg_shift = shift;
+    assign energy_rd_index = energy_index;
+
+    wire ctrl_auto = ctrl[1];
+    wire ctrl_cpich = ctrl[2];
+    wire ctrl_pccpch = ctrl[3];
+
+    // Pending list changes
+    reg commit_pending;
+    reg sched_pending;
+
+    wire take_sched = block_start && ctrl_auto && sched_pending;
+    wire take_shadow = block_start && !ctrl_auto && commit_pending;
+    wire commit_write = write_ok && (word == ADDR_COMMIT) && reg_wdata[0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_pending <= 1'b0;
+            sched_pending <= 1'b0;
+        end else begin
+            if (commit_write) begin
+                commit_pending <= 1'b1;
+            end else if (take_shadow) begin
+                commit_pending <= 1'b0;
+            end
+            if (sched_done) begin
+                sched_pending <= 1'b1;
+            end else if (take_sched) begin
+                sched_pending <= 1'b0;
+            end
+        end
+    end
+
+    // Check the shadow entries that a commit takes
+    wire [14*14-1:0] shadow_list;
+
+    generate
+        for (e = 2; e < 16; e = e + 1) begin : g_commit
+            wire [3:0] stage = shadow[e][12:9];
+            wire [8:0] node = shadow[e][8:0];
+            wire       in_tree = (stage >= 4'd2) && (stage <= 4'd9) && ((node >> stage) == 9'd0);
+            assign shadow_list[14*(e-2) +: 14] = {shadow[e][13] && in_tree, stage, node};
+        end
+    endgenerate
+
+    // Active list, changed only where the FHT takes a block
+    reg               cpich_valid;
+    reg               pccpch_valid;
+    reg [14*14-1:0]   active;
+
+    wire list_clk;
+
+    clock_gate u_list_gate (
+        .clk         (clk),
+        .enable      (block_start || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (list_clk)
+    );
+
+    always @(posedge list_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cpich_valid <= 1'b0;
+            pccpch_valid <= 1'b0;
+            active <= {(14*14){1'b0}};
+        end else begin
+            cpich_valid <= ctrl_cpich;
+            pccpch_valid <= ctrl_pccpch;
+            if (take_sched) begin
+                active <= sched_list;
+            end else if (take_shadow) begin
+                active <= shadow_list;
+            end
+        end
+    end
+
+    assign active_list = {active, pccpch_valid, 4'd8, 9'd1, cpich_valid, 4'd8, 9'd0};
+
+    // Status counters
+    reg        overrun_seen;
+    reg [15:0] overrun_count;
+    reg [15:0] window_count;
+
+    wire overrun_clear = write_ok && (word == ADDR_OVERRUN_COUNT);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overrun_seen <= 1'b0;
+            overrun_count <= 16'd0;
+            window_count <= 16'd0;
+        end else begin
+            if (overrun_clear) begin
+                overrun_seen <= 1'b0;
+                overrun_count <= 16'd0;
+            end else if (overrun) begin
+                overrun_seen <= 1'b1;
+                if (overrun_count != 16'hFFFF) begin
+                    overrun_count <= overrun_count + 16'd1;
+                end
+            end
+            if (sched_done) begin
+                window_count <= window_count + 16'd1;
+            end
+        end
+    end
+
+    // Read data
+    wire [31:0] delay_all;
+
+    generate
+        if (FINGERS < 4) begin : g_delay_pad
+            assign delay_all = {{(8*(4-FINGERS)){1'b0}}, finger_delay};
+        end else begin : g_delay_full
+            assign delay_all = finger_delay;
+        end
+    endgenerate
+
+    wire [13:0] shadow_entry = shadow[entry];
+    wire [13:0] active_entry = active_list[14*entry +: 14];
+
+    reg [31:0] read_value;
+
+    always @(*) begin
+        read_value = 32'd0;
+        case (word)
+            ADDR_ID:            read_value = ID_VALUE;
+            ADDR_CTRL:          read_value = {28'd0, ctrl};
+            ADDR_CODE:          read_value = {19'd0, code};
+            ADDR_WINDOW:        read_value = {29'd0, window};
+            ADDR_THRESHOLD:     read_value = threshold;
+            ADDR_RULE:          read_value = {22'd0, split, 3'd0, evidence};
+            ADDR_COMB_SHIFT:    read_value = {27'd0, shift};
+            ADDR_COMMIT:        read_value = {31'd0, commit_pending};
+            ADDR_STATUS:        read_value = {15'd0, overrun_seen, 5'd0, block_num, slot_num, 2'd0, code_ready, running};
+            ADDR_OVERRUN_COUNT: read_value = {16'd0, overrun_count};
+            ADDR_WINDOW_COUNT:  read_value = {16'd0, window_count};
+            ADDR_ENERGY_INDEX:  read_value = {22'd0, energy_index};
+            default: begin
+                if (word_delay) begin
+                    read_value = {24'd0, delay_all[8*entry[1:0] +: 8]};
+                end else if (word_shadow) begin
+                    read_value = {shadow_entry[13], 11'd0, shadow_entry[12:9], 7'd0, shadow_entry[8:0]};
+                end else if (word_active) begin
+                    read_value = {active_entry[13], 11'd0, active_entry[12:9], 7'd0, active_entry[8:0]};
+                end
+            end
+        endcase
+    end
+
+    // Answer the next cycle, or when the energy banks give the word
+    wire respond_now = (reg_req && !energy_read) || (energy_rd_req && energy_rd_ack);
+    wire response_clk;
+
+    clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (respond_now),
+        .test_enable (scan_en),
+        .gclk        (response_clk)
+    );
+
+    always @(posedge response_clk) begin
+        if (energy_rd_req) begin
+            reg_rdata <= energy_rd_data;
+            reg_err <= 1'b0;
+        end else begin
+            reg_rdata <= (reg_write || access_error) ? 32'd0 : read_value;
+            reg_err <= access_error;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reg_ack <= 1'b0;
+            energy_rd_req <= 1'b0;
+        end else begin
+            reg_ack <= respond_now;
+            if (reg_req) begin
+                assert (!energy_rd_req) else $error("reg_file: request while an energy read is pending");
+            end
+            if (energy_read) begin
+                energy_rd_req <= 1'b1;
+            end else if (energy_rd_ack) begin
+                energy_rd_req <= 1'b0;
+            end
+        end
+    end
+
+endmodule
