@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is a run that decided something. The record named in the last
+column gives its paths, diagnosis and fix. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and 250 ps setup uncertainty, before the
+clock tree with ideal clocks unless the stage says otherwise. Area is the
+standard-cell area without fill. Utilization counts cells and macros over
+the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - synth-f4
+     - synthesis, FINGERS 4
+     - 0.14 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 37,200
+     - 538,343
+     - :doc:`first-synthesis`
+   * - synth-f3
+     - synthesis, FINGERS 3
+     - 0.11 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 34,221
+     - not recorded
+     - :doc:`first-synthesis`
+   * - synth-f2
+     - synthesis, FINGERS 2
+     - 0.06 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 31,124
+     - not recorded
+     - :doc:`first-synthesis`
+   * - place-1
+     - global placement, scan stitched, FINGERS 4
+     - +0.604
+     - 0
+     - -0.680 (ideal clocks)
+     - not run
+     - not run
+     - 42,673
+     - 645,373
+     - :doc:`first-synthesis`
