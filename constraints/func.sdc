@@ -35,12 +35,17 @@ set_output_delay {*}$on_clk -max 4.4 $sym_out
 set_output_delay {*}$on_clk -min 0.0 $sym_out
 
 # Register interface
-set apb_in [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
+set apb_in [get_ports {apb_sel apb_enable apb_write apb_addr[11] apb_addr[10] apb_addr[9] apb_addr[8] apb_addr[7] apb_addr[6] apb_addr[5] apb_addr[4] apb_addr[3] apb_addr[2] apb_wdata[*]}]
 set apb_out [get_ports {apb_rdata[*] apb_ready apb_slverr}]
 set_input_delay {*}$on_pclk -max 12.5 $apb_in
 set_input_delay {*}$on_pclk -min 0.0 $apb_in
 set_output_delay {*}$on_pclk -max 12.5 $apb_out
 set_output_delay {*}$on_pclk -min 0.0 $apb_out
+
+# The two low address bits reach no register, so they count from the clock itself: once the tree is built, a reference pin would make each bit an endpoint of its own
+set apb_unread [get_ports {apb_addr[0] apb_addr[1]}]
+set_input_delay -clock pclk -max 12.5 $apb_unread
+set_input_delay -clock pclk -min 0.0 $apb_unread
 
 # Scan ports
 source constraints/scan_ports.sdc
