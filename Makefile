@@ -18,6 +18,10 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/cells.tcl flow/views.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/outline.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/report.tcl $(CONSTRAINTS)
+CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl flow/trunk.tcl flow/report.tcl $(CONSTRAINTS)
+GROUTE_SCRIPTS := $(FLOW_COMMON) flow/groute.tcl flow/report.tcl $(CONSTRAINTS)
+ROUTE_SCRIPTS := $(FLOW_COMMON) flow/route.tcl flow/report.tcl $(CONSTRAINTS)
+FINAL := $(BUILD)/final
 
 export DESIGN_TOP DESIGN_MACROS THREADS
 export DESIGN_PARAMETERS := FINGERS=$(FINGERS)
@@ -29,14 +33,19 @@ export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: tools-check all synth floorplan place early check-floorplan equiv ci clean-flow FORCE
+.PHONY: tools-check all synth floorplan place cts groute route final early check-floorplan check-clocks check-layers \
+    check-final signoff equiv ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: final
 
 synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/floorplan.done $(BUILD)/floorplan.png
 place: $(BUILD)/place.done $(BUILD)/place.png
+cts: $(BUILD)/cts.done $(BUILD)/cts.png
+groute: $(BUILD)/groute.done $(BUILD)/groute.png
+route: $(BUILD)/route.done $(BUILD)/route.png
+final: $(FINAL)/$(DESIGN_TOP).gds $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v
 
 # Each stage has a key, the hash of what it reads. A key file changes only when its content does,
 # so a stage reruns after a real change and not after a touch.
@@ -69,6 +78,39 @@ $(BUILD)/place.done: $(BUILD)/place.key
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(BUILD)/place.log
 	@touch $@
 
+$(BUILD)/cts.key: $(BUILD)/place.done FORCE
+	$(call update_key,$(BUILD)/place.def $(CTS_SCRIPTS),)
+
+$(BUILD)/cts.done: $(BUILD)/cts.key
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log
+	@touch $@
+
+$(BUILD)/groute.key: $(BUILD)/cts.done FORCE
+	$(call update_key,$(BUILD)/cts.def $(GROUTE_SCRIPTS),)
+
+$(BUILD)/groute.done: $(BUILD)/groute.key
+	$(LAYOUT) flow/groute.tcl 2>&1 | tee $(BUILD)/groute.log
+	@touch $@
+
+$(BUILD)/route.key: $(BUILD)/groute.done FORCE
+	$(call update_key,$(BUILD)/groute.def $(BUILD)/groute.guide $(ROUTE_SCRIPTS),)
+
+$(BUILD)/route.done: $(BUILD)/route.key
+	$(LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
+	@touch $@
+
+# The routed block as sign-off reads it
+$(FINAL)/$(DESIGN_TOP).def: $(BUILD)/route.done
+	@mkdir -p $(FINAL)
+	cp $(BUILD)/route.def $@
+
+$(FINAL)/$(DESIGN_TOP).v: $(BUILD)/route.done
+	@mkdir -p $(FINAL)
+	cp $(BUILD)/route.v $@
+
+$(FINAL)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).def flow/gds.py
+	STREAM_DEF=$< STREAM_GDS=$@ $(STREAM) flow/gds.py 2>&1 | tee $(BUILD)/gds.log
+
 # Pictures of the saved stages
 $(BUILD)/%.png: $(BUILD)/%.done flow/image.tcl
 	IMAGE_DEF=$(BUILD)/$*.def IMAGE_PNG=$@ $(PICTURE) flow/image.tcl > $(BUILD)/$*.png.log 2>&1
@@ -85,6 +127,37 @@ check-floorplan: $(BUILD)/place.done
 	    echo "check: FAIL the damaged floorplan passed"; exit 1; fi
 	@grep "FAIL macro u_capture0_ram" $(BUILD)/check_damaged.log
 	@echo "check: the damaged floorplan was refused"
+
+# Clock insertion delay, skew, SRAM clock advance and SRAM hold at both corners. The placed block,
+# whose clocks reach the SRAMs with no advance, must be refused.
+check-clocks: $(FINAL)/$(DESIGN_TOP).def
+	for corner in slow fast; do \
+	    CHECK_CORNER=$$corner CHECK_DEF=$< $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/clocks_$$corner.log || exit 1; \
+	done
+	@echo "check: timing the placed block, whose SRAM clocks have no advance, which the check must refuse"
+	@if CHECK_CORNER=slow CHECK_ESTIMATE=1 CHECK_DEF=$(BUILD)/place.def $(LAYOUT) scripts/clock_report.tcl > $(BUILD)/clocks_placed.log 2>&1; then \
+	    echo "check: FAIL the placed block passed"; exit 1; fi
+	@grep "FAIL slow u_work0_ram.u_macro hold" $(BUILD)/clocks_placed.log
+	@echo "check: the placed block was refused"
+
+# TopMetal2 stays empty in the stream; a copy with two wide straps must be refused
+check-layers: $(FINAL)/$(DESIGN_TOP).gds
+	CHECK_GDS=$< $(STREAM) scripts/check_layers.py 2>&1 | tee $(BUILD)/layers.log
+	@if CHECK_DAMAGE=1 CHECK_GDS=$< $(STREAM) scripts/check_layers.py > $(BUILD)/layers_damaged.log 2>&1; then \
+	    echo "check: FAIL the damaged stream passed"; exit 1; fi
+	@grep "FAIL 1 places" $(BUILD)/layers_damaged.log
+	@echo "check: the damaged stream was refused"
+
+# Floorplan, utilization over the L and scan on the routed block
+check-final: $(FINAL)/$(DESIGN_TOP).def
+	CHECK_DEF=$< CHECK_LEF=$(BUILD)/place.lef $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_final.log
+
+# The whole run: every stage to the stream, sign-off at every corner and mode, then the project's own checks
+signoff: final
+	@status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory check-final check-clocks check-layers || status=1; \
+	exit $$status
 
 ci: place check-floorplan early equiv
 

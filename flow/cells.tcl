@@ -35,3 +35,5 @@ set cells_scan_map {
 set cells_scan_pins {data D scan_data SCD scan_enable SCE clock CLK output Q}
 
 set cells_fill {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+set cells_antenna_diode sg13g2_antennanp

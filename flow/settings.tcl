@@ -15,6 +15,7 @@ set strip_column_gap 30.0
 set strip_energy_gap 30.0
 set strip_lane_share 0.40
 set macro_halo 10.0
+set sram_pin_rows 20.0
 set notch_inset 0.5
 set row_least_width 110.0
 
@@ -39,3 +40,15 @@ foreach {variable name} {floor_utilization FLOOR_UTILIZATION place_density PLACE
         set $variable $::env($name)
     }
 }
+
+# Clock tree
+set cts_leaf_skew 0.06
+set cts_advance_least 0.8
+set cts_hold_margin 0.05
+set cts_hold_uncertainty 0.05
+set cts_pad_step 0.12
+set cts_balance_rounds 5
+
+# Routing stages
+set route_hold_margin 0.03
+set route_antenna_margin 10

@@ -46,11 +46,13 @@ proc flow_read_liberty {} {
     }
 }
 
-# Read the functional constraints and wire values
+# Read the functional constraints and wire values. The extraction rules make the estimates
+# foretell the routed wires, which the clock tree is balanced on.
 proc flow_read_constraints {} {
     global kit_platform cells_dont_use
     read_sdc constraints/func.sdc
     source $kit_platform/setRC.tcl
+    set_extraction_rules_file $kit_platform/rcx_patterns.rules
     set_dont_use $cells_dont_use
 }
 
@@ -103,4 +105,44 @@ proc flow_dbu {microns} {
 
 proc flow_um {dbu} {
     expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+# Read the slow and fast corner views
+proc flow_read_corners {} {
+    global design_macros
+    define_corners slow fast
+    foreach lib [view_libs slow_1p08V_125C slow_1p08V_125C $design_macros] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [view_libs fast_1p32V_m40C fast_1p32V_m55C $design_macros] {
+        read_liberty -corner fast $lib
+    }
+}
+
+# Block the rows along each SRAM's pin edge while hold is repaired, so that no delay cell lands there
+proc flow_guard_pin_rows {depth} {
+    set block [ord::get_db_block]
+    set guards {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set pin_y [[[$inst findITerm A_CLK] getBBox] yMin]
+        if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
+            set y1 [expr {[$box yMin] - [flow_dbu $depth]}]
+            set y2 [$box yMin]
+        } else {
+            set y1 [$box yMax]
+            set y2 [expr {[$box yMax] + [flow_dbu $depth]}]
+        }
+        lappend guards [odb::dbBlockage_create $block [$box xMin] $y1 [$box xMax] $y2]
+    }
+    return $guards
+}
+
+proc flow_release_pin_rows {guards} {
+    foreach guard $guards {
+        odb::dbBlockage_destroy $guard
+    }
 }

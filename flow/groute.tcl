@@ -1,0 +1,61 @@
+# Global routing stage
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/report.tcl
+source $build_dir/outline.tcl
+
+flow_step "read the clock tree stage at both corners"
+flow_read_kit
+flow_read_corners
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+flow_read_constraints
+flow_routing_setup_layers
+
+flow_step "route globally"
+file mkdir $build_dir/reports
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+
+flow_step "time on the global routes"
+estimate_parasitics -global_routing
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "flow: global routes give setup %.3f ns and hold %.3f ns" $setup_slack $hold_slack]
+
+# Repair on the routes only what they broke, then route the touched nets again
+if {$setup_slack < 0 || $hold_slack < 0} {
+    flow_step "repair on the global routes"
+    global_route -start_incremental
+    set guards [flow_guard_pin_rows $sram_pin_rows]
+    repair_timing -hold -hold_margin $route_hold_margin
+    repair_timing -setup -setup_margin 0
+    detailed_placement
+    flow_release_pin_rows $guards
+    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+    estimate_parasitics -global_routing
+}
+
+flow_step "report timing on the global routes"
+set setup_faults [report_stage groute]
+if {$setup_faults ne ""} {
+    puts $setup_faults
+    flow_fail "the constraints leave endpoints or clocks open"
+}
+
+flow_step "repair antennas on the global routes"
+set diodes [repair_antennas $cells_antenna_diode -ratio_margin $route_antenna_margin]
+puts "flow: [llength $diodes] antenna diodes"
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_antenna.rpt
+
+# Plain fill cells only: decap cells break the kit's Metal1 spacing rule M1.b
+flow_step "fill the rows"
+filler_placement $cells_fill
+global_connect
+check_placement -verbose
+
+flow_step "save"
+flow_save groute
+write_guides $build_dir/groute.guide
+flow_step "done"

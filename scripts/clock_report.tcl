@@ -1,0 +1,177 @@
+# Clock tree and SRAM hold report
+
+source flow/settings.tcl
+source flow/cells.tcl
+source flow/views.tcl
+
+set corner $::env(CHECK_CORNER)
+set target_advance_least [dict get {slow 0.8 fast 0.0} $corner]
+set target_pin_row_depth $sram_pin_rows
+
+set failures 0
+set checks 0
+
+proc check {name ok detail} {
+    global failures checks corner
+    incr checks
+    if {$ok} {
+        puts "clocks: PASS $corner $name: $detail"
+    } else {
+        puts "clocks: FAIL $corner $name: $detail"
+        incr failures
+    }
+}
+
+proc um {dbu} {
+    expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+# Rising clock arrival at a pin, late or early, in ns
+proc arrival {pin min_max} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
+    if {$path eq "NULL"} {
+        return ""
+    }
+    sta::time_sta_ui [$path arrival]
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Read the layout at one corner with extracted wires
+set def $::env(CHECK_DEF)
+set corner_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set corner_macro [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+puts "clocks: reading $def at the $corner corner"
+read_lef [view_tech_lef]
+foreach lef [view_lefs $::env(DESIGN_MACROS)] {
+    read_lef $lef
+}
+foreach lib [view_libs $corner_lib $corner_macro $::env(DESIGN_MACROS)] {
+    read_liberty $lib
+}
+read_def $def
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source $platform/setRC.tcl
+if {[info exists ::env(CHECK_ESTIMATE)]} {
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
+set block [ord::get_db_block]
+
+# Insertion delay and skew at the registers of each clock
+set register_mean {}
+foreach clock {clk pclk} {
+    set late {}
+    set early {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            continue
+        }
+        set value [arrival $pin max]
+        if {$value ne ""} {
+            lappend late $value
+            lappend early [arrival $pin min]
+        }
+    }
+    check "$clock registers" [expr {[llength $late] > 0}] "[llength $late] register clock pins timed"
+    if {![llength $late]} {
+        continue
+    }
+    set lowest [tcl::mathfunc::min {*}$early]
+    set highest [tcl::mathfunc::max {*}$late]
+    dict set register_mean $clock [mean $late]
+    puts [format "clocks: %s %s registers, insertion delay %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+        $corner $clock $lowest $highest [mean $late] [expr {$highest - $lowest}]]
+}
+
+# Insertion delay and advance at each SRAM clock pin
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+check "SRAMs" [expr {[llength $macros] == 9}] "[llength $macros] SRAMs found"
+set sram_arrivals {}
+foreach inst $macros {
+    set name [$inst getName]
+    set pin [get_pins $name/A_CLK]
+    set late [arrival $pin max]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$late eq "" || ![dict exists $register_mean clk]} {
+        check "$name clock" 0 "no clock arrives"
+        continue
+    }
+    lappend sram_arrivals $late
+    set advance [expr {[dict get $register_mean clk] - $late}]
+    check "$name advance" [expr {$advance >= $target_advance_least}] \
+        [format "clock at %.3f ns, slew %.3f ns, %.3f ns ahead of the registers' mean (least %.1f)" \
+            $late $slew $advance $target_advance_least]
+}
+if {[llength $sram_arrivals]} {
+    puts [format "clocks: %s SRAM clock pins, insertion delay %.3f to %.3f ns, skew %.3f ns" $corner \
+        [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] \
+        [expr {[tcl::mathfunc::max {*}$sram_arrivals] - [tcl::mathfunc::min {*}$sram_arrivals]}]]
+}
+
+# Hold to every data-in and address pin of each SRAM
+puts [format "clocks: %-24s %6s %6s %10s %10s" SRAM pins timed "worst ns" violators]
+set violators_total 0
+foreach inst $macros {
+    set name [$inst getName]
+    set pins [get_pins "$name/A_DIN* $name/A_ADDR*"]
+    set timed 0
+    set worst 1e30
+    set violators 0
+    foreach pin $pins {
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || abs($slack) > 1e29} {
+            continue
+        }
+        incr timed
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+            incr violators
+        }
+    }
+    incr violators_total $violators
+    puts [format "clocks: %-24s %6d %6d %10.3f %10d" $name [llength $pins] $timed $worst $violators]
+    check "$name hold" [expr {$timed == [llength $pins] && $violators == 0}] \
+        "$timed of [llength $pins] data-in and address pins timed, $violators miss hold"
+}
+puts "clocks: $corner $violators_total SRAM data-in and address pins miss hold"
+
+# Delay cells in the rows along each SRAM's pin edge
+set delay_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $cells_delay} {
+        lappend delay_cells $inst
+    }
+}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set lx [um [$box xMin]]
+    set ux [um [$box xMax]]
+    set pin_y [um [[[$inst findITerm A_CLK] getBBox] yMin]]
+    set south [expr {abs($pin_y - [um [$box yMin]]) < abs($pin_y - [um [$box yMax]])}]
+    set edge [expr {$south ? [um [$box yMin]] : [um [$box yMax]]}]
+    set found 0
+    foreach cell $delay_cells {
+        set cell_box [$cell getBBox]
+        set x [um [$cell_box xMin]]
+        set y [expr {$south ? $edge - [um [$cell_box yMax]] : [um [$cell_box yMin]] - $edge}]
+        if {$x >= $lx && $x <= $ux && $y >= 0 && $y <= $target_pin_row_depth} {
+            incr found
+        }
+    }
+    check "[$inst getName] pin rows" [expr {$found == 0}] \
+        "$found delay cells within $target_pin_row_depth um of the pin edge"
+}
+
+puts "clocks: $corner [expr {$checks - $failures}] passed, $failures failed"
+exit [expr {$failures ? 1 : 0}]
