@@ -40,3 +40,6 @@ tools-check:
 	    command -v $$tool >/dev/null || { echo "tools: $$tool is missing"; exit 1; }; \
 	    echo "tools: $$($$tool --version 2>&1 | head -1)"; \
 	done
+
+# Layout stream and its checks, in KLayout
+STREAM = klayout -zz -r
