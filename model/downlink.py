@@ -1,0 +1,171 @@
+# WCDMA downlink stimulus
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+import ovsf_rake as rake
+
+PILOT = "pilot"
+BROADCAST = "broadcast"
+DATA = "data"
+
+# Fixed broadcast symbols of a slot, QPSK points as (I, Q) signs
+BROADCAST_PATTERN = [(1, 1), (1, -1), (-1, -1), (1, 1), (-1, 1), (1, -1), (-1, 1), (-1, -1), (1, 1)]
+
+
+@dataclass
+class Channel:
+    kind: str
+    sf: int
+    code: int
+    amplitude: float
+    start_chip: int = None
+    stop_chip: int = None
+
+    @property
+    def stage(self):
+        return self.sf.bit_length() - 1
+
+
+@dataclass
+class Path:
+    delay: int
+    gain: complex
+
+
+@dataclass
+class Stream:
+    samples: np.ndarray
+    strobes: np.ndarray
+    first_strobe: int
+    first_slot: int
+    symbols: dict = field(default_factory=dict)
+
+    def slot_start(self, slot_count):
+        """Sample of the strobe of the slot `slot_count` slots after the
+        first one."""
+        return self.first_strobe + rake.SAMPLES_PER_SLOT * slot_count
+
+    def block_symbols(self, channel, sf, first_chip):
+        """Symbols of a channel sent in the 512 chips from `first_chip`,
+        counted from chip 0 of the first strobe's slot."""
+        slot_count, chip = divmod(first_chip, rake.CHIPS_PER_SLOT)
+        return self.symbols[channel][slot_count][chip // sf:(chip + rake.BLOCK_CHIPS) // sf]
+
+
+def ovsf(sf, code):
+    """OVSF code C(sf, code) as +1/-1, in the standard's numbering."""
+    chips = np.ones(1, dtype=np.int64)
+    stage = sf.bit_length() - 1
+    for level in range(stage - 1, -1, -1):
+        sign = -1 if (code >> level) & 1 else 1
+        chips = np.concatenate([chips, sign * chips])
+    return chips
+
+
+def channel_symbols(channel, frame_slot, rng):
+    """Complex symbols of one slot of a channel."""
+    count = rake.CHIPS_PER_SLOT // channel.sf
+    if channel.kind == PILOT:
+        return np.full(count, 1 + 1j)
+    if channel.kind == BROADCAST:
+        # Silent while the synchronization channel takes the first 256 chips
+        symbols = np.zeros(count, dtype=complex)
+        for n in range(1, count):
+            i, q = BROADCAST_PATTERN[(n - 1 + frame_slot) % len(BROADCAST_PATTERN)]
+            symbols[n] = i + 1j * q
+        return symbols
+    bits = rng.integers(0, 2, size=(count, 2))
+    return (1 - 2 * bits[:, 0]) + 1j * (1 - 2 * bits[:, 1])
+
+
+def channel_on(channel, slot_count):
+    """1 for the chips of a slot in which the channel is on. Chips count from
+    chip 0 of the first strobe's slot."""
+    chip = slot_count * rake.CHIPS_PER_SLOT + np.arange(rake.CHIPS_PER_SLOT)
+    on = np.ones(rake.CHIPS_PER_SLOT)
+    if channel.start_chip is not None:
+        on[chip < channel.start_chip] = 0
+    if channel.stop_chip is not None:
+        on[chip >= channel.stop_chip] = 0
+    return on
+
+
+def make_stream(code, channels, paths, noise, sample_count, first_strobe, first_slot=0, seed=1):
+    """Received samples of a downlink with strobes.
+
+    The strobe of the first slot, number `first_slot`, is at sample
+    `first_strobe`, and chip c of a slot leaves the base station at samples
+    strobe + 2c and 2c + 1. Path delays are in half chips.
+    """
+    rng = np.random.default_rng(seed)
+    bit_i, bit_q = rake.gold_chips(code)
+    scrambling = (1 - 2 * bit_i.astype(np.int64)) + 1j * (1 - 2 * bit_q.astype(np.int64))
+
+    # Slots that cover the stream and the longest path before it
+    first_count = -((first_strobe + 255) // rake.SAMPLES_PER_SLOT + 1)
+    origin = first_strobe + first_count * rake.SAMPLES_PER_SLOT
+    last_count = first_count + (sample_count - origin + rake.SAMPLES_PER_SLOT - 1) // rake.SAMPLES_PER_SLOT
+    codes = {(c.sf, c.code): ovsf(c.sf, c.code) for c in channels}
+    chips = []
+    symbols = {n: {} for n in range(len(channels))}
+    for slot_count in range(first_count, last_count):
+        frame_slot = (first_slot + slot_count) % rake.SLOTS_PER_FRAME
+        slot_chips = np.zeros(rake.CHIPS_PER_SLOT, dtype=complex)
+        for n, channel in enumerate(channels):
+            on = channel_on(channel, slot_count)
+            slot_symbols = channel_symbols(channel, frame_slot, rng) * on[::channel.sf]
+            symbols[n][slot_count] = slot_symbols
+            spread = np.repeat(slot_symbols, channel.sf) * np.tile(codes[(channel.sf, channel.code)],
+                                                                  len(slot_symbols))
+            slot_chips += channel.amplitude * spread
+        start = rake.CHIPS_PER_SLOT * frame_slot
+        chips.append(slot_chips * scrambling[start:start + rake.CHIPS_PER_SLOT])
+    transmitted = np.repeat(np.concatenate(chips), 2)
+
+    # Sum the paths and add noise
+    received = np.zeros(sample_count, dtype=complex)
+    index = np.arange(sample_count)
+    for path in paths:
+        received += path.gain * transmitted[index - path.delay - origin]
+    received += noise * (rng.standard_normal(sample_count) + 1j * rng.standard_normal(sample_count))
+
+    samples = np.stack([np.round(received.real), np.round(received.imag)], axis=1)
+    samples = np.clip(samples, -128, 127).astype(np.int64)
+
+    strobes = np.zeros(sample_count, dtype=np.int64)
+    for slot_count in range(0, last_count):
+        position = first_strobe + slot_count * rake.SAMPLES_PER_SLOT
+        if position < sample_count:
+            frame_slot = (first_slot + slot_count) % rake.SLOTS_PER_FRAME
+            strobes[position] = rake.STROBE_FRAME if frame_slot == 0 else rake.STROBE_SLOT
+    return Stream(samples=samples, strobes=strobes, first_strobe=first_strobe, first_slot=first_slot,
+                  symbols=symbols)
+
+
+def standard_channels(data, pilot=10.2, broadcast=8.0):
+    """CPICH and P-CCPCH at their fixed codes, and data channels given as
+    (sf, code, amplitude)."""
+    channels = [Channel(PILOT, 256, 0, pilot), Channel(BROADCAST, 256, 1, broadcast)]
+    channels += [Channel(DATA, sf, code, amplitude) for sf, code, amplitude in data]
+    return channels
+
+
+# Three paths, with finger 3 on the second half chip of the strongest one.
+# A finger on no path adds the whole received power to every node energy,
+# which hides the silent sibling that the scheduler looks for.
+STANDARD_PATHS = [Path(10, 1.0), Path(47, 0.35 * np.exp(1.2j)), Path(130, 0.25 * np.exp(-2.0j))]
+STANDARD_DELAYS = [10, 47, 130, 11]
+STANDARD_NOISE = 3.0
+STANDARD_DATA = [(32, 7, 17.0), (64, 20, 12.8), (128, 5, 12.8)]
+STANDARD_BLOCK_THRESHOLD = 30000
+
+
+def expected_pick(sf, code, window, evidence=8):
+    """Node at which the rule should find a random-data channel: its own,
+    or the ancestor at the deepest stage whose parent sees N pairs."""
+    stage = sf.bit_length() - 1
+    deepest = max(k for k in range(2, rake.STAGES + 1) if window << (rake.STAGES - k) >= evidence)
+    pick = min(stage, deepest)
+    return pick, code >> (stage - pick)
