@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/trunk.tcl
+source $flow_dir/scan.tcl
 source $flow_dir/report.tcl
 source $build_dir/outline.tcl
 
@@ -34,6 +35,10 @@ set leaf_nets [concat $register_heads $gate_heads [trunk_gated_nets] pclk]
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size $trunk_fanout_most \
     -buf_list $trunk_leaf_cells -max_skew $cts_leaf_skew -apply_ndr none
 
+flow_step "split clock nets over the fanout limit"
+trunk_split_fanout
+detailed_placement
+
 flow_step "tap the SRAM clocks from the trunk"
 trunk_tap_srams $nodes $trunk_nets [dict get $clk_loads srams]
 
@@ -49,6 +54,7 @@ flow_step "balance the feeds against the SRAM taps"
 trunk_balance $register_heads [dict get $clk_loads srams] $advance
 
 flow_step "repair hold at both corners, then setup"
+trunk_freeze $trunk_nets
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 set guards [flow_guard_pin_rows $sram_pin_rows]

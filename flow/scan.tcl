@@ -281,7 +281,7 @@ proc scan_buffer_tree {port buffer} {
             }
             set count [llength $cluster]
             set inst [odb::dbInst_create $block $master "${port}_tree_$made"]
-            set branch [odb::dbNet_create $block "${port}_tree_$made"]
+            set branch [odb::dbNet_create $block "${port}_branch_$made"]
             foreach iterm $cluster {
                 $iterm disconnect
                 $iterm connect $branch

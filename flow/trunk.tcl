@@ -98,9 +98,8 @@ proc trunk_build {port nodes} {
     foreach node $nodes {
         lassign $node name parent x y
         set net [trunk_net "${port}_trunk_$name"]
-        trunk_buffer "${port}_trunk_$name" $trunk_cell $x $y [dict get $nets $parent] $net
-        set_dont_touch "${port}_trunk_$name"
-        set_dont_touch [$net getName]
+        trunk_buffer "${port}_trunk_${name}_buffer" $trunk_cell $x $y [dict get $nets $parent] $net
+        set_dont_touch "${port}_trunk_${name}_buffer"
         dict set nets $name $net
         puts [format "flow: trunk %-16s at %7.1f %7.1f from %s" $name $x $y [expr {$parent eq "" ? $port : $parent}]]
     }
@@ -159,7 +158,8 @@ proc trunk_nearest {nodes iterm {stage 0.0}} {
     return $best
 }
 
-# Hang pins of one kind on a head buffer at their nearest trunk node; returns the heads' nets
+# Hang pins of one kind on a head buffer at their nearest trunk node; returns the heads' nets,
+# each named as its buffer without the suffix _buffer
 proc trunk_heads {port nodes nets kind iterms {stage 0.0}} {
     global trunk_head_cell
     set groups {}
@@ -174,7 +174,7 @@ proc trunk_heads {port nodes nets kind iterms {stage 0.0}} {
         }
         set head "${port}_${kind}_$name"
         set net [trunk_net $head]
-        trunk_buffer $head $trunk_head_cell $x [expr {$y + 3.78}] [dict get $nets $name] $net
+        trunk_buffer ${head}_buffer $trunk_head_cell $x [expr {$y + 3.78}] [dict get $nets $name] $net
         foreach iterm [dict get $groups $name] {
             $iterm connect $net
         }
@@ -238,7 +238,8 @@ proc trunk_clock_input {inst} {
 }
 
 # Group the register clock pins by the feed that they hang from, a head or a clock gate
-proc trunk_feeds {heads} {
+proc trunk_feeds {head_nets} {
+    set heads [lmap net $head_nets {string cat $net _buffer}]
     set feeds {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set inst [sta::sta_to_db_inst [$pin instance]]
@@ -291,9 +292,9 @@ proc trunk_pad {feed count} {
     set input [trunk_clock_input $inst]
     lassign [$input getAvgXY] found x y
     for {set i 0} {$i < $count} {incr i} {
-        set name [string map {\\ {} [ _ ] _ . _} $feed]
+        set name [string map {\\ {} [ _ ] _ . _} [string map {_buffer {}} $feed]]
         insert_buffer -buffer_cell $trunk_pad_cell -load_pins [list [get_full_name [sta::db_to_sta_pin $input]]] \
-            -location [list [flow_um $x] [flow_um $y]] -buffer_name "${name}_pad" -net_name "${name}_pad"
+            -location [list [flow_um $x] [flow_um $y]] -buffer_name "${name}_pad" -net_name "${name}_padded"
         set input [trunk_clock_input [trunk_driver [$input getNet]]]
     }
 }
@@ -386,4 +387,52 @@ proc trunk_balance {heads srams advance} {
     set latency [trunk_feed_latency $feeds]
     puts [format "flow: feeds end at %.3f to %.3f ns against %.3f ns" \
         [tcl::mathfunc::min {*}[dict values $latency]] [tcl::mathfunc::max {*}[dict values $latency]] $target]
+}
+
+# Split every clock net that drives more than the fanout limit into groups under new buffers;
+# the tree builder leaves a net of ten loads or fewer as it is
+proc trunk_split_fanout {} {
+    global trunk_fanout_most trunk_head_cell
+    set split 0
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [trunk_driver $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        if {[$net getSigType] ne "CLOCK" && ![string match *gcp* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] <= $trunk_fanout_most} {
+            continue
+        }
+        set name [string map {\\ {} [ _ ] _ . _} [$net getName]]
+        foreach group [scan_clusters $loads $trunk_fanout_most] {
+            set x 0
+            set y 0
+            foreach iterm $group {
+                lassign [$iterm getAvgXY] found load_x load_y
+                incr x $load_x
+                incr y $load_y
+            }
+            set pins [lmap iterm $group {get_full_name [sta::db_to_sta_pin $iterm]}]
+            insert_buffer -buffer_cell $trunk_head_cell -load_pins $pins -buffer_name "${name}_split" -net_name "${name}_group" \
+                -location [list [flow_um [expr {$x / [llength $group]}]] [flow_um [expr {$y / [llength $group]}]]]
+        }
+        puts "flow: [$net getName] drove [llength $loads] pins and now drives groups of $trunk_fanout_most at most"
+        incr split
+    }
+    puts "flow: $split clock nets split for fanout"
+}
+
+# Keep the trunk's nets as they are through the repairs
+proc trunk_freeze {nets} {
+    foreach net [dict values $nets] {
+        set_dont_touch [$net getName]
+    }
 }
