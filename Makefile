@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 REVISION ?= base
 THREADS ?= 8
-FINGERS ?= 4
+FINGERS ?= 3
 DESIGN := designs/ovsf_rake_$(REVISION).json
 BUILD := build/flow/$(REVISION)
 

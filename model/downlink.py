@@ -152,11 +152,12 @@ def standard_channels(data, pilot=10.2, broadcast=8.0):
     return channels
 
 
-# Three paths, with finger 3 on the second half chip of the strongest one.
-# A finger on no path adds the whole received power to every node energy,
-# which hides the silent sibling that the scheduler looks for.
+# Three paths. Fingers 0 and 1 take both half chips of the strongest path and
+# finger 2 the second path, so a block with three fingers leaves the weakest
+# one out. A finger on a weak path adds nearly the whole received power to
+# every node energy, which hides the silent sibling that the scheduler looks for.
 STANDARD_PATHS = [Path(10, 1.0), Path(47, 0.35 * np.exp(1.2j)), Path(130, 0.25 * np.exp(-2.0j))]
-STANDARD_DELAYS = [10, 47, 130, 11]
+STANDARD_DELAYS = [10, 11, 47, 130]
 STANDARD_NOISE = 3.0
 STANDARD_DATA = [(32, 7, 17.0), (64, 20, 12.8), (128, 5, 12.8)]
 STANDARD_BLOCK_THRESHOLD = 30000

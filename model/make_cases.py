@@ -148,7 +148,7 @@ def case_delays():
         (block_start(1) + 300, 2, 1),
         (block_start(3) + 200, 1, 128),
         (block_start(3) + 600, 1, 0),
-        (block_start(5), 3, 255),
+        (block_start(5), 2, 255),
         (block_start(6) + 400, 0, 255),
     ]
     script = Script()
@@ -270,7 +270,7 @@ def check_case(case, result):
             raise AssertionError(f"first block taken at sample {result.boundaries[0]}")
     if case.name == "delays":
         restarts = [(block.index, block.restarted) for block in result.blocks if block.restarted]
-        if restarts != [(0, [0, 1, 2, 3]), (2, [2]), (4, [1]), (6, [3]), (7, [0])]:
+        if restarts != [(0, [0, 1, 2]), (2, [2]), (4, [1]), (6, [2]), (7, [0])]:
             raise AssertionError(f"restarts {restarts}")
 
 

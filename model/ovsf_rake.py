@@ -14,6 +14,7 @@ BLOCK_SAMPLES = 1024
 BLOCK_CHIPS = 512
 STAGES = 9
 NODES = 1020
+FINGERS = 3
 ENERGY_MAX = 2**32 - 1
 LIST_ENTRIES = 16
 GOLD_Q_OFFSET = 131072
@@ -412,7 +413,7 @@ class Rake:
     of capture, that the FHT does not take.
     """
 
-    def __init__(self, fingers=4, keep_stages=False):
+    def __init__(self, fingers=FINGERS, keep_stages=False):
         if not 2 <= fingers <= 4:
             raise ValueError("fingers must be 2 to 4")
         self.fingers = fingers
@@ -712,5 +713,5 @@ class Rake:
                 raise TimingError(f"write to 0x{address:03X} at sample {index} meets the scheduler start")
 
 
-def run(samples, strobes, delay_updates=(), writes=(), discards=(), fingers=4, keep_stages=False):
+def run(samples, strobes, delay_updates=(), writes=(), discards=(), fingers=FINGERS, keep_stages=False):
     return Rake(fingers=fingers, keep_stages=keep_stages).run(samples, strobes, delay_updates, writes, discards)

@@ -1,7 +1,7 @@
 // OVSF despreader and rake combiner
 
 module ovsf_rake #(
-    parameter FINGERS = 4
+    parameter FINGERS = 3
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -30,12 +30,13 @@ def setup(extra=()):
             (0, rake.COMMIT, 1)] + list(extra) + [(0, rake.CTRL, CTRL)]
 
 
+# Run the model with four fingers, the largest setting
 class EstimatorTest(unittest.TestCase):
     def test_pilot_gives_the_path_gain(self):
         gain = 0.8 * np.exp(0.9j)
         channels = [dl.Channel(dl.PILOT, 256, 0, 20.0)]
         data = dl.make_stream(8176, channels, [dl.Path(33, gain)], 0.0, block_start(3) + 200, FRAME, seed=501)
-        result = rake.run(data.samples, data.strobes, [(1, 0, 33), (2, 1, 34)], setup())
+        result = rake.run(data.samples, data.strobes, [(1, 0, 33), (2, 1, 34)], setup(), fingers=4)
         expected = 256 * 20.0 * gain
         for finger in (0, 1):
             weight = complex(*result.blocks[2].weights[finger])
@@ -48,7 +49,7 @@ class EstimatorTest(unittest.TestCase):
         data = antiphase_stream(8, seed=502, noise=6.0)
         updates = [(1, 0, 0), (2, 1, 255), (3, 2, 100), (4, 3, 180),
                    (block_start(2) + 300, 1, 0), (block_start(4) + 300, 3, 255), (block_start(5) + 300, 3, 255)]
-        result = rake.Rake(keep_stages=True).run(data.samples, data.strobes, updates, setup())
+        result = rake.Rake(fingers=4, keep_stages=True).run(data.samples, data.strobes, updates, setup())
 
         # Restart on a move or the first block, IIR of a quarter, valid after both pilots
         estimate = [None] * 4
@@ -75,7 +76,7 @@ class EstimatorTest(unittest.TestCase):
     def test_moved_finger_does_not_cancel(self):
         data = antiphase_stream(6, seed=503)
         updates = [(1, 0, 0), (2, 1, 255), (3, 2, 100), (4, 3, 180), (block_start(3) + 300, 1, 0)]
-        result = rake.Rake(keep_stages=True).run(data.samples, data.strobes, updates, setup())
+        result = rake.Rake(fingers=4, keep_stages=True).run(data.samples, data.strobes, updates, setup())
         moved = result.blocks[4]
         self.assertEqual(moved.restarted, [1])
         self.assertEqual(moved.weights[1].tolist(), [0, 0])
@@ -104,7 +105,7 @@ class CombinerTest(unittest.TestCase):
         data = antiphase_stream(4, seed=504)
         updates = [(1, 0, 0), (2, 1, 255)]
         writes = setup() + [(block_start(2) + 500, rake.COMB_SHIFT, 4)]
-        result = rake.Rake(keep_stages=True).run(data.samples, data.strobes, updates, writes)
+        result = rake.Rake(fingers=4, keep_stages=True).run(data.samples, data.strobes, updates, writes)
         self.assertEqual([b.comb_shift for b in result.blocks], [9, 9, 4, 4])
         for block in result.blocks:
             codes = [s for s in block.symbols if s.tag == 2]
@@ -118,7 +119,7 @@ class CombinerTest(unittest.TestCase):
         writes = [(0, rake.CODE, 8176)]
         writes += [(0, rake.SHADOW_BASE + 4 * (2 + n), rake.entry_word(*e)) for n, e in enumerate(entries)]
         writes += [(0, rake.COMMIT, 1), (0, rake.CTRL, CTRL | rake.CTRL_PCCPCH_EN)]
-        result = rake.run(data.samples, data.strobes, [(1, 0, 0)], writes)
+        result = rake.run(data.samples, data.strobes, [(1, 0, 0)], writes, fingers=4)
         order = [s.tag for s in result.symbols]
         stage_of = {2: 9, 3: 4, 4: 8, 6: 2, 0: 8, 1: 8}
         code_of = {2: 300, 3: 9, 4: 2, 6: 1, 0: 0, 1: 1}

@@ -13,7 +13,10 @@ import ovsf_rake as rake
 
 FRAME = 100
 CTRL = rake.CTRL_RUN | rake.CTRL_CPICH_EN | rake.CTRL_PCCPCH_EN
-UPDATES = [(1 + finger, finger, delay) for finger, delay in enumerate(dl.STANDARD_DELAYS)]
+# Run the model with four fingers, the largest setting, so that every finger
+# field of the capture word is exercised
+DELAYS = [10, 47, 130, 11]
+UPDATES = [(1 + finger, finger, delay) for finger, delay in enumerate(DELAYS)]
 LIST_A = [(5, 7), (6, 20), (7, 5)]
 LIST_B = [(6, 20), (4, 9), (8, 77)]
 
@@ -60,7 +63,7 @@ class FrameReferenceTest(unittest.TestCase):
         self.assertEqual(int(data.strobes[FRAME]), rake.STROBE_SLOT)
         self.assertEqual(int(data.strobes[frame]), rake.STROBE_FRAME)
 
-        result = rake.run(data.samples, data.strobes, UPDATES, setup(LIST_A))
+        result = rake.run(data.samples, data.strobes, UPDATES, setup(LIST_A), fingers=4)
         self.assertEqual(result.blocks[0].capture_start, frame + rake.ALIGN_DELAY)
         self.assertEqual(result.boundaries, [block_start(b, frame) for b in range(1, 5)])
         errors, total = decision_errors(result, data, 2, 32, 2, 8 * rake.CHIPS_PER_SLOT, {1, 2, 3})
@@ -71,7 +74,7 @@ class FrameReferenceTest(unittest.TestCase):
         # Taken as slot 0, the first slot strobe runs the code out of phase
         strobes = data.strobes.copy()
         strobes[FRAME] = rake.STROBE_FRAME
-        result = rake.run(data.samples, strobes, UPDATES, setup(LIST_A))
+        result = rake.run(data.samples, strobes, UPDATES, setup(LIST_A), fingers=4)
         self.assertEqual(result.blocks[0].capture_start, FRAME + rake.ALIGN_DELAY)
         errors, total = decision_errors(result, data, 2, 32, 2, 0, {1, 2, 3})
         print(f"frame: slot 7 taken as slot 0, {errors} of {total} decisions wrong", flush=True)
@@ -79,12 +82,12 @@ class FrameReferenceTest(unittest.TestCase):
 
     def test_nothing_runs_before_run_and_frame(self):
         data = stream(3, seed=402)
-        result = rake.run(data.samples, data.strobes, UPDATES, setup(LIST_A, ctrl=0))
+        result = rake.run(data.samples, data.strobes, UPDATES, setup(LIST_A, ctrl=0), fingers=4)
         self.assertEqual(result.blocks, [])
 
         # RUN set after the frame strobe waits for the next frame strobe
         writes = setup(LIST_A, ctrl=0) + [(FRAME + 500, rake.CTRL, CTRL)]
-        result = rake.run(data.samples, data.strobes, UPDATES, writes)
+        result = rake.run(data.samples, data.strobes, UPDATES, writes, fingers=4)
         self.assertEqual(result.blocks, [])
 
     def test_run_cleared_and_set_again(self):
@@ -92,7 +95,7 @@ class FrameReferenceTest(unittest.TestCase):
         data = dl.make_stream(592, dl.standard_channels(dl.STANDARD_DATA), dl.STANDARD_PATHS, dl.STANDARD_NOISE,
                               block_start(3, second_frame) + 200, FRAME, seed=403)
         writes = setup(LIST_A) + [(block_start(2) + 300, rake.CTRL, 0), (block_start(10) + 300, rake.CTRL, CTRL)]
-        result = rake.run(data.samples, data.strobes, UPDATES, writes)
+        result = rake.run(data.samples, data.strobes, UPDATES, writes, fingers=4)
         print(f"frame: RUN cleared in block 2, set again, boundaries {result.boundaries}", flush=True)
         self.assertEqual(result.boundaries, [block_start(b) for b in (1, 2, 3)]
                          + [block_start(b, second_frame) for b in (1, 2, 3)])
@@ -105,12 +108,12 @@ class FrameReferenceTest(unittest.TestCase):
         frame = FRAME + rake.SAMPLES_PER_SLOT
         # Code 8,191 takes 8,192 cycles, 512 samples, to load
         writes = [(0, rake.CODE, 8191), (frame - 600, rake.CTRL, CTRL)]
-        self.assertEqual(len(rake.run(data.samples, data.strobes, UPDATES, writes).blocks), 2)
+        self.assertEqual(len(rake.run(data.samples, data.strobes, UPDATES, writes, fingers=4).blocks), 2)
         writes = [(0, rake.CODE, 8191), (frame - 300, rake.CTRL, CTRL)]
-        self.assertEqual(len(rake.run(data.samples, data.strobes, UPDATES, writes).blocks), 0)
+        self.assertEqual(len(rake.run(data.samples, data.strobes, UPDATES, writes, fingers=4).blocks), 0)
         writes = [(0, rake.CODE, 8191), (frame - 514, rake.CTRL, CTRL)]
         with self.assertRaises(rake.TimingError):
-            rake.run(data.samples, data.strobes, UPDATES, writes)
+            rake.run(data.samples, data.strobes, UPDATES, writes, fingers=4)
 
 
 class DiscardTest(unittest.TestCase):
@@ -119,9 +122,9 @@ class DiscardTest(unittest.TestCase):
         writes = setup(LIST_A, extra=[(0, rake.WINDOW, 2)])
         writes += [(block_start(3) + 200, rake.SHADOW_BASE + 8, rake.entry_word(4, 9)),
                    (block_start(3) + 300, rake.COMMIT, 1)]
-        model = rake.Rake(keep_stages=True)
+        model = rake.Rake(fingers=4, keep_stages=True)
         whole = model.run(data.samples, data.strobes, UPDATES, writes)
-        model = rake.Rake(keep_stages=True)
+        model = rake.Rake(fingers=4, keep_stages=True)
         cut = model.run(data.samples, data.strobes, UPDATES, writes, discards=[3])
         print(f"discard: captured blocks taken {[b.captured for b in cut.blocks]}", flush=True)
 
@@ -149,13 +152,13 @@ class DiscardTest(unittest.TestCase):
     def test_overrun_count_write_clears(self):
         data = stream(6, seed=405)
         writes = setup(LIST_A) + [(block_start(4) + 200, rake.OVERRUN_COUNT, 0)]
-        result = rake.run(data.samples, data.strobes, UPDATES, writes, discards=[3])
+        result = rake.run(data.samples, data.strobes, UPDATES, writes, discards=[3], fingers=4)
         self.assertEqual((result.overrun_count, result.overrun), (0, False))
         writes = setup(LIST_A) + [(block_start(3) + 200, rake.OVERRUN_COUNT, 0)]
-        result = rake.run(data.samples, data.strobes, UPDATES, writes, discards=[3, 4])
+        result = rake.run(data.samples, data.strobes, UPDATES, writes, discards=[3, 4], fingers=4)
         self.assertEqual((result.overrun_count, result.overrun), (2, True))
         with self.assertRaises(ValueError):
-            rake.run(data.samples, data.strobes, UPDATES, writes, discards=[9])
+            rake.run(data.samples, data.strobes, UPDATES, writes, discards=[9], fingers=4)
 
 
 class CommitTest(unittest.TestCase):
@@ -166,7 +169,7 @@ class CommitTest(unittest.TestCase):
                    for n, entry in enumerate(LIST_B)]
         writes += [(block_start(2) + 400, rake.COMMIT, 1),
                    (block_start(2) + 700, rake.SHADOW_BASE + 16, rake.entry_word(8, 78))]
-        result = rake.run(data.samples, data.strobes, UPDATES, writes)
+        result = rake.run(data.samples, data.strobes, UPDATES, writes, fingers=4)
         lists = [list_of(block) for block in result.blocks]
         print(f"commit: lists per block {lists}", flush=True)
         changed = LIST_B[:2] + [(8, 78)]
@@ -187,7 +190,7 @@ class CommitTest(unittest.TestCase):
         writes = setup(LIST_B, ctrl=CTRL | rake.CTRL_AUTO,
                        extra=[(0, rake.WINDOW, 1), (0, rake.THRESHOLD, dl.STANDARD_BLOCK_THRESHOLD)])
         writes += [(block_start(3) + 300, rake.CTRL, CTRL), (block_start(5) + 300, rake.CTRL, CTRL | rake.CTRL_AUTO)]
-        result = rake.run(data.samples, data.strobes, UPDATES, writes)
+        result = rake.run(data.samples, data.strobes, UPDATES, writes, fingers=4)
         lists = [sorted(list_of(block)) for block in result.blocks]
         print(f"commit: lists per block with AUTO {lists}", flush=True)
         scheduled = sorted(dl.expected_pick(sf, code, 1) for sf, code, _ in dl.STANDARD_DATA)
@@ -199,7 +202,7 @@ class CommitTest(unittest.TestCase):
     def test_illegal_entries_are_invalid(self):
         data = stream(2, seed=408)
         entries = [(1, 0), (10, 3), (3, 8), (9, 511), (2, 3)]
-        result = rake.run(data.samples, data.strobes, UPDATES, setup(entries))
+        result = rake.run(data.samples, data.strobes, UPDATES, setup(entries), fingers=4)
         self.assertEqual(list_of(result.blocks[0]), [(9, 511), (2, 3)])
         self.assertEqual(result.active[2:5], [0x00010000, 0x000A0003, 0x00030008])
         self.assertEqual(result.active[:2], [0x80080000, 0x80080001])
@@ -210,10 +213,10 @@ class CommitTest(unittest.TestCase):
         for offset in (-3, 0, 1):
             writes = setup(LIST_A) + [(block_start(2) + offset, rake.COMMIT, 1)]
             with self.assertRaises(rake.TimingError):
-                rake.run(data.samples, data.strobes, UPDATES, writes)
+                rake.run(data.samples, data.strobes, UPDATES, writes, fingers=4)
         for offset in (-4, 2):
             writes = setup(LIST_A) + [(block_start(2) + offset, rake.COMMIT, 1)]
-            rake.run(data.samples, data.strobes, UPDATES, writes)
+            rake.run(data.samples, data.strobes, UPDATES, writes, fingers=4)
 
 
 class DelayTest(unittest.TestCase):
@@ -221,7 +224,7 @@ class DelayTest(unittest.TestCase):
         data = stream(5, seed=410)
         updates = UPDATES + [(block_start(1) + 10, 1, 60), (block_start(1) + 500, 1, 61),
                              (block_start(3), 2, 131), (block_start(3) - 1, 3, 12)]
-        result = rake.run(data.samples, data.strobes, sorted(updates), setup(LIST_A))
+        result = rake.run(data.samples, data.strobes, sorted(updates), setup(LIST_A), fingers=4)
         delays = [block.delays for block in result.blocks]
         self.assertEqual(delays, [[10, 47, 130, 11], [10, 47, 130, 11], [10, 61, 130, 11],
                                   [10, 61, 130, 12], [10, 61, 131, 12]])
@@ -229,12 +232,12 @@ class DelayTest(unittest.TestCase):
 
     def test_capture_reads_the_delayed_samples(self):
         data = stream(2, seed=411)
-        model = rake.Rake(keep_stages=True)
+        model = rake.Rake(fingers=4, keep_stages=True)
         result = model.run(data.samples, data.strobes, UPDATES, setup(LIST_A))
         bank = np.zeros((rake.BLOCK_CHIPS, 4, 2), dtype=np.int64)
         chip_i, chip_q = rake.gold_chips(592)
         start = result.blocks[0].capture_start
-        for finger, delay in enumerate(dl.STANDARD_DELAYS):
+        for finger, delay in enumerate(DELAYS):
             for chip in range(rake.BLOCK_CHIPS):
                 source = start + 2 * chip - rake.ALIGN_DELAY + delay
                 i, q = rake.descramble(data.samples[source:source + 1, 0], data.samples[source:source + 1, 1],
