@@ -105,7 +105,7 @@ Offset     Name                Type  Reset         Fields
 0x028      ``WINDOW_COUNT``    RO    0x0           [15:0] completed windows
 0x030+4f   ``DELAY0..3``       RO    0x0           [7:0] capture delay of finger f in half chips
 0x040+4e   ``SHADOW0..15``     RW    0x0           [31] valid, [19:16] stage k (2 to 9), [8:0] code
-0x080+4e   ``ACTIVE0..15``     RO    0x0           Same layout, the list in use
+0x080+4e   ``ACTIVE0..15``     RO    see below     Same layout, the list in use
 0x0C0      ``ENERGY_INDEX``    RW    0x0           [9:0] node index n for ``ENERGY_DATA``
 0x0C4      ``ENERGY_DATA``     RO    0x0           [31:0] energy word of node ``ENERGY_INDEX``
 =========  ==================  ====  ============  ===================================================
@@ -120,8 +120,10 @@ Field rules:
 * ``CTRL.AUTO`` is sampled at each boundary at which the FHT takes a block.
 * ``COMB_SHIFT`` is sampled at the same boundaries.
 * ``ACTIVE0`` and ``ACTIVE1`` always read stage 8 with codes 0 and 1, with
-  the valid bits of ``CTRL.CPICH_EN`` and ``CTRL.PCCPCH_EN``. ``SHADOW0`` and
-  ``SHADOW1`` are stored but not used.
+  the current valid bits of ``CTRL.CPICH_EN`` and ``CTRL.PCCPCH_EN``, so they
+  reset to 0x0008_0000 and 0x0008_0001. The combiner takes those enables at
+  each boundary at which the FHT takes a block. ``SHADOW0`` and ``SHADOW1``
+  are stored but not used. ``ACTIVE2`` to ``ACTIVE15`` reset to 0.
 * A read of ``ENERGY_DATA`` waits until the energy banks are idle (between
   the energy update of a block and the next block, and not while the
   scheduler runs), so it can take up to about 6,000 cycles. The node index
@@ -176,3 +178,7 @@ An access cut by a reset:
   reset and ends the access with ``apb_slverr``.
 * A read cut by ``rst_n`` returns ``apb_slverr``. A read cut by ``presetn``
   is abandoned. The first access after either reset is served normally.
+  After ``presetn`` the bridge holds ``apb_ready`` low for up to 3 ``pclk``
+  cycles, until the core reset state has crossed, and then serves the
+  access. An access that starts within 3 ``pclk`` cycles of the end of
+  ``rst_n`` may still end with ``apb_slverr``.

@@ -78,15 +78,19 @@ module apb_bridge (
         .q     (core_up)
     );
 
-    // APB side, which takes no access until its reset has ended
-    reg        apb_alive;
+    // APB side, which takes no access until the core reset state has crossed after its own reset
+    reg [1:0]  settle;
     reg        pending;
     reg [9:0]  hold_addr;
     reg        hold_write;
     reg [31:0] hold_wdata;
 
+    wire apb_alive = (settle == 2'd3);
     wire setup = apb_sel && !apb_enable;
-    wire hold_load = setup && apb_alive && !pending && !request;
+
+    // Start in the setup phase, or in an access phase whose setup came while settling
+    wire start = apb_sel && (!apb_enable || !apb_ready);
+    wire hold_load = start && apb_alive && !pending && !request;
     wire core_free = !acknowledge_seen && core_idle_seen;
     wire finish_error = !core_up && (hold_load || pending || request);
     wire finish_done = core_up && request && acknowledge_seen;
@@ -102,7 +106,7 @@ module apb_bridge (
     // Raise the request, or end the access at once while the core is in reset
     always @(posedge pclk or negedge apb_rst_n) begin
         if (!apb_rst_n) begin
-            apb_alive <= 1'b0;
+            settle <= 2'd0;
             pending <= 1'b0;
             request <= 1'b0;
             apb_ready <= 1'b0;
@@ -110,7 +114,9 @@ module apb_bridge (
         end else begin
             assert (!(hold_load && request)) else $error("apb_bridge: held words loaded under a request");
             assert (!(setup && (pending || request))) else $error("apb_bridge: setup phase during an access");
-            apb_alive <= 1'b1;
+            if (!apb_alive) begin
+                settle <= settle + 2'd1;
+            end
             apb_ready <= finish_error || finish_done;
             if (finish_error) begin
                 pending <= 1'b0;

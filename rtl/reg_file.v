@@ -279,7 +279,11 @@ module reg_file #(
     endgenerate
 
     wire [13:0] shadow_entry = shadow[entry];
-    wire [13:0] active_entry = active_list[14*entry +: 14];
+    wire [13:0] active_used = active_list[14*entry +: 14];
+
+    // Show the fixed entries with the current enables, which the combiner takes at the next block start
+    wire        fixed_valid = entry[0] ? ctrl_pccpch : ctrl_cpich;
+    wire [13:0] active_entry = (entry[3:1] == 3'd0) ? {fixed_valid, active_used[12:0]} : active_used;
 
     reg [31:0] read_value;
 
