@@ -24,16 +24,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.138, "target_ns": 8.138},
-    {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    },
+    {
+      "port": "pclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ovsf_rake_tb",
-    "files": ["tb/ovsf_rake_tb.sv"],
+    "files": [
+      "tb/ovsf_rake_checks.sv",
+      "tb/ovsf_rake_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -47,7 +70,11 @@
       "+test=frame",
       "+test=apb",
       "+test=resets"
-    ]
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/ovsf_rake.py",
@@ -57,7 +84,18 @@
     "RM_IHPSG13_1P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
