@@ -33,7 +33,7 @@ export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: tools-check all synth floorplan place cts groute route final early check-floorplan check-clocks check-layers \
+.PHONY: model-check bench tools-check all synth floorplan place cts groute route final early check-floorplan check-clocks check-layers \
     check-final signoff equiv ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -159,7 +159,15 @@ signoff: final
 	$(MAKE) --no-print-directory check-final check-clocks check-layers || status=1; \
 	exit $$status
 
-ci: place check-floorplan early equiv
+# Reference model checks, the generated cases included
+model-check:
+	python3 -m unittest discover -s tests/model
+
+# Sign-off checks of the sources: lock, design description, bench and mutants
+bench:
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants --out build/signoff/bench
+
+ci: model-check bench place check-floorplan early equiv
 
 clean-flow:
 	rm -rf $(BUILD)
