@@ -304,7 +304,7 @@ module energy_acc #(
     assign energy_addr[17:9] = sched_rd ? sched_addr : bank1_addr;
     assign energy_din = {write_word, write_word};
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             // No energy bank sees two accesses in one cycle
             assert (!(read_request[0] && write_request[0]) && !(read_request[1] && write_request[1]))

@@ -319,7 +319,7 @@ module fht_engine #(
     wire [8:0] read_addr = (stage == 4'd1) ? capture_read_addr : (stage[0] ? pair_b_addr : pair_a_addr);
     wire       writing = (pair_write != 2'b00);
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             // A block starts only when the last one is done
             assert (!(block_start && fht_busy))
