@@ -125,7 +125,7 @@ module reg_file #(
             split <= 2'd2;
             shift <= 5'd16;
             energy_index <= 10'd0;
-        end else begin
+        end else if (write_ok) begin
             case (word)
                 ADDR_CTRL: ctrl <= reg_wdata[3:0];
                 ADDR_CODE: code <= reg_wdata[12:0];
@@ -149,7 +149,7 @@ module reg_file #(
             always @(posedge config_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     shadow[e] <= 14'd0;
-                end else if (word_shadow && (entry == e)) begin
+                end else if (write_ok && word_shadow && (entry == e)) begin
                     shadow[e] <= {reg_wdata[31], reg_wdata[19:16], reg_wdata[8:0]};
                 end
             end
@@ -226,7 +226,7 @@ module reg_file #(
             cpich_valid <= 1'b0;
             pccpch_valid <= 1'b0;
             active <= {(14*14){1'b0}};
-        end else begin
+        end else if (block_start) begin
             cpich_valid <= ctrl_cpich;
             pccpch_valid <= ctrl_pccpch;
             if (take_sched) begin
