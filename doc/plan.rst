@@ -30,7 +30,7 @@ Chip                   32 cycles of ``clk``, two samples
 Block                  512 chips, 1,024 samples, 16,384 cycles
 Slot                   5 blocks, 2,560 chips
 Frame                  15 slots, 38,400 chips
-Fingers                ``FINGERS`` (2 to 4), set to 4
+Fingers                ``FINGERS`` (2 to 4), set to 3
 Window                 1 to 5 processed blocks
 Block budget           6,000 cycles from the aligned boundary
 =====================  =========================================
@@ -38,6 +38,11 @@ Block budget           6,000 cycles from the aligned boundary
 The parameter ``FINGERS`` sets the number of fingers, FHT lanes, squarers and
 channel estimates. Memories keep their size whatever its value. A finger field
 above ``FINGERS - 1`` is written as zero and read as zero.
+
+``FINGERS`` is 3. Synthesis gave 37,200 cells at 4 fingers, 34,221 at 3 and
+31,124 at 2 (run records in ``runs/``). At 2 fingers the working banks W1 and
+W3 carry no finger and would be removed, so 3 is the setting nearest the
+planned 31,000 cells that keeps all nine SRAMs in use.
 
 Units
 -----
@@ -287,6 +292,11 @@ Known limits of the rule:
 
 * Two sibling channels of nearly equal power look like their parent. With a
   split shift of 2, siblings within a power ratio of 7 are taken as the parent.
+* Energy is summed over the fingers whatever their path strength. A finger
+  on a weak path or on no path adds about the whole received power to every
+  node, which can hide the silent sibling of a low-SF channel. Fingers should
+  sit on the strongest paths (two half chips of one path serve) for the
+  scheduler to find SF 16 and SF 32 channels.
 * With few pairs a random-data channel can look like a child with a silent
   sibling. The evidence gate N stops the descent until the window holds N
   pairs at that level, and the parent is used meanwhile, which loses no data
