@@ -163,9 +163,9 @@ signoff: final
 model-check:
 	python3 -m unittest discover -s tests/model
 
-# Sign-off checks of the sources: lock, design description, bench and mutants
+# Sign-off checks of the sources: lock, design description, bench, coverage and mutants
 bench:
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 ci: model-check bench place check-floorplan early equiv
 
@@ -173,3 +173,19 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Scan shift through every chain, on the placed and on the routed netlist
+.PHONY: check-scan-placed check-scan check-reset
+SCAN_CHECK := build/scanchk/$(REVISION)
+
+check-scan-placed: $(BUILD)/place.done
+	DESIGN=$(DESIGN) scripts/check_scan.sh $(BUILD)/place.v $(SCAN_CHECK)/placed
+
+check-scan: $(FINAL)/$(DESIGN_TOP).v
+	DESIGN=$(DESIGN) scripts/check_scan.sh $< $(SCAN_CHECK)/final
+
+# Reset from an unknown state, on the RTL and on the synthesized netlist
+RESET_NETLISTS ?= $(SYNTH_NETLIST)
+
+check-reset: $(BUILD)/synth.done
+	DESIGN=$(DESIGN) scripts/check_reset.sh $(RESET_NETLISTS) -o $(SCAN_CHECK)/reset
