@@ -82,11 +82,14 @@ foreach clock {clk pclk} {
     if {![llength $late]} {
         continue
     }
-    set lowest [tcl::mathfunc::min {*}$early]
+    set lowest [tcl::mathfunc::min {*}$late]
     set highest [tcl::mathfunc::max {*}$late]
     dict set register_mean $clock [mean $late]
-    puts [format "clocks: %s %s registers, insertion delay %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+    puts [format "clocks: %s %s registers, late insertion delay %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
         $corner $clock $lowest $highest [mean $late] [expr {$highest - $lowest}]]
+    puts [format "clocks: %s %s registers, early insertion delay %.3f to %.3f ns, late less early %.3f ns at most" \
+        $corner $clock [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
+        [expr {$highest - [tcl::mathfunc::min {*}$early]}]]
 }
 
 # Insertion delay and advance at each SRAM clock pin
@@ -114,7 +117,7 @@ foreach inst $macros {
             $late $slew $advance $target_advance_least]
 }
 if {[llength $sram_arrivals]} {
-    puts [format "clocks: %s SRAM clock pins, insertion delay %.3f to %.3f ns, skew %.3f ns" $corner \
+    puts [format "clocks: %s SRAM clock pins, late insertion delay %.3f to %.3f ns, skew %.3f ns" $corner \
         [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] \
         [expr {[tcl::mathfunc::max {*}$sram_arrivals] - [tcl::mathfunc::min {*}$sram_arrivals]}]]
 }
