@@ -61,3 +61,23 @@ the L.
      - 42,673
      - 645,373
      - :doc:`first-synthesis`
+   * - r11-100
+     - floorplan, FINGERS 3, 51%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 34,221
+     - 487,513
+     - :doc:`west-leg-fit`
+   * - r11-85
+     - floorplan failed on purpose, 85% of the cell area
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 34,221
+     - 487,513
+     - :doc:`west-leg-fit`
