@@ -167,7 +167,7 @@ model-check:
 bench:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-ci: model-check bench place check-floorplan early equiv
+ci: model-check bench place check-floorplan check-scan-placed check-reset early equiv
 
 clean-flow:
 	rm -rf $(BUILD)
