@@ -156,7 +156,7 @@ check-final: $(FINAL)/$(DESIGN_TOP).def
 signoff: final
 	@status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml 2>&1 | tee $(BUILD)/signoff.log || status=1; \
-	$(MAKE) --no-print-directory check-final check-clocks check-layers || status=1; \
+	$(MAKE) --no-print-directory check-final check-clocks check-layers check-scan check-reset || status=1; \
 	exit $$status
 
 # Reference model checks, the generated cases included
