@@ -6,6 +6,7 @@ SHELL := /bin/bash
 REVISION ?= base
 THREADS ?= 8
 FINGERS ?= 3
+SIGNOFF_FLAGS ?=
 DESIGN := designs/ovsf_rake_$(REVISION).json
 BUILD := build/flow/$(REVISION)
 
@@ -152,10 +153,11 @@ check-layers: $(FINAL)/$(DESIGN_TOP).gds
 check-final: $(FINAL)/$(DESIGN_TOP).def
 	CHECK_DEF=$< CHECK_LEF=$(BUILD)/place.lef $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_final.log
 
-# The whole run: every stage to the stream, sign-off at every corner and mode, then the project's own checks
+# The whole run: every stage to the stream, sign-off at every corner and mode, then the project's own checks.
+# SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
 signoff: final
 	@status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory check-final check-clocks check-layers check-scan check-reset || status=1; \
 	exit $$status
 

@@ -35,6 +35,20 @@ proc arrival {pin min_max} {
     sta::time_sta_ui [$path arrival]
 }
 
+# A pin held by a tie cell, as the data-in bits of fingers that the block leaves out
+proc is_tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match *tie* [[[$other getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -123,17 +137,21 @@ if {[llength $sram_arrivals]} {
 }
 
 # Hold to every data-in and address pin of each SRAM
-puts [format "clocks: %-24s %6s %6s %10s %10s" SRAM pins timed "worst ns" violators]
+puts [format "clocks: %-24s %6s %6s %6s %10s %10s" SRAM pins timed tied "worst ns" violators]
 set violators_total 0
 foreach inst $macros {
     set name [$inst getName]
     set pins [get_pins "$name/A_DIN* $name/A_ADDR*"]
     set timed 0
+    set tied 0
     set worst 1e30
     set violators 0
     foreach pin $pins {
         set slack [get_property $pin slack_min]
         if {$slack eq "" || abs($slack) > 1e29} {
+            if {[is_tied [sta::sta_to_db_pin $pin]]} {
+                incr tied
+            }
             continue
         }
         incr timed
@@ -143,9 +161,9 @@ foreach inst $macros {
         }
     }
     incr violators_total $violators
-    puts [format "clocks: %-24s %6d %6d %10.3f %10d" $name [llength $pins] $timed $worst $violators]
-    check "$name hold" [expr {$timed == [llength $pins] && $violators == 0}] \
-        "$timed of [llength $pins] data-in and address pins timed, $violators miss hold"
+    puts [format "clocks: %-24s %6d %6d %6d %10.3f %10d" $name [llength $pins] $timed $tied $worst $violators]
+    check "$name hold" [expr {$timed + $tied == [llength $pins] && $violators == 0}] \
+        "$timed of [llength $pins] data-in and address pins timed and $tied tied, $violators miss hold"
 }
 puts "clocks: $corner $violators_total SRAM data-in and address pins miss hold"
 
