@@ -9,6 +9,7 @@ import ovsf_rake as rake
 PILOT = "pilot"
 BROADCAST = "broadcast"
 DATA = "data"
+NESTED = "nested"
 
 # Fixed broadcast symbols of a slot, QPSK points as (I, Q) signs
 BROADCAST_PATTERN = [(1, 1), (1, -1), (-1, -1), (1, 1), (-1, 1), (1, -1), (-1, 1), (-1, -1), (1, 1)]
@@ -76,8 +77,24 @@ def channel_symbols(channel, frame_slot, rng):
             i, q = BROADCAST_PATTERN[(n - 1 + frame_slot) % len(BROADCAST_PATTERN)]
             symbols[n] = i + 1j * q
         return symbols
+    if channel.kind == NESTED:
+        return nested_symbols(count, rng)
     bits = rng.integers(0, 2, size=(count, 2))
     return (1 - 2 * bits[:, 0]) + 1j * (1 - 2 * bits[:, 1])
+
+
+def nested_symbols(count, rng):
+    """Data in groups of eight: one symbol four times, then two symbols each
+    followed by its negative. The channel's node splits its energy evenly
+    between its children. The first child passes all of its share to its own
+    first child, which splits it evenly again, so that grandchild passes the
+    scheduler's tests but for its selected ancestor."""
+    if count % 8:
+        raise ValueError(f"{count} symbols a slot do not make groups of eight")
+    bits = rng.integers(0, 2, size=(count // 8, 3, 2))
+    first, second, third = ((1 - 2 * bits[:, n, 0]) + 1j * (1 - 2 * bits[:, n, 1]) for n in range(3))
+    groups = np.stack([first, first, first, first, second, -second, third, -third], axis=1)
+    return groups.reshape(-1)
 
 
 def channel_on(channel, slot_count):

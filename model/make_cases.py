@@ -25,6 +25,11 @@ READY_LOW = 2
 
 STANDARD_CTRL = rake.CTRL_RUN | rake.CTRL_CPICH_EN | rake.CTRL_PCCPCH_EN
 
+# Channels and window length of the scheduler case beside the standard ones
+SCHEDULER_DATA = dl.STANDARD_DATA + [(256, 200, 12.8)]
+NESTED_NODE = (6, 44)
+SCHEDULER_WINDOW = 4
+
 
 @dataclass
 class Case:
@@ -186,12 +191,19 @@ def case_energy_w5():
 
 def case_scheduler():
     blocks = 8
+    channels = dl.standard_channels(SCHEDULER_DATA)
+    channels.append(dl.Channel(dl.NESTED, 1 << NESTED_NODE[0], NESTED_NODE[1], 14.0))
+    stream = dl.make_stream(592, channels, dl.STANDARD_PATHS, dl.STANDARD_NOISE, stream_length(blocks),
+                            FIRST_STROBE, seed=107)
+
+    # Lengthen the windows while block 1 waits for the scheduler, and raise the threshold with them
     script = Script()
     script.setup(592, STANDARD_CTRL | rake.CTRL_AUTO, window=1, threshold=dl.STANDARD_BLOCK_THRESHOLD,
                  comb_shift=9)
-    return Case("scheduler", "Standard downlink, scheduler with windows of 1.",
-                standard_stream(blocks, seed=107), initial_delays(dl.STANDARD_DELAYS), script.writes,
-                active=True)
+    script.write(block_start(2) + 100, rake.WINDOW, SCHEDULER_WINDOW)
+    script.write(block_start(3) + 500, rake.THRESHOLD, SCHEDULER_WINDOW * dl.STANDARD_BLOCK_THRESHOLD)
+    return Case("scheduler", "Standard downlink with SF 256 and nested SF 64 channels, windows of 1, then of 4.",
+                stream, initial_delays(dl.STANDARD_DELAYS), script.writes, active=True)
 
 
 def case_overrun():
@@ -243,6 +255,44 @@ def check_picks(result, data):
             raise AssertionError(f"window {window.index} picked {window.selected}, expected {expected}")
 
 
+def node_energy(window, stage, code):
+    word = int(window.words[rake.node_index(stage, code)])
+    return word * 4 if stage == rake.STAGES else word
+
+
+def node_splits(window, stage, code):
+    if stage == rake.STAGES:
+        return True
+    pairs = window.length << (rake.STAGES - 1 - stage)
+    smaller = min(node_energy(window, stage + 1, 2 * code), node_energy(window, stage + 1, 2 * code + 1))
+    return (smaller << window.split_shift) >= node_energy(window, stage, code) or pairs < window.evidence
+
+
+def check_scheduler(result):
+    lengths = [window.length for window in result.windows]
+    if lengths != [1, 1, SCHEDULER_WINDOW]:
+        raise AssertionError(f"window lengths {lengths}")
+    for window in result.windows:
+        expected = [dl.expected_pick(sf, code, window.length, window.evidence) for sf, code, _ in SCHEDULER_DATA]
+        if sorted(window.selected) != sorted(expected + [NESTED_NODE]):
+            raise AssertionError(f"window {window.index} picked {window.selected}")
+
+    # The window length written in block 1 would change that block's picks
+    second = result.windows[1]
+    if rake.schedule(second.words, SCHEDULER_WINDOW, second.threshold, second.evidence,
+                     second.split_shift) == second.selected:
+        raise AssertionError("the longer window picks as the window of 1 does")
+
+    # The long window picks an SF 256 node, and the nested grandchild passes but for its ancestor
+    last = result.windows[-1]
+    if not any(stage == 8 for stage, _ in last.selected):
+        raise AssertionError("no SF 256 pick")
+    stage, code = NESTED_NODE[0] + 2, NESTED_NODE[1] * 4
+    if (node_energy(last, stage, code) < last.threshold or not node_splits(last, stage, code)
+            or node_splits(last, stage - 1, code >> 1)):
+        raise AssertionError(f"node ({stage}, {code}) fails the rule")
+
+
 def check_write_margins(case):
     aligned, _ = rake.aligned_timeline(case.stream.strobes)
     points = np.flatnonzero((aligned >= 0) & (aligned % rake.BLOCK_SAMPLES == 0))
@@ -256,8 +306,10 @@ def check_case(case, result):
     if not result.symbols:
         raise AssertionError("no symbols")
     check_write_margins(case)
-    if case.name in ("workload", "scheduler"):
+    if case.name == "workload":
         check_picks(result, dl.STANDARD_DATA)
+    if case.name == "scheduler":
+        check_scheduler(result)
     if case.name == "whole_tree":
         sizes = [len(block.symbols) for block in result.blocks]
         if sizes != [512] * 3 + [448] * 3:
