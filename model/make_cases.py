@@ -30,6 +30,10 @@ SCHEDULER_DATA = dl.STANDARD_DATA + [(256, 200, 12.8)]
 NESTED_NODE = (6, 44)
 SCHEDULER_WINDOW = 4
 
+# Samples from the stop to the first re-timed frame strobe, and from the restart to the second
+FRAME_IDLE = 800
+FRAME_CUT = 400
+
 
 @dataclass
 class Case:
@@ -86,11 +90,13 @@ def initial_delays(delays):
     return [(1 + finger, finger, delay) for finger, delay in enumerate(delays)]
 
 
-def standard_stream(blocks, seed, frame_strobe=FIRST_STROBE, first_slot=0):
+def standard_stream(blocks, seed, frame_strobe=FIRST_STROBE, first_slot=0, length=None):
     channels = dl.standard_channels(dl.STANDARD_DATA)
     first_strobe = frame_strobe - ((15 - first_slot) % 15) * rake.SAMPLES_PER_SLOT
-    return dl.make_stream(592, channels, dl.STANDARD_PATHS, dl.STANDARD_NOISE,
-                          stream_length(blocks, frame_strobe), first_strobe, first_slot, seed=seed)
+    if length is None:
+        length = stream_length(blocks, frame_strobe)
+    return dl.make_stream(592, channels, dl.STANDARD_PATHS, dl.STANDARD_NOISE, length, first_strobe, first_slot,
+                          seed=seed)
 
 
 def standard_entries():
@@ -224,13 +230,32 @@ def case_overrun():
 
 
 def case_frame():
-    blocks = 4
     frame_strobe = FIRST_STROBE + 8 * rake.SAMPLES_PER_SLOT
+    stop = block_start(6, frame_strobe)
+    first_retimed = stop + FRAME_IDLE
+    second_retimed = first_retimed + rake.ALIGN_DELAY + FRAME_CUT
+    length = second_retimed + rake.ALIGN_DELAY + rake.BLOCK_SAMPLES + TAIL_SAMPLES
+    stream = standard_stream(0, seed=109, frame_strobe=frame_strobe, first_slot=7, length=length)
+
+    # Drop the strobe of slot 1, so the slot number steps as the slot index wraps
+    stream.strobes[frame_strobe + rake.SAMPLES_PER_SLOT] = 0
+
+    # Restart on a re-timed frame strobe, and cut the first block short with another
+    stream.strobes[first_retimed] = rake.STROBE_FRAME
+    stream.strobes[second_retimed] = rake.STROBE_FRAME
+
+    # Zero every sample that the chips after the second strobe read. The generator steps once a captured chip,
+    # so it leaves the chip numbers of the re-timed slot until it reloads at the next boundary.
+    stream.samples[second_retimed - rake.ALIGN_DELAY:second_retimed + rake.ALIGN_DELAY + 1] = 0
+
+    # Clear RUN in block 5 and set it again once capture has stopped
     script = Script()
     script.setup(592, STANDARD_CTRL, comb_shift=9, entries=standard_entries(), commit=True)
-    return Case("frame", "Slot strobes from slot 7, capture from the frame strobe on.",
-                standard_stream(blocks, seed=109, frame_strobe=frame_strobe, first_slot=7),
-                initial_delays(dl.STANDARD_DELAYS), script.writes)
+    script.write(block_start(5, frame_strobe) + 300, rake.CTRL, STANDARD_CTRL & ~rake.CTRL_RUN)
+    script.write(stop + 100, rake.CTRL, STANDARD_CTRL)
+    return Case("frame", "Slot strobes from slot 7, capture from the frame strobe on, slot 1 without its strobe, "
+                "then a restart on re-timed frame strobes.",
+                stream, initial_delays(dl.STANDARD_DELAYS), script.writes)
 
 
 CASES = {
@@ -293,6 +318,35 @@ def check_scheduler(result):
         raise AssertionError(f"node ({stage}, {code}) fails the rule")
 
 
+def check_frame(case, result):
+    strobes = case.stream.strobes
+    frames = np.flatnonzero(strobes == rake.STROBE_FRAME)
+    if result.boundaries[0] != frames[0] + rake.ALIGN_DELAY + rake.BLOCK_SAMPLES:
+        raise AssertionError(f"first block taken at sample {result.boundaries[0]}")
+
+    # Block 5 lies in slot 1, whose strobe is missing
+    aligned, aligned_slot = rake.aligned_timeline(strobes)
+    start = result.blocks[5].capture_start
+    later = np.flatnonzero(strobes[frames[0] + 1:start + 1]).size
+    if aligned_slot[start] != 1 or later:
+        raise AssertionError(f"block 5 starts in slot {aligned_slot[start]}, {later} strobes after the frame strobe")
+
+    # The block after the restart is cut short, and chips written while stopped would fill the rest
+    stopped, cut, after = result.blocks[5], result.blocks[6], result.blocks[7]
+    if cut.restarted != list(range(rake.FINGERS)) or cut.bank != result.blocks[4].bank:
+        raise AssertionError(f"block 6 restarted {cut.restarted} in bank {cut.bank}")
+
+    def chips(first, end):
+        span = np.arange(first, end)
+        return set(int(a) // 2 % rake.BLOCK_CHIPS for a in aligned[span] if a % 2 == 0)
+
+    missing = set(range(rake.BLOCK_CHIPS)) - chips(cut.capture_start, cut.boundary)
+    if not missing & chips(stopped.boundary, cut.capture_start):
+        raise AssertionError("block 6 leaves no chip that the stop could write")
+    if not after.weights.any():
+        raise AssertionError("block 7 has no weight from the pilots of block 6")
+
+
 def check_write_margins(case):
     aligned, _ = rake.aligned_timeline(case.stream.strobes)
     points = np.flatnonzero((aligned >= 0) & (aligned % rake.BLOCK_SAMPLES == 0))
@@ -317,9 +371,7 @@ def check_case(case, result):
     if case.name == "overrun" and (result.discarded != [3] or result.overrun_count != 1):
         raise AssertionError(f"discarded {result.discarded}, count {result.overrun_count}")
     if case.name == "frame":
-        frame = int(np.flatnonzero(case.stream.strobes == rake.STROBE_FRAME)[0])
-        if result.boundaries[0] != frame + rake.ALIGN_DELAY + rake.BLOCK_SAMPLES:
-            raise AssertionError(f"first block taken at sample {result.boundaries[0]}")
+        check_frame(case, result)
     if case.name == "delays":
         restarts = [(block.index, block.restarted) for block in result.blocks if block.restarted]
         if restarts != [(0, [0, 1, 2]), (2, [2]), (4, [1]), (6, [2]), (7, [0])]:
