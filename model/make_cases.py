@@ -26,8 +26,10 @@ READY_LOW = 2
 STANDARD_CTRL = rake.CTRL_RUN | rake.CTRL_CPICH_EN | rake.CTRL_PCCPCH_EN
 
 # Channels and window length of the scheduler case beside the standard ones
-SCHEDULER_DATA = dl.STANDARD_DATA + [(256, 200, 12.8)]
-NESTED_NODE = (6, 44)
+# The SF 256 code is odd and the nested node becomes the second pick of the long window, because the scheduler
+# judges the odd node of a pair and the ancestors held in each list entry with logic of their own.
+SCHEDULER_DATA = dl.STANDARD_DATA + [(256, 201, 12.8)]
+NESTED_NODE = (6, 8)
 SCHEDULER_WINDOW = 4
 
 # Samples from the stop to the first re-timed frame strobe, and from the restart to the second
