@@ -178,7 +178,7 @@ An access cut by a reset:
   reset and ends the access with ``apb_slverr``.
 * A read cut by ``rst_n`` returns ``apb_slverr``. A read cut by ``presetn``
   is abandoned. The first access after either reset is served normally.
-  After ``presetn`` the bridge holds ``apb_ready`` low for up to 3 ``pclk``
-  cycles, until the core reset state has crossed, and then serves the
-  access. An access that starts within 3 ``pclk`` cycles of the end of
+  After ``presetn`` the bridge holds ``apb_ready`` low for the first 3
+  ``pclk`` cycles after the synchronized release, until the core reset state
+  has crossed, and then serves the access. An access that starts within 3 ``pclk`` cycles of the end of
   ``rst_n`` may still end with ``apb_slverr``.

@@ -129,7 +129,14 @@ y(i+18) = y(i+10) + y(i+7) + y(i+5) + y(i), y(0..17) = 1, all modulo 2:
 Code numbers 0 to 8,191 are supported. When ``CTRL.RUN`` rises, the generator
 loads x(0..17) and steps it n times (n + 1 cycles), then reports ready. Aligned
 chip c of aligned slot s uses code chip i = 2,560 s + c. The generator reloads
-at chip 0 of slot 0 and steps once a chip.
+at chip 0 of slot 0 and steps once for every captured chip. A strobe that
+comes early or late moves the aligned timeline, and the code stays out of
+phase until the next reload at slot 0, so the searcher must keep its strobes
+exactly 5,120 samples apart. A missing slot strobe is covered: the slot
+number steps when the slot sample index passes 5,119.
+
+A block whose capture was cut short by a stop keeps the bank's older words
+at the chips that it did not capture.
 
 Each finger multiplies its sample (x + jy) by the conjugate code
 (c_I - j c_Q), with c_I and c_Q in {+1, -1}:
