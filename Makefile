@@ -45,7 +45,7 @@ floorplan: $(BUILD)/floorplan.done $(BUILD)/floorplan.png
 place: $(BUILD)/place.done $(BUILD)/place.png
 cts: $(BUILD)/cts.done $(BUILD)/cts.png
 groute: $(BUILD)/groute.done $(BUILD)/groute.png
-route: $(BUILD)/route.done $(BUILD)/route.png
+route: $(BUILD)/route.done $(BUILD)/route.png $(BUILD)/congestion.png
 final: $(FINAL)/$(DESIGN_TOP).gds $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v
 
 # Each stage has a key, the hash of what it reads. A key file changes only when its content does,
@@ -115,6 +115,10 @@ $(FINAL)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).def flow/gds.py
 # Pictures of the saved stages
 $(BUILD)/%.png: $(BUILD)/%.done flow/image.tcl
 	IMAGE_DEF=$(BUILD)/$*.def IMAGE_PNG=$@ $(PICTURE) flow/image.tcl > $(BUILD)/$*.png.log 2>&1
+
+# Share of each layer's tracks that the routed wires take, tile by tile
+$(BUILD)/congestion.png: $(BUILD)/route.done scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(BUILD)/route.def $@ 2>&1 | tee $(BUILD)/congestion.log
 
 # Constraints and taps of the placed block, as sign-off reads them
 early: $(BUILD)/place.done
