@@ -28,7 +28,8 @@ First review
        banks, lanes, bend registers, squarers and energy update.
      - Bench run ``whole_tree`` (SF 4 and SF 16 lists, block_cycles and a
        stall watchdog), ``backpressure`` (ready low for 300 cycles in mid
-       stage), the capture write spacing assertion in ``delay_line``.
+       stage), the capture write spacing assertion in ``delay_line``. All
+       pass.
    * - R2
      - Counting blocks from the slot strobe put chips 385 to 511 of a finger
        at delay 255 into the next block's bank.
@@ -36,7 +37,7 @@ First review
      - The sequencer runs on the aligned index, the strobe delayed by 255
        samples. Bank swap, delay updates, windows and the budget start there.
      - Bench run ``delays`` (fingers at 0 and 255, changes between blocks),
-       block_cycles from the aligned boundary in every run.
+       block_cycles from the aligned boundary in every run. Both pass.
    * - R3
      - A threshold that accepts P-CCPCH also accepts C128,0 and blocks both
        real channels, and a largest-first pick walks every code down to
@@ -45,7 +46,8 @@ First review
      - A rule on the energy identity with an evidence gate. CPICH and
        P-CCPCH are fixed entries.
      - Model check over 100 windows of a standard downlink (wrong picks must
-       be zero), bench run ``scheduler``.
+       be zero), bench run ``scheduler``. Both pass, with 0 wrong windows
+       of 100 for windows of 1 and of 5.
    * - R4
      - A one-cycle stall made the squarer take an item twice, lost one at the
        bend's exit and broke the energy banks' read and write alternation.
@@ -54,7 +56,7 @@ First review
        pipeline.
      - Bench run ``energy_w5`` (two sibling SF 16 codes toggle the stall,
        all 1,020 words read back), the bank access assertion in
-       ``energy_acc``.
+       ``energy_acc``. Both pass.
    * - R5
      - A finger moved onto a path in antiphase to its old one was weighted by
        the old estimate, so the block combined to zero.
@@ -62,13 +64,15 @@ First review
      - A delay change restarts the finger's estimate and gives it zero
        weight until the new path has an estimate.
      - Bench run ``delays`` (two equal paths in antiphase and a finger move).
+       Passes, and fails on a copy of the RTL that keeps a moved finger's
+       weight.
    * - R6
      - A node at SF 2^k recurs every 2^k taps, so skipping the read for the
        whole first block kept only each node's last symbol.
      - high
      - Only a node's first update in a window skips the read.
      - Bench runs ``energy_w1`` (one SF 8 code, windows of 1) and
-       ``energy_w5``, all 1,020 words against the model.
+       ``energy_w5``, all 1,020 words against the model. Both pass.
    * - R7
      - presetn during a core sample of the held address wrote 0 to address 0,
        and rst_n during a read returned cleared data with no error.
@@ -78,7 +82,8 @@ First review
        starts as "in reset".
      - Bench run ``resets`` (presetn in each clk cycle of a write, rst_n in
        each pclk cycle of a read, minimum lengths, read back every
-       register).
+       register). Passes. It first failed on the bridge, which lost an
+       access set up in the first cycle after presetn, and that was fixed.
    * - R8
      - sttd pairs at SF 512 span two blocks and were overwritten or dropped.
      - high
@@ -104,7 +109,9 @@ First review
      - medium
      - Utilization counts cells and macros over the L. The floorplan fails
        when the west leg is under 1,659 um.
-     - Floorplan step and the CI floorplan check.
+     - Floorplan step and the CI floorplan check. Runs ``r11-100`` (fits,
+       0.4 um to spare at three fingers) and ``r11-85`` (fails as it
+       should) in ``runs/``.
 
 Second review
 -------------
@@ -123,21 +130,23 @@ Second review
        ran the scrambling code out of phase for good.
      - high
      - A two-cycle strobe marks slot 0. Nothing is captured before it.
-     - Bench run ``frame``, model check.
+     - Bench run ``frame``, model check. Both pass.
    * - S2
      - A block kept unfinished by back-pressure at the next boundary had no
        rule, so units could mix two blocks.
      - high
      - The newly captured block is discarded whole, left out of the window,
        and counted in a sticky overrun status.
-     - Bench run ``overrun``.
+     - Bench run ``overrun``. Passes.
    * - S3
      - With short windows a random-data channel often looks like a child
        with a silent sibling.
      - medium
      - The evidence gate keeps the parent until the window holds enough
        pairs. Counting pairs across windows is not built.
-     - Model check with windows of 1 and 5.
+     - Model check with windows of 1 and 5. Passes (0 wrong picks of 100
+       with the gate, 53 at SF 256 without it). Counting across windows is
+       open.
    * - S4
      - sttd pairs of P-CCPCH straddle blocks in even slots.
      - high
@@ -149,4 +158,4 @@ Second review
      - medium
      - APB writes go to a shadow list that a commit makes active at the next
        block start.
-     - Bench run ``apb`` (commit pending), model check.
+     - Bench run ``apb`` (commit pending), model check. Both pass.
