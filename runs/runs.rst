@@ -81,3 +81,33 @@ the L.
      - 34,221
      - 487,513
      - :doc:`west-leg-fit`
+   * - cts-stock
+     - clock tree by the tree builder alone, FINGERS 4
+     - +0.62 (estimate)
+     - 0
+     - +0.02, with 0.86 ns of skew spent on it
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`clock-tree`
+   * - route-1
+     - sign-off, FINGERS 4, drawn trunk
+     - +0.673
+     - 0
+     - +0.035
+     - 1 gcell edge one track over the adjusted capacity, none over the tracks
+     - 0
+     - 43,077
+     - 664,417
+     - :doc:`first-signoff`
+   * - route-2
+     - sign-off, FINGERS 3, drawn trunk
+     - +0.803
+     - 0
+     - +0.049
+     - 1 gcell edge one track over the adjusted capacity, none over the tracks
+     - 0
+     - 39,732
+     - 602,070
+     - :doc:`first-signoff`

@@ -1,0 +1,94 @@
+Clock tree
+==========
+
+These runs built the clock tree on the placed block of ``place-1`` (FINGERS 4)
+and carried it through routing. Figures are at the slow corner.
+
+Stock tree
+----------
+
+The run ``cts-stock`` gave the tree builder the whole of ``clk`` with eight
+sinks a cluster. It placed its own trunk, clocked the SRAMs about 1 ns ahead
+of the registers (0.92 against 1.91 ns) and left 856 ps of skew, which it
+spends on timing when no limit bounds it. Given the drawn trunk as well, it
+buffered the trunk again, put delay between trunk nodes and balanced the
+SRAM clocks with the registers at 2.5 ns, which left 384 data-in pins short
+of hold by up to 1.0 ns::
+
+    u_work0_ram.u_macro/A_DIN[60]  3.51  2.51  -1.00 (VIOLATED)
+
+So the tree builder now builds only the leaves below the head buffers and the
+clock gates, and the trunk and the SRAM taps are the flow's own.
+
+Feeds and pads
+--------------
+
+With the SRAM clocks on the trunk, the register latency depends on what hangs
+below each feed. The clock gates of the FHT, energy, scheduler and combiner
+drive 384 to 1,052 registers spread over 1,000 um or more, and their leaves
+took 1.0 to 1.2 ns, against 0.2 to 0.5 ns below a head with a few registers.
+Fed from the band node, the slowest gate reached 3.2 ns. The gates now take
+the node that reaches them soonest, counting a trunk stage as 400 um of wire,
+and the bend is fed straight from the mouth. The latest feed came down to
+2.4 ns.
+
+Every other feed is padded up to the latest with ``sg13g2_buf_2`` cells. A
+target that followed the latest feed from round to round ran away (3.2 to
+4.0 ns in four rounds), since a pad too many lifted it each time. The target
+is now set once, and the pad delay is learned from each round, about 0.10 ns.
+
+Estimates against extraction
+----------------------------
+
+The run ``cts-2`` balanced the feeds to 2.34 to 2.43 ns on estimates made
+from the flow's wire values alone. Those read some feeds up to 0.38 ns slower
+than the extraction rules do, the band's western head most, so a balance on
+them does not hold on the routed wires. With the extraction rules set for the
+estimates, the placement estimate, the global route estimate and the
+extraction of the routed block agree within 70 ps for every feed:
+
+==================================  ===========  =========  ============  =========
+Feed                                Wire values  Placement  Global route  Extracted
+==================================  ===========  =========  ============  =========
+``clk_registers_band_east``         2.950        2.830      2.826         2.785
+``u_combiner.u_clock_gate``         2.878        2.691      2.705         2.641
+``u_energy_acc.u_data_gate``        2.909        2.741      2.776         2.694
+``clk_registers_band_west``         2.876        2.494      2.480         2.462
+``u_fht_engine.g_lane_gate[0]``     2.974        2.815      2.815         2.767
+==================================  ===========  =========  ============  =========
+
+The first column is the placement estimate from the wire values alone, the
+others use the extraction rules.
+
+A first reading of the routed block showed the registers at 1.6 to 2.5 ns.
+That session had extracted the wires without ``-for_timing``, so timing kept
+no wire load at all, and the reading is void. The clock report now extracts
+for timing.
+
+Result
+------
+
+The run ``route-2`` (FINGERS 3) balanced the feeds to 2.41 to 2.49 ns on the
+placement estimate. On the routed and extracted block:
+
+==============================  ==============  ==============
+Figure (ns)                     Slow            Fast
+==============================  ==============  ==============
+Register insertion delay, late  2.37 to 2.56    1.03 to 1.13
+Register skew, late             0.19            0.10
+Late less early, with derates   0.45            0.22
+SRAM clock insertion delay      0.40 to 1.07    0.17 to 0.50
+Least SRAM advance              1.37            0.57
+SRAM pins short of hold         0 of 544        0 of 544
+Worst SRAM hold slack           0.48            0.20
+==============================  ==============  ==============
+
+At FINGERS 3, 16 data-in bits of each capture bank and 32 of W1 and W3 are
+tied, and the report counts them apart from the timed pins.
+
+The advance is sized from the SRAMs' hold at the measured clock slew: 1.008 ns
+of hold at 0.114 ns of slew, plus 0.05 ns of uncertainty and 0.05 ns of
+margin, less the shortest launch of 0.308 ns, gives 0.800 ns, which is also
+the least allowed. Every SRAM is ahead by more, because the registers wait
+for the latest gated tree. No delay cell stands in the rows along an SRAM's
+pin edge.

@@ -1,0 +1,86 @@
+First sign-off runs
+===================
+
+Both runs rebuilt the block from synthesis to the stream and ran the whole
+sign-off, both modes and every corner.
+
+Run ``route-1``
+---------------
+
+This run was at FINGERS 4, with the first clock tree stage. Timing, routing,
+the decks and the grid passed:
+
+=====================  ==========================================
+Check                  Result
+=====================  ==========================================
+slack                  39 of 39, setup +0.673 ns, hold +0.035 ns
+clocks, constrained    16 of 16, 19 of 19
+routing                6 of 6, no marker
+lvs                    12 of 12
+drc                    3 of 3, in 1,712 s with the extra rules
+antenna, grid          1 of 1, 7 of 7
+=====================  ==========================================
+
+Three faults were the flow's own.
+
+* Sign-off's netlist reader refused the routed netlist::
+
+      final.v:150908: ERROR: Cannot add cell `\clk_gates_bend_low' because a
+      signal with the same name was already created
+
+  Each head buffer, and each buffer of the scan enable and test mode trees,
+  had the name of its output net. This stopped the rtl, structure, equiv,
+  crossings, power and ir checks, and left 22 clock nets without parasitics.
+  Buffers now end in ``_buffer``, and the trees' nets in ``_branch``.
+
+* ``clk_registers_bend_low/X`` drove 10 pins, over the kit's fanout of 8 at
+  every corner and mode. The tree builder leaves a net of ten loads or fewer
+  as it is. Every clock net over eight loads is now split into groups under
+  new buffers before the feeds are balanced.
+
+* The record check found no row for the block in ``runs/signoff.csv``. The
+  next run records one.
+
+The bench, coverage, mutants and gate-level runs failed on test data that
+was not there yet, and the goals on the figures that the bench gives.
+
+Run ``route-2``
+---------------
+
+This run was at FINGERS 3, which the team chose in the meantime, with the
+fixes above. It was started as ``make signoff SIGNOFF_FLAGS=--record``.
+
+=====================  ===================================================
+Check                  Result
+=====================  ===================================================
+slack                  39 of 39, setup +0.803 ns, hold +0.049 ns
+clocks                 16 of 16, latency 2.41 ns, skew 0.23 ns, clock slew
+                       59 ps, port skew 0.10 ns
+electrical             19 of 19, no clock net over eight loads
+parasitics             3 of 3
+rtl, equiv, structure  7 of 7, 6 of 6, 5 of 6
+routing                6 of 6, no marker, 2.29 m of wire, 311,245 vias
+lvs, drc               12 of 12, 3 of 3 (drc 1,621 s)
+power, ir              4 of 4 (16.2 mW), 2 of 2 (0.11% drop)
+bench, gatesim         15 of 15, 22 of 22
+=====================  ===================================================
+
+The whole run took 28 minutes, 27 of them in the decks. The flow before it,
+from synthesis to the stream, takes about a minute. The project's own checks
+passed: the floorplan targets on the routed block (45 of 45), the clock and
+SRAM hold report at both corners (30 of 30 each), the empty TopMetal2 in the
+stream, the scan chains and the reset. Each refused its damaged input.
+
+Two checks failed, and both need entries in the sign-off configuration:
+
+* ``structure:unread_input``. ``apb_addr[0]`` and ``apb_addr[1]`` reach no
+  register, as the interface ignores them, and need an ``[[allow]]`` entry.
+* ``crossings:unlisted/func``. 80 crossings between ``clk`` and ``pclk`` in
+  the APB bridge have no ``[[crossing]]`` entry. Sign-off drafts them as
+  synchronizers for the request, acknowledge and idle toggles, a reset scheme
+  for the core reset state, and held data for the address, write data, read
+  data and error.
+
+The configuration has since gained both entries, and a run of the two checks
+on the same layout passed them (structure 7 of 7, crossings 6 of 6), so
+nothing stands in ``signoff/pending``. This run wrote ``runs/signoff.csv``.
