@@ -13,9 +13,8 @@ read_db $build_dir/place.odb
 flow_read_constraints
 flow_routing_setup_layers
 
-flow_step "take the loads off the clock ports"
+flow_step "take the loads off the clock port"
 set clk_loads [trunk_detach clk]
-set pclk_loads [trunk_detach pclk]
 
 flow_step "build the trunk"
 set nodes [trunk_nodes]
@@ -24,9 +23,6 @@ set trunk_nets [trunk_build clk $nodes]
 flow_step "hang registers and clock gates on heads at their trunk nodes"
 set register_heads [trunk_heads clk $nodes $trunk_nets registers [dict get $clk_loads registers]]
 set gate_heads [trunk_heads clk $nodes $trunk_nets gates [dict get $clk_loads gates] $trunk_stage_length]
-foreach iterm [concat [dict get $pclk_loads registers] [dict get $pclk_loads gates]] {
-    $iterm connect [[[ord::get_db_block] findBTerm pclk] getNet]
-}
 detailed_placement
 
 # The leaves are built below the heads and the gates alone, so the trunk and the SRAM taps stay as drawn
