@@ -162,7 +162,8 @@ check-final: $(FINAL)/$(DESIGN_TOP).def
 signoff: final
 	@status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
-	$(MAKE) --no-print-directory check-final check-clocks check-layers check-scan check-reset || status=1; \
+	$(MAKE) --no-print-directory check-final check-clocks check-layers check-scan || status=1; \
+	$(MAKE) --no-print-directory check-reset RESET_NETLISTS="$(SYNTH_NETLIST) $(FINAL)/$(DESIGN_TOP).v" || status=1; \
 	exit $$status
 
 # Reference model checks, the generated cases included
@@ -191,7 +192,7 @@ check-scan: $(FINAL)/$(DESIGN_TOP).v
 	DESIGN=$(DESIGN) scripts/check_scan.sh $< $(SCAN_CHECK)/final
 
 # Reset from an unknown state, on the RTL and on the synthesized netlist
-RESET_NETLISTS ?= $(SYNTH_NETLIST)
+RESET_NETLISTS ?= $(SYNTH_NETLIST) $(BUILD)/place.v
 
-check-reset: $(BUILD)/synth.done
+check-reset: $(BUILD)/place.done
 	DESIGN=$(DESIGN) scripts/check_reset.sh $(RESET_NETLISTS) -o $(SCAN_CHECK)/reset

@@ -155,15 +155,31 @@ proc scan_strips {insts count} {
     return $strips
 }
 
-# Move a register that may not end the chain away from its end
+# Registers whose reset pin is held by a tie cell keep scan_out unknown after reset
+proc scan_has_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin == "NULL" || [$pin getNet] == "NULL"} {
+        return 0
+    }
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# End each chain on a register with a live reset that is no first synchronizer stage, so that
+# scan_out is known after reset in mission mode
 proc scan_fix_end {order} {
     for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
-        if {![scan_is_first_stage [lindex $order $i]]} {
+        set inst [lindex $order $i]
+        if {![scan_is_first_stage $inst] && [scan_has_reset $inst]} {
             break
         }
     }
     if {$i < 0} {
-        flow_fail "a chain holds only first synchronizer stages"
+        flow_fail "a chain holds no register with a reset that may end it"
     }
     set keep [lindex $order $i]
     return [concat [lreplace $order $i $i] [list $keep]]
