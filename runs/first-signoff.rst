@@ -84,3 +84,11 @@ Two checks failed, and both need entries in the sign-off configuration:
 The configuration has since gained both entries, and a run of the two checks
 on the same layout passed them (structure 7 of 7, crossings 6 of 6), so
 nothing stands in ``signoff/pending``. This run wrote ``runs/signoff.csv``.
+
+Run ``signoff-3``
+-----------------
+
+The same layout as ``route-2``, with the configuration's new entries, passed
+the whole sign-off: ``SIGNOFF PASS ovsf_rake-base: 29 passed``. The figures
+equal those of ``route-2`` (setup +0.803 ns, hold +0.049 ns), and the project's
+own checks passed again. The run took 30 minutes, 26 of them in drc.

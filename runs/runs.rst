@@ -111,3 +111,13 @@ the L.
      - 39,732
      - 602,070
      - :doc:`first-signoff`
+   * - signoff-3
+     - sign-off of route-2 with the configuration's new entries, PASS
+     - +0.803
+     - 0
+     - +0.049
+     - as route-2
+     - 0
+     - 39,732
+     - 602,070
+     - :doc:`first-signoff`
