@@ -16,6 +16,14 @@ flow_step "route globally"
 file mkdir $build_dir/reports
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
+# Repair slew, load and fanout on the routes, as a long route can leave a small driver behind
+flow_step "repair slew, load and fanout on the global routes"
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_design.rpt
+
 flow_step "time on the global routes"
 estimate_parasitics -global_routing
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
