@@ -90,5 +90,28 @@ Run ``signoff-3``
 
 The same layout as ``route-2``, with the configuration's new entries, passed
 the whole sign-off: ``SIGNOFF PASS ovsf_rake-base: 29 passed``. The figures
-equal those of ``route-2`` (setup +0.803 ns, hold +0.049 ns), and the project's
-own checks passed again. The run took 30 minutes, 26 of them in drc.
+equal those of ``route-2`` (setup +0.803 ns, hold +0.049 ns). The run took
+30 minutes, 26 of them in drc.
+
+The scan chains were reordered in the meantime, so that each ends on a
+register with a live reset. The project's own checks, which ran after the
+sign-off, rebuilt the block with the new chains first and passed on it. The
+clock tree of that build balanced the feeds to 2.33 to 2.42 ns, with register
+skew of 0.14 ns at the slow corner and 0.08 ns at the fast one, and no SRAM
+pin short of hold.
+
+Run ``signoff-4``
+-----------------
+
+The whole run on the block with the reordered chains failed electrical at the
+slow corner of both modes::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst remap9916/B1 3.781 ns
+    (at most 2.507), _57744_/Y 3.778 ns (at most 2.507)
+
+A NAND with a drive of one fed a gate that setup repair had rebuilt far from
+it. The global routing stage's own report had listed the same two pins, at
+3.12 ns on the global routes, but the flow repaired design rules only at
+placement. The stage now runs the design rule repair on the global routes
+(159 buffers, 36 cells resized), and its report lists no electrical fault.
+The run was stopped in drc, since the layout was to change.

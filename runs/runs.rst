@@ -112,7 +112,7 @@ the L.
      - 602,070
      - :doc:`first-signoff`
    * - signoff-3
-     - sign-off of route-2 with the configuration's new entries, PASS
+     - sign-off of route-2's layout with the configuration's new entries, PASS
      - +0.803
      - 0
      - +0.049
@@ -120,4 +120,14 @@ the L.
      - 0
      - 39,732
      - 602,070
+     - :doc:`first-signoff`
+   * - signoff-4
+     - sign-off with reordered scan chains, electrical failed, stopped in drc
+     - not recorded
+     - 0
+     - not recorded
+     - 3 gcell edges one track over the adjusted capacity, none over the tracks
+     - not run
+     - not recorded
+     - not recorded
      - :doc:`first-signoff`
