@@ -115,3 +115,23 @@ it. The global routing stage's own report had listed the same two pins, at
 placement. The stage now runs the design rule repair on the global routes
 (159 buffers, 36 cells resized), and its report lists no electrical fault.
 The run was stopped in drc, since the layout was to change.
+
+Run ``signoff-5``
+-----------------
+
+With the design rule repair on the global routes, the block with the
+reordered chains passed the whole sign-off: ``SIGNOFF PASS ovsf_rake-base:
+29 passed``, and ``make signoff`` ended with the project's own checks passed.
+
+==================  ==========================================================
+Figure              Value
+==================  ==========================================================
+Setup, hold         +1.002 ns, +0.030 ns, worst of both modes and all corners
+Clock               latency 2.35 ns, skew 0.15 ns, slew 88 ps, port skew 0.08 ns
+Cells, area         39,971 placed, 607,178 um2, 48.3% of the core
+Routing             2.29 m of wire, 309,347 vias, no marker
+Power, IR drop      16.3 mW, 0.11%
+Decks               drc 3 of 3 in 1,416 s, lvs 12 of 12
+==================  ==========================================================
+
+The run took 24 minutes. It renewed ``runs/signoff.csv``.

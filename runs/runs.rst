@@ -131,3 +131,13 @@ the L.
      - not recorded
      - not recorded
      - :doc:`first-signoff`
+   * - signoff-5
+     - sign-off with reordered chains and design rules repaired on the global routes, PASS
+     - +1.002
+     - 0
+     - +0.030
+     - 1 gcell edge one track over the adjusted capacity, after 3 at the first route, none over the tracks
+     - 0
+     - 39,971
+     - 607,178
+     - :doc:`first-signoff`
