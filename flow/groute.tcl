@@ -49,6 +49,11 @@ if {$setup_faults ne ""} {
     puts $setup_faults
     flow_fail "the constraints leave endpoints or clocks open"
 }
+set electrical_faults [report_electrical_faults]
+if {$electrical_faults ne ""} {
+    puts $electrical_faults
+    flow_fail "pins stay over their slew, load or fanout limits on the global routes"
+}
 
 flow_step "repair antennas on the global routes"
 set diodes [repair_antennas $cells_antenna_diode -ratio_margin $route_antenna_margin]

@@ -73,3 +73,11 @@ proc report_utilization_line {} {
     format "cells %d, cell area %.0f um2, macro area %.0f um2, utilization over the L %.1f%%" \
         $cells $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
 }
+
+# Pins over their slew, load or fanout limits, as report_check_types lists them
+proc report_electrical_faults {} {
+    with_output_to_variable faults {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
+    string trim $faults
+}

@@ -22,6 +22,19 @@ flow_step "check antennas"
 set antennas [check_antennas -report_file $build_dir/reports/antenna.rpt]
 puts "flow: $antennas antenna violations"
 
+flow_step "report timing on the extracted wires"
+extract_parasitics -for_timing -ext_model_file $kit_platform/rcx_patterns.rules
+set setup_faults [report_stage route]
+if {$setup_faults ne ""} {
+    puts $setup_faults
+    flow_fail "the constraints leave endpoints or clocks open"
+}
+set electrical_faults [report_electrical_faults]
+if {$electrical_faults ne ""} {
+    puts $electrical_faults
+    flow_fail "pins stay over their slew, load or fanout limits on the routed wires"
+}
+
 flow_step "save"
 global_connect
 flow_save route
