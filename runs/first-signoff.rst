@@ -135,3 +135,20 @@ Decks               drc 3 of 3 in 1,416 s, lvs 12 of 12
 ==================  ==========================================================
 
 The run took 24 minutes. It renewed ``runs/signoff.csv``.
+
+Pictures
+--------
+
+The routed block of ``signoff-5``:
+
+.. image:: ../doc/images/route.png
+   :width: 100%
+
+The share of each layer's tracks that its routed wires take, in tiles of
+10 um, from blue (empty) to red (full). The busiest tile takes 0.81 of a
+layer's tracks. The busiest places are the 30 um gaps between W2 and W3 and
+between the energy banks, where wires from the lane channel cut through to
+the band, and the row under the capture banks:
+
+.. image:: ../doc/images/congestion.png
+   :width: 100%
