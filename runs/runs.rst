@@ -141,3 +141,13 @@ the L.
      - 39,971
      - 607,178
      - :doc:`first-signoff`
+   * - lead-scan
+     - global placement, chains ending on reset registers
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 34,114
+     - not recorded
+     - :doc:`rtl-freeze`
