@@ -102,7 +102,9 @@ First review
      - medium
      - The SRAM clock advance is sized from the data-in hold table at the
        measured clock slew, at least 0.8 ns at the slow corner.
-     - Post-tree hold report to every SRAM pin at both corners, not run yet.
+     - Post-tree hold report to every SRAM pin at both corners. No pin is
+       short of hold in run ``signoff-5``, with the smallest advance 1.31 ns
+       at the slow corner and 0.55 ns at the fast one.
    * - R11
      - A cells-only utilization leaves the west leg 270 um short for the two
        capture strips.

@@ -410,6 +410,61 @@ so no chain mixes clocks. No chain ends on a synchronizer's first stage. Clock
 gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with ``scan_en`` on the
 test input. Only the FHT side's gates take the stall.
 
+Floorplan
+---------
+
+The outline is an L whose bounding box is 1.6 times as wide as it is high.
+The north-east notch, kept for the path searcher, takes 0.3 of the width and
+0.4 of the height, and holds no rows, no supply wires and a routing
+blockage on every layer. Utilization is the area of standard cells and
+SRAMs, without fill, over the L's core area. The outline is sized from the
+frozen netlist at 51%.
+
+=============================  =====================================
+Figure                         Value
+=============================  =====================================
+512x64 SRAM                    784.48 x 191.34 um, six of them
+512x32 SRAM                    416.64 x 191.34 um, two of them
+256x16 SRAM                    236.8 x 118.78 um
+SRAM area                      1,088,181 um2
+Frozen cell area               487,513 um2
+L core area at 51%             about 3,090,000 um2
+Die                            2,389.44 x 1,504.44 um
+West leg needed                2 x 784.48 + 3 x 30 = 1,659 um
+West leg at 51%                1,659.4 um
+=============================  =====================================
+
+The west leg must hold both capture strips side by side with 30 um gaps.
+If it can't, the notch narrows in steps toward 0.28 of the width, and the
+floorplan fails below that. At 85% of the frozen cell area it fails, so a
+smaller netlist narrows the notch.
+
+The strips block Metal1 to Metal4, and Metal5 runs east to west over them,
+so north-south traffic passes only through the gaps and around the strips'
+ends. The capture strips run along the north edge with their pins facing
+the fingers. The delay line and the energy strips form one row above pair B,
+the delay line at the west edge beside the sample pins and the energy strips
+facing north to the energy update and the scheduler. W2 and W3 face W0 and
+W1 across the lane channel, so a lane's read and write pins are straight
+across it. The height left after the strips goes 40% to the lane channel and
+60% to the finger band. The combiner, estimator, output queue, APB and
+sequencer sit under the notch, above their pins on the south edge.
+
+Power comes in on TopMetal1 straps running north to south, which are the
+block's supply pins and feed the Metal1 rails. Each SRAM has its own grid of
+Metal5 straps running east to west across its Metal4 supply stripes, at a
+27 um pitch that puts a strap on the 38.8 um periphery band at its pin edge.
+TopMetal2 is left to the chip.
+
+The clock enters on the south edge at the lane channel's mouth. A trunk of
+large buffers runs along the channel, north through the bend to the capture
+and energy region, and east to the combiner region. Each SRAM clock pin
+hangs on its nearest trunk node, and every register feed is padded so that
+the SRAMs are clocked at least 0.8 ns earlier than the registers. That
+advance is sized from the SRAM data-in hold at the measured clock slew
+(1.009 ns at 0.116 ns at the slow corner). Delay cells stay out of the
+20 um pin rows in front of the SRAMs.
+
 Diversity revision
 ------------------
 
