@@ -43,3 +43,6 @@ tools-check:
 
 # Layout stream and its checks, in KLayout
 STREAM = klayout -zz -r
+
+# Liberty views are read back in the open timer
+TIMER = sta -no_init -no_splash -exit
