@@ -196,3 +196,51 @@ RESET_NETLISTS ?= $(SYNTH_NETLIST) $(BUILD)/place.v
 
 check-reset: $(BUILD)/place.done
 	DESIGN=$(DESIGN) scripts/check_reset.sh $(RESET_NETLISTS) -o $(SCAN_CHECK)/reset
+
+# Hand-off views of the routed block. Each timing model is written in a session of its own at one corner,
+# since a session with several corners gives every model the slow corner's clock-to-output.
+.PHONY: views
+VIEWS := $(BUILD)/views
+VIEWS_SCRATCH := build/views/$(REVISION)
+VIEWS_THREADS ?= 4
+VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_MODES := func shift
+VIEWS_COPIES := $(addprefix $(VIEWS)/$(DESIGN_TOP),.gds .v .def)
+VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).spef)
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(DESIGN_TOP)_$(mode).sdc)
+VIEWS_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib)
+VIEWS_LAYOUT = VIEWS_DIR=$(VIEWS) VIEWS_SCRATCH=$(VIEWS_SCRATCH) VIEWS_CORNERS="$(VIEWS_CORNERS)" THREADS=$(VIEWS_THREADS) $(LAYOUT)
+VIEWS_CHECK = python3 scripts/check_views.py --top $(DESIGN_TOP) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) \
+    --outline $(BUILD)/outline.tcl --settings flow/settings.tcl \
+    --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --timer "$(TIMER)"
+
+views: $(VIEWS_COPIES) $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIB) scripts/check_views.py scripts/check_views.tcl
+	@mkdir -p $(VIEWS_SCRATCH)
+	$(VIEWS_CHECK) $(VIEWS) 2>&1 | tee $(VIEWS_SCRATCH)/check.log
+	@echo "views: dropping srch_slot from a copy of the abstract, which the check must refuse"
+	rm -rf $(VIEWS_SCRATCH)/damaged
+	mkdir -p $(VIEWS_SCRATCH)/damaged
+	ln -s $(abspath $(VIEWS))/* $(VIEWS_SCRATCH)/damaged/
+	rm $(VIEWS_SCRATCH)/damaged/$(DESIGN_TOP).lef
+	awk '/^  PIN srch_slot$$/ { skip = 1 } !skip { print } /^  END srch_slot$$/ { skip = 0 }' \
+	    $(VIEWS)/$(DESIGN_TOP).lef > $(VIEWS_SCRATCH)/damaged/$(DESIGN_TOP).lef
+	@if $(VIEWS_CHECK) $(VIEWS_SCRATCH)/damaged > $(VIEWS_SCRATCH)/check_damaged.log 2>&1; then \
+	    echo "views: FAIL the damaged abstract passed"; exit 1; fi
+	@grep "FAIL lef pins: .*not in the abstract srch_slot" $(VIEWS_SCRATCH)/check_damaged.log
+	@echo "views: the damaged abstract was refused"
+
+$(VIEWS_COPIES): $(VIEWS)/%: $(FINAL)/%
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_TOP).lef $(VIEWS_SPEF) &: $(BUILD)/route.done flow/handoff.tcl flow/handoff_extract.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEWS_SCRATCH)
+	$(VIEWS_LAYOUT) flow/handoff_extract.tcl 2>&1 | tee $(VIEWS_SCRATCH)/extract.log
+
+$(VIEWS_SDC): $(VIEWS)/$(DESIGN_TOP)_%.sdc: $(VIEWS_SPEF) flow/handoff.tcl flow/handoff_sdc.tcl $(CONSTRAINTS)
+	@mkdir -p $(VIEWS_SCRATCH)
+	VIEWS_MODE=$* $(VIEWS_LAYOUT) flow/handoff_sdc.tcl 2>&1 | tee $(VIEWS_SCRATCH)/sdc_$*.log
+
+$(VIEWS_LIB): $(VIEWS)/$(DESIGN_TOP)_%.lib: $(VIEWS)/$(DESIGN_TOP)_%.spef $(VIEWS)/$(DESIGN_TOP)_func.sdc flow/handoff.tcl flow/handoff_model.tcl
+	@mkdir -p $(VIEWS_SCRATCH)
+	VIEWS_CORNER=$* $(VIEWS_LAYOUT) flow/handoff_model.tcl 2>&1 | tee $(VIEWS_SCRATCH)/model_$*.log
