@@ -8,21 +8,40 @@ ports and registers are specified in the document titled Interface.
 Hand-off views
 --------------
 
-Each revision (``base`` and ``sttd``) is handed off as a set of views built by
-``make`` from this repository. Nothing in the list is committed, so every
-view rebuilds from a clean checkout.
+Each revision (``base`` and ``sttd``) is handed off as a set of views that
+``make views REVISION=NAME`` builds from the routed block into
+``build/flow/NAME/views``. Nothing in the list is committed, so every view
+rebuilds from a clean checkout. The target ends by checking the views against
+each other.
 
-=====================  =================================  ================================
-View                   File under ``build/flow/REVISION``  Made by
-=====================  =================================  ================================
-GDS                    ``final/ovsf_rake.gds``            ``make final``
-Netlist                ``final/ovsf_rake.v``              ``make final``
-LEF abstract           ``place.lef``                      ``make place``
-Constraints            ``constraints/*.sdc`` (source)     committed
-=====================  =================================  ================================
+==========================  ========================  ============================================
+File                        View                      Content
+==========================  ========================  ============================================
+``ovsf_rake.gds``           GDS                       Stream of the routed block, as in ``final/``
+``ovsf_rake.v``             Netlist                   Routed netlist, as in ``final/``
+``ovsf_rake.def``           DEF                       Routed block, as in ``final/``
+``ovsf_rake.lef``           LEF abstract              Outline, pins and obstructions
+``ovsf_rake_func.sdc``      Constraints               Functional mode, flattened into one file
+``ovsf_rake_shift.sdc``     Constraints               Scan shift mode, flattened into one file
+``ovsf_rake_CORNER.lib``    Liberty timing model      Functional mode at one corner
+``ovsf_rake_CORNER.spef``   Parasitics                Extracted wires of the routed block
+==========================  ========================  ============================================
 
-The Liberty timing model and SPEF views are not built yet. The base revision
-is not signed off: ``signoff/pending`` lists what is open.
+CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``. At
+the fast corner the SRAMs inside are timed by their views at -55 C, since the
+kit has none at -40 C. The kit gives one set of extraction rules, so the three
+SPEF files hold the same wires.
+
+Each timing model is written with its corner alone loaded, from the
+functional constraints without the driving cells of the inputs. Its arcs
+start at the pins, so count the delay of your own drivers on top. On the base
+revision, against flat timing of the routed block, the models' input arcs give
+0.04 to 0.13 ns less slack on both setup and hold, and their output arcs
+agree.
+
+The flattened constraints name the block's ports and leaf pins. Their port
+delays count from the register nearest the mean clock arrival, as the block
+was closed, so read them with the routed netlist.
 
 Outline and pins
 ----------------
