@@ -161,3 +161,71 @@ Second review
      - APB writes go to a shadow list that a commit makes active at the next
        block start.
      - Bench run ``apb`` (commit pending), model check. Both pass.
+
+Review of the changes
+---------------------
+
+The changes made after the first review (three fingers, the frame strobe,
+the discard rule, the evidence gate, the shadow list and the bridge's
+settling) were reviewed the same way, by a reviewer who had no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - RUN cleared and set again within one block never stopped capture, so
+       a new code was ignored until the next frame's reload.
+     - high
+     - A RUN that falls while running is remembered, so the next boundary
+       stops capture and the restart waits for a frame strobe.
+     - Bench run ``frame`` (RUN cleared and set in one block). Passes, and
+       fails on the RTL before the fix.
+   * - C2
+     - With windows of 1 to 3 blocks the evidence gate never picks an SF 256
+       channel under a fixed entry's ancestor, such as S-CCPCH at code 3.
+     - medium
+     - None yet. The plan states the limit and asks for windows of 4 or 5
+       with automatic selection. Counting pairs across windows would fix it.
+     - Open.
+   * - C3
+     - In the diversity revision a discard left stale first halves of pairs
+       that the next block would complete.
+     - medium
+     - The stored partial sums get a valid flag that a discard and a start
+       clear.
+     - Diversity revision, not built yet.
+   * - C4
+     - The plan and the model waited for the code at the frame strobe, the
+       RTL at the start boundary 255 samples later.
+     - low
+     - The plan and the model now follow the RTL.
+     - Model checks and every bench case pass.
+   * - C5
+     - A discard between a read of ``OVERRUN_COUNT`` and its clear is lost.
+     - low
+     - None. The interface tells software to read ``STATUS`` again after a
+       clear.
+     - Open.
+   * - C6
+     - The budget's worst stall is 1,024 cycles, for a list that fills two
+       stages, not 512.
+     - low
+     - The budget now says 5,786 cycles against 6,000.
+     - No bench run has that list yet. Open.
+   * - C7
+     - An access phase held through ``presetn`` is carried out again.
+     - low
+     - The interface states it.
+     - Open in the RTL.
+   * - C8
+     - A scheduler result pending at a stop tags the first window after a
+       restart, and clearing AUTO keeps the scheduler's list.
+     - low
+     - The plan states both.
+     - Open in the RTL.

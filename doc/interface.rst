@@ -11,38 +11,38 @@ Ports
 Every input is sampled on the rising edge of its clock. Port timing budgets
 are the specification's limits and count from the mean clock arrival.
 
-==================  ====  ======  =====  ==============================================
-Port                Dir   Width   Clock  Use
-==================  ====  ======  =====  ==============================================
-``clk``             in    1              Core clock, 122.88 MHz
-``rst_n``           in    1              Core reset, active low, asynchronous assert
-``pclk``            in    1              APB clock, 40 MHz
-``presetn``         in    1              APB reset, active low, asynchronous assert
-``fe_valid``        in    1       clk    One sample this cycle
-``fe_i``            in    8       clk    Sample I, two's complement
-``fe_q``            in    8       clk    Sample Q, two's complement
-``srch_slot``       in    1       clk    Slot strobe, with ``fe_valid`` of the slot's first sample
-``srch_delay_valid``  in  1       clk    Finger delay update
-``srch_finger``     in    2       clk    Finger number of the update
-``srch_delay``      in    8       clk    New delay in half chips
-``sym_valid``       out   1       clk    Combined symbol offered
-``sym_tag``         out   4       clk    Code list entry of the symbol
-``sym_i``           out   16      clk    Symbol I, two's complement
-``sym_q``           out   16      clk    Symbol Q, two's complement
-``sym_ready``       in    1       clk    Receiver takes the symbol
-``apb_sel``         in    1       pclk   APB select
-``apb_enable``      in    1       pclk   APB access phase
-``apb_write``       in    1       pclk   APB write
-``apb_addr``        in    12      pclk   APB byte address
-``apb_wdata``       in    32      pclk   APB write data
-``apb_rdata``       out   32      pclk   APB read data
-``apb_ready``       out   1       pclk   APB ready
-``apb_slverr``      out   1       pclk   APB error
-``test_mode``       in    1              Scan test, bypasses the reset synchronizers
-``scan_en``         in    1              Scan shift enable
-``scan_in``         in    8              Scan chain inputs
-``scan_out``        out   8              Scan chain outputs
-==================  ====  ======  =====  ==============================================
+====================  ====  ======  =====  ==============================================
+Port                  Dir   Width   Clock  Use
+====================  ====  ======  =====  ==============================================
+``clk``               in    1              Core clock, 122.88 MHz
+``rst_n``             in    1              Core reset, active low, asynchronous assert
+``pclk``              in    1              APB clock, 40 MHz
+``presetn``           in    1              APB reset, active low, asynchronous assert
+``fe_valid``          in    1       clk    One sample this cycle
+``fe_i``              in    8       clk    Sample I, two's complement
+``fe_q``              in    8       clk    Sample Q, two's complement
+``srch_slot``         in    1       clk    Slot strobe, with ``fe_valid`` of the slot's first sample
+``srch_delay_valid``  in    1       clk    Finger delay update
+``srch_finger``       in    2       clk    Finger number of the update
+``srch_delay``        in    8       clk    New delay in half chips
+``sym_valid``         out   1       clk    Combined symbol offered
+``sym_tag``           out   4       clk    Code list entry of the symbol
+``sym_i``             out   16      clk    Symbol I, two's complement
+``sym_q``             out   16      clk    Symbol Q, two's complement
+``sym_ready``         in    1       clk    Receiver takes the symbol
+``apb_sel``           in    1       pclk   APB select
+``apb_enable``        in    1       pclk   APB access phase
+``apb_write``         in    1       pclk   APB write
+``apb_addr``          in    12      pclk   APB byte address
+``apb_wdata``         in    32      pclk   APB write data
+``apb_rdata``         out   32      pclk   APB read data
+``apb_ready``         out   1       pclk   APB ready
+``apb_slverr``        out   1       pclk   APB error
+``test_mode``         in    1              Scan test, bypasses the reset synchronizers
+``scan_en``           in    1              Scan shift enable
+``scan_in``           in    8              Scan chain inputs
+``scan_out``          out   8              Scan chain outputs
+====================  ====  ======  =====  ==============================================
 
 Samples and searcher link
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -145,7 +145,8 @@ Scheduler result and pending commit at one boundary  ``CTRL.AUTO`` decides: set 
                                                      clear takes the shadow list. The other is kept for later
 Delay update in a boundary cycle                     Applied at the following boundary
 Two delay updates of one finger in a block           The last one is applied
-``OVERRUN_COUNT`` write as a block is discarded      The count is cleared and the discard is lost from it
+``OVERRUN_COUNT`` write as a block is discarded      The count is cleared and the discard is lost from it,
+                                                     so read ``STATUS`` again after a clear
 APB access while ``rst_n`` is asserted               Ends at once with ``apb_slverr``, no effect
 ===================================================  ===========================================================
 
@@ -177,7 +178,10 @@ An access cut by a reset:
 * A write cut by ``rst_n`` may complete or be lost. The APB side sees the core
   reset and ends the access with ``apb_slverr``.
 * A read cut by ``rst_n`` returns ``apb_slverr``. A read cut by ``presetn``
-  is abandoned. The first access after either reset is served normally.
+  is abandoned. An access phase that the master holds through ``presetn`` is
+  carried out again after the settling time, so such a write lands twice.
+  Every register write does the same thing twice except the clear of
+  ``OVERRUN_COUNT``. The first access after either reset is served normally.
   After ``presetn`` the bridge holds ``apb_ready`` low for the first 3
   ``pclk`` cycles after the synchronized release, until the core reset state
   has crossed, and then serves the access. An access that starts within 3 ``pclk`` cycles of the end of

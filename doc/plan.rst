@@ -47,28 +47,48 @@ planned 31,000 cells that keeps all nine SRAMs in use.
 Units
 -----
 
-============  ==========================  =============================================
-Unit          Module                      Memory
-============  ==========================  =============================================
-Delay line    ``delay_line``              ``u_dl_ram``, 256x16
-Fingers       ``rake_finger``,            none
-              ``gold_code``
-Capture       (in ``fht_engine``)         ``u_capture0_ram``, ``u_capture1_ram``, 512x64
-FHT           ``fht_engine``,             ``u_work0_ram`` to ``u_work3_ram``, 512x64
-              ``fht_lane``
-Energy        ``energy_acc``              ``u_energy0_ram``, ``u_energy1_ram``, 512x32
-Scheduler     ``tree_scheduler``          none
-Estimator     ``chan_est``                none
-Combiner      ``combiner``                none
-Output        ``sym_queue``               none
-APB           ``apb_bridge``, ``reg_file``  none
-Sequencer     ``block_seq``               none
-Wrappers      ``sram_256x16``,            every SRAM, clock gate and synchronizer
-              ``sram_512x64``,
-              ``sram_512x32``,
-              ``clock_gate``,
-              ``sync_2ff``, ``reset_sync``
-============  ==========================  =============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Memory
+   * - Delay line
+     - ``delay_line``
+     - ``u_dl_ram``, 256x16
+   * - Fingers
+     - ``rake_finger``, ``gold_code``
+     - none
+   * - Capture
+     - in ``fht_engine``
+     - ``u_capture0_ram``, ``u_capture1_ram``, 512x64
+   * - FHT
+     - ``fht_engine``, ``fht_lane``
+     - ``u_work0_ram`` to ``u_work3_ram``, 512x64
+   * - Energy
+     - ``energy_acc``
+     - ``u_energy0_ram``, ``u_energy1_ram``, 512x32
+   * - Scheduler
+     - ``tree_scheduler``
+     - none
+   * - Estimator
+     - ``chan_est``
+     - none
+   * - Combiner
+     - ``combiner``
+     - none
+   * - Output
+     - ``sym_queue``
+     - none
+   * - APB
+     - ``apb_bridge``, ``reg_file``
+     - none
+   * - Sequencer
+     - ``block_seq``
+     - none
+   * - Wrappers
+     - ``sram_256x16``, ``sram_512x64``, ``sram_512x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - every SRAM, clock gate and synchronizer
 
 Every SRAM wrapper ties the BIST inputs off, ties ``A_DLY`` to 1 and the bit
 mask to all ones. ``A_DOUT`` holds its value until the next read.
@@ -103,9 +123,11 @@ delays are.
 * The capture write of a chip completes within 16 cycles of its ``fe_valid``.
 
 Processing starts at the aligned boundary of slot 0, block 0, of the first
-frame strobe after ``CTRL.RUN`` is set and the code generator is ready. When
-``CTRL.RUN`` is cleared, capture stops at the next boundary. The block
-captured before it is still processed.
+frame strobe that comes while ``CTRL.RUN`` is set, if the code generator is
+ready by that boundary (255 samples after the strobe). Otherwise it waits for
+the next frame. When ``CTRL.RUN`` is cleared, capture stops at the next
+boundary, even if RUN is set again before it. The block captured before it
+is still processed, and a restart waits for a frame strobe as above.
 
 Delay line and fingers
 ----------------------
@@ -186,13 +208,13 @@ m = j >> (k-1) and p = j mod 2^(k-1):
 
 Banks by stage:
 
-=======  ========================  =====================
-Stage    Reads                     Writes
-=======  ========================  =====================
-1        capture bank of the block  pair A (W0, W1)
-even     pair A                    pair B (W2, W3)
-odd > 1  pair B                    pair A
-=======  ========================  =====================
+=======  ==========================  =====================
+Stage    Reads                       Writes
+=======  ==========================  =====================
+1        capture bank of the block   pair A (W0, W1)
+even     pair A                      pair B (W2, W3)
+odd > 1  pair B                      pair A
+=======  ==========================  =====================
 
 Working words hold two fingers. W0 and W2 hold fingers 0 and 1, W1 and W3
 fingers 2 and 3. Finger f uses bits [32g+31:32g] with g = f mod 2, I in the
@@ -260,7 +282,7 @@ block has finished, in the cycles left in that block period. It reads the
 1,020 node words two a cycle (a sibling pair from E0 and E1 at one address).
 
 Energy alone can't give the SF. A butterfly keeps
-|a+b|^2 + |a-b|^2 = 2(|a|^2 + |b|^2), so the two children of a node always
+``|a+b|^2 + |a-b|^2 = 2(|a|^2 + |b|^2)``, so the two children of a node always
 hold twice its energy between them. A node that carries a channel of random
 data shows two children of about its own energy. A child that carries the
 channel shows about twice its parent's energy and a silent sibling. The rule
@@ -310,6 +332,11 @@ Known limits of the rule:
   (each child symbol appears as two parent symbols). The pairs are counted in
   one window only. With the default N of 8 and windows of 5 blocks, SF 512
   codes are never inferred. They can be set by the code list.
+* With windows of 1 to 3 blocks the gate keeps a channel at SF 256 under a
+  fixed entry's ancestor from being chosen at all, because the parent that
+  would be used instead is excluded. S-CCPCH at SF 256 code 3 is picked only
+  with windows of 4 or 5 blocks. Use ``WINDOW`` of 4 or more with
+  ``CTRL.AUTO``.
 
 Code list
 ---------
@@ -320,10 +347,15 @@ number. Entry 0 is fixed to CPICH (SF 256, code 0) and entry 1 to P-CCPCH
 ``CTRL.PCCPCH_EN``. They are never inferred.
 
 Entries 2 to 15 come from the scheduler when ``CTRL.AUTO`` is set, and from the
-shadow list otherwise. APB writes go to the shadow list only. A write of 1 to
+shadow list by a commit otherwise. Clearing ``CTRL.AUTO`` keeps the
+scheduler's last list until a commit. A scheduler result still pending when
+processing stops is taken at the first block after a restart. APB writes go to the shadow list only. A write of 1 to
 ``COMMIT`` sets a pending flag, and at the next aligned boundary at which the
 FHT takes a block the whole shadow list becomes active and the flag clears. A
 commit in the boundary cycle itself waits for the following boundary. The
+boundary cycle is two ``clk`` cycles after ``fe_valid`` of the boundary
+sample, so a commit that lands within a few cycles of it can apply at either
+boundary. The
 list used for a block never changes while that block is processed.
 
 Channel estimator
@@ -374,10 +406,15 @@ Step                                           Cycles
 =============================================  ======
 Nine stages of 512 reads                       4,608
 Drain between stages, at most 6 each           54
-Combiner stall, worst case                     512
+Combiner stall, worst case                     1,024
 Start and tail                                 100
-Total, against 6,000                           5,274
+Total, against 6,000                           5,786
 =============================================  ======
+
+The worst stall comes from a legal list of SF 4, SF 8 and SF 16 codes that
+fills two whole stages (1,092 symbols a block), each taken at the combiner's
+two cycles a symbol. A list that fills one stage stalls about 512 cycles. No
+bench run covers the two-stage list yet.
 
 The cycles count from the aligned block boundary. The workload run reports
 ``block_cycles``, the largest number of cycles from a block's boundary until
@@ -475,4 +512,6 @@ symbol. Pairs that span two blocks (SF 512, and SF 256 codes whose pairing
 phase is odd, such as P-CCPCH in even slots) keep the first symbol's partial
 sums in the idle capture bank's last 16 words. Each code list entry carries a
 pairing phase, and the P-CCPCH phase follows the slot number. The code list
-changes such codes only at pair boundaries. This revision is not built yet.
+changes such codes only at pair boundaries. The stored partial sums carry a
+valid flag that a discarded block and a start clear, and a pair whose first
+half is missing is dropped and counted. This revision is not built yet.

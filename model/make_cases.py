@@ -250,11 +250,11 @@ def case_frame():
     # so it leaves the chip numbers of the re-timed slot until it reloads at the next boundary.
     stream.samples[second_retimed - rake.ALIGN_DELAY:second_retimed + rake.ALIGN_DELAY + 1] = 0
 
-    # Clear RUN in block 5 and set it again once capture has stopped
+    # Clear RUN in block 5 and set it again in the same block, which must still stop capture at the next boundary
     script = Script()
     script.setup(592, STANDARD_CTRL, comb_shift=9, entries=standard_entries(), commit=True)
     script.write(block_start(5, frame_strobe) + 300, rake.CTRL, STANDARD_CTRL & ~rake.CTRL_RUN)
-    script.write(stop + 100, rake.CTRL, STANDARD_CTRL)
+    script.write(block_start(5, frame_strobe) + 600, rake.CTRL, STANDARD_CTRL)
     return Case("frame", "Slot strobes from slot 7, capture from the frame strobe on, slot 1 without its strobe, "
                 "then a restart on re-timed frame strobes.",
                 stream, initial_delays(dl.STANDARD_DELAYS), script.writes)

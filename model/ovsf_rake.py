@@ -446,6 +446,7 @@ class Rake:
         self.code_ready_at = None
         self.armed_start = None
         self.capturing = False
+        self.run_dropped = False
         self.banks = np.zeros((2, BLOCK_CHIPS, self.fingers, 2), dtype=np.int64)
         self.capture_bank = 0
         self.capture_index = 0
@@ -514,6 +515,8 @@ class Rake:
             elif not registers.run:
                 self.code_ready_at = None
                 self.armed_start = None
+                if self.capturing:
+                    self.run_dropped = True
         elif address == CODE:
             registers.code = data & 0x1FFF
         elif address == WINDOW:
@@ -546,14 +549,18 @@ class Rake:
             return
         if self.code_ready_at is None:
             return
-        if self.code_ready_earliest <= sample <= self.code_ready_at:
-            raise TimingError(f"frame strobe at sample {sample} meets the end of the code load")
-        if sample < self.code_ready_at:
-            return
         later = self.boundaries[self.boundaries > sample]
         starts = later[self.aligned[later] == 0]
-        if len(starts):
-            self.armed_start = int(starts[0])
+        if not len(starts):
+            return
+
+        # The code must be loaded by the boundary that starts capture, 255 samples after the strobe
+        start = int(starts[0])
+        if self.code_ready_earliest <= start <= self.code_ready_at:
+            raise TimingError(f"the start boundary at sample {start} meets the end of the code load")
+        if start < self.code_ready_at:
+            return
+        self.armed_start = start
 
     def delays_at(self, sample):
         delays = [0] * self.fingers
@@ -573,10 +580,11 @@ class Rake:
             else:
                 self._process(sample, captured)
                 self.capture_bank ^= 1
-            if self.registers.run:
+            if self.registers.run and not self.run_dropped:
                 self._start_capture(sample, captured + 1)
             else:
                 self.capturing = False
+                self.run_dropped = False
         elif self.armed_start == sample:
             self.armed_start = None
             if self.registers.run:

@@ -157,12 +157,26 @@ module block_seq #(
     assign slot_num = aligned_slot;
     assign block_num = aligned[12:10];
 
+    // Remember a RUN that fell while running, so that the next boundary stops capture even when RUN
+    // is set again before it, and the restart waits for a frame strobe and a freshly loaded code
+    reg run_dropped;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_dropped <= 1'b0;
+        end else if (!running) begin
+            run_dropped <= 1'b0;
+        end else if (!cfg_run) begin
+            run_dropped <= 1'b1;
+        end
+    end
+
     // Decide the chip, the boundary and the block in the sample's cycle
     wire chip_now = sample_in && (strobe_seen || strobe_in) && !aligned_next[0];
     wire boundary_now = chip_now && (aligned_next[9:0] == 10'd0);
     wire frame_chip0_now = chip_now && aligned_start && (slot == 4'd0);
     wire start_now = boundary_now && !running && aligned_start && frame_armed && cfg_run && code_ready;
-    wire keep_running = cfg_run && code_ready;
+    wire keep_running = cfg_run && code_ready && !run_dropped;
     wire running_next = boundary_now ? (running ? keep_running : start_now) : running;
 
     // Count a scheduler start on its way as busy, because the scheduler

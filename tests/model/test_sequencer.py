@@ -106,12 +106,15 @@ class FrameReferenceTest(unittest.TestCase):
     def test_late_run_needs_the_code_loaded(self):
         data = stream(2, seed=404, frame=FRAME + rake.SAMPLES_PER_SLOT, first_slot=14)
         frame = FRAME + rake.SAMPLES_PER_SLOT
-        # Code 8,191 takes 8,192 cycles, 512 samples, to load
+        # Code 8,191 takes 8,192 cycles, 512 samples, to load, and must be loaded by the start
+        # boundary 255 samples after the frame strobe
         writes = [(0, rake.CODE, 8191), (frame - 600, rake.CTRL, CTRL)]
         self.assertEqual(len(rake.run(data.samples, data.strobes, UPDATES, writes, fingers=4).blocks), 2)
         writes = [(0, rake.CODE, 8191), (frame - 300, rake.CTRL, CTRL)]
+        self.assertEqual(len(rake.run(data.samples, data.strobes, UPDATES, writes, fingers=4).blocks), 2)
+        writes = [(0, rake.CODE, 8191), (frame - 200, rake.CTRL, CTRL)]
         self.assertEqual(len(rake.run(data.samples, data.strobes, UPDATES, writes, fingers=4).blocks), 0)
-        writes = [(0, rake.CODE, 8191), (frame - 514, rake.CTRL, CTRL)]
+        writes = [(0, rake.CODE, 8191), (frame - 256, rake.CTRL, CTRL)]
         with self.assertRaises(rake.TimingError):
             rake.run(data.samples, data.strobes, UPDATES, writes, fingers=4)
 
