@@ -455,7 +455,7 @@ The north-east notch, kept for the path searcher, takes 0.3 of the width and
 0.4 of the height, and holds no rows, no supply wires and a routing
 blockage on every layer. Utilization is the area of standard cells and
 SRAMs, without fill, over the L's core area. The outline is sized from the
-frozen netlist at 51%.
+netlist at 51%.
 
 =============================  =====================================
 Figure                         Value
@@ -464,17 +464,18 @@ Figure                         Value
 512x32 SRAM                    416.64 x 191.34 um, two of them
 256x16 SRAM                    236.8 x 118.78 um
 SRAM area                      1,088,181 um2
-Frozen cell area               487,513 um2
-L core area at 51%             about 3,090,000 um2
-Die                            2,389.44 x 1,504.44 um
+Synthesized cell area          486,940 um2
+L core area at 51%             about 3,088,000 um2
+Die                            2,386.08 x 1,500.66 um
 West leg needed                2 x 784.48 + 3 x 30 = 1,659 um
-West leg at 51%                1,659.4 um
+West leg at 51%                1,668.5 um, notch at 0.295
 =============================  =====================================
 
 The west leg must hold both capture strips side by side with 30 um gaps.
 If it can't, the notch narrows in steps toward 0.28 of the width, and the
-floorplan fails below that. At 85% of the frozen cell area it fails, so a
-smaller netlist narrows the notch.
+floorplan fails below that. At 0.30 of the width the leg is 0.1 um short at
+the signed-off cell area, so the notch is 0.295 of the width. At 85% of the
+cell area the floorplan fails.
 
 The strips block Metal1 to Metal4, and Metal5 runs east to west over them,
 so north-south traffic passes only through the gaps and around the strips'

@@ -136,16 +136,46 @@ Decks               drc 3 of 3 in 1,416 s, lvs 12 of 12
 
 The run took 24 minutes. It renewed ``runs/signoff.csv``.
 
+Run ``signoff-6``
+-----------------
+
+A review of the architecture changes found that clearing RUN and setting it
+again within one block never stopped capture. The fix in the sequencer is
+the first RTL change after the freeze. The netlist came out 573 um2
+smaller, so at 0.30 of the width the west leg was 0.1 um short::
+
+    flow: notch 0.300 of the width leaves a west leg of 1658.9 um
+    flow: notch 0.295 of the width leaves a west leg of 1668.5 um
+
+The die is now 2,386.08 by 1,500.66 um. The whole run passed,
+``SIGNOFF PASS ovsf_rake-base: 29 passed``, and the project's own checks
+passed after it.
+
+=====================  ==============  ==============
+Figure                 ``signoff-5``   ``signoff-6``
+=====================  ==============  ==============
+Setup slack            +1.002 ns       +0.760 ns
+Hold slack             +0.030 ns       +0.046 ns
+Clock latency, skew    2.35, 0.15 ns   2.31, 0.18 ns
+Clock slew             not recorded    66 ps
+IR drop                0.11%           0.065%
+Power                  16.3 mW         15.8 mW
+Synthesized cells      34,114          34,050
+=====================  ==============  ==============
+
+It was started as ``make signoff SIGNOFF_FLAGS=--record`` and renewed
+``runs/signoff.csv``. The pictures below are of this run.
+
 Pictures
 --------
 
-The routed block of ``signoff-5``:
+The routed block of ``signoff-6``:
 
 .. image:: ../doc/images/route.png
    :width: 100%
 
 The share of each layer's tracks that its routed wires take, in tiles of
-10 um, from blue (empty) to red (full). The busiest tile takes 0.81 of a
+10 um, from blue (empty) to red (full). The busiest tile takes 0.95 of a
 layer's tracks. The busiest places are the 30 um gaps between W2 and W3 and
 between the energy banks, where wires from the lane channel cut through to
 the band, and the row under the capture banks:

@@ -151,3 +151,13 @@ the L.
      - 34,114
      - not recorded
      - :doc:`rtl-freeze`
+   * - signoff-6
+     - sign-off after the RUN fix from the review of the changes, notch at 0.295, PASS
+     - +0.760
+     - 0
+     - +0.046
+     - none over the tracks, busiest tile 0.95 of a layer's tracks
+     - 0
+     - 40,017
+     - 604,121
+     - :doc:`first-signoff`
