@@ -62,6 +62,7 @@
       "+test=workload",
       "+test=backpressure",
       "+test=whole_tree",
+      "+test=worst_list",
       "+test=delays",
       "+test=energy_w1",
       "+test=energy_w5",

@@ -217,7 +217,8 @@ settling) were reviewed the same way, by a reviewer who had no part in them.
        stages, not 512.
      - low
      - The budget now says 5,786 cycles against 6,000.
-     - No bench run has that list yet. Open.
+     - Bench run ``worst_list`` (1,092 symbols a block, ready always high).
+       Passes, with 4,901 cycles a block.
    * - C7
      - An access phase held through ``presetn`` is carried out again.
      - low

@@ -413,8 +413,9 @@ Total, against 6,000                           5,786
 
 The worst stall comes from a legal list of SF 4, SF 8 and SF 16 codes that
 fills two whole stages (1,092 symbols a block), each taken at the combiner's
-two cycles a symbol. A list that fills one stage stalls about 512 cycles. No
-bench run covers the two-stage list yet.
+two cycles a symbol. A list that fills one stage stalls about 512 cycles. The
+bench run ``worst_list`` takes that list, and each of its blocks ends 4,901
+cycles after its boundary.
 
 The cycles count from the aligned block boundary. The workload run reports
 ``block_cycles``, the largest number of cycles from a block's boundary until

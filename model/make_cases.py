@@ -149,6 +149,21 @@ def case_whole_tree():
                 stream, initial_delays(dl.STANDARD_DELAYS), script.writes, ready=[(0, READY_ALWAYS)])
 
 
+def case_worst_list():
+    blocks = 3
+    channels = [dl.Channel(dl.PILOT, 256, 0, 6.0), dl.Channel(dl.BROADCAST, 256, 1, 5.0)]
+    channels += [dl.Channel(dl.DATA, 16, code, 4.5) for code in range(1, 16)]
+    stream = dl.make_stream(4080, channels, dl.STANDARD_PATHS, dl.STANDARD_NOISE, stream_length(blocks),
+                            FIRST_STROBE, seed=110)
+
+    # Fill stages 2 and 3 whole and add two SF 16 codes, the list with the longest combiner stall
+    entries = [(2, code) for code in range(4)] + [(3, code) for code in range(8)] + [(4, 0), (4, 1)]
+    script = Script()
+    script.setup(4080, STANDARD_CTRL, comb_shift=5, entries=entries, commit=True)
+    return Case("worst_list", "Every SF 4 and SF 8 code and two SF 16 codes, the list with the longest stall.",
+                stream, initial_delays(dl.STANDARD_DELAYS), script.writes, ready=[(0, READY_ALWAYS)])
+
+
 def case_delays():
     blocks = 9
     channels = dl.standard_channels([(32, 9, 10.0), (256, 9, 8.0)], pilot=8.0, broadcast=6.0)
@@ -264,6 +279,7 @@ CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
     "whole_tree": case_whole_tree,
+    "worst_list": case_worst_list,
     "delays": case_delays,
     "energy_w1": case_energy_w1,
     "energy_w5": case_energy_w5,
@@ -366,6 +382,10 @@ def check_case(case, result):
         check_picks(result, dl.STANDARD_DATA)
     if case.name == "scheduler":
         check_scheduler(result)
+    if case.name == "worst_list":
+        sizes = [len(block.symbols) for block in result.blocks]
+        if sizes != [1092] * 3:
+            raise AssertionError(f"symbols per block {sizes}")
     if case.name == "whole_tree":
         sizes = [len(block.symbols) for block in result.blocks]
         if sizes != [512] * 3 + [448] * 3:
