@@ -167,8 +167,8 @@ Review of the changes
 
 The changes made after the first review (three fingers, the frame strobe,
 the discard rule, the evidence gate, the shadow list and the bridge's
-settling) were reviewed the same way, apart from their design and from the
-requirements and the plan alone.
+settling) were reviewed the same way, separately from their design, against
+the requirements, the plan, the RTL and the model.
 
 .. list-table::
    :header-rows: 1
