@@ -141,7 +141,7 @@ the L.
      - 39,971
      - 607,178
      - :doc:`first-signoff`
-   * - lead-scan
+   * - scan-ends
      - global placement, chains ending on reset registers
      - not recorded
      - not recorded
