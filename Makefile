@@ -38,7 +38,7 @@ export FLOW_BUILD := $(BUILD)
 include tools/tools.mk
 
 .PHONY: model-check bench tools-check all synth floorplan place cts groute route final early check-floorplan check-clocks check-layers \
-    check-final check-pins signoff signoff-revision equiv ci ci-revision clean-flow FORCE
+    check-final check-pins area signoff signoff-revision equiv ci ci-revision clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -181,6 +181,22 @@ signoff:
 
 # Every revision has the base revision's pins; a copy with srch_slot moved must be refused
 PIN_LAYOUTS := $(foreach revision,$(REVISIONS),build/flow/$(revision)/final/$(DESIGN_TOP).def)
+
+# Cells that the layout adds after synthesis, by class and step, for every revision. A ledger with
+# a line cut short must be refused.
+area: FORCE
+	@for revision in $(REVISIONS); do \
+	    $(MAKE) --no-print-directory final REVISION=$$revision || exit 1; \
+	done
+	python3 scripts/area_ledger.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(foreach revision,$(REVISIONS),$(revision)=build/flow/$(revision)/ledger) | tee build/area_ledger.rst
+	@echo "area: cutting a line of the base ledger in a copy, which the breakdown must refuse"
+	rm -rf build/ledger_damaged && cp -r build/flow/base/ledger build/ledger_damaged
+	sed -i '5s/ .*//' build/ledger_damaged/place.txt
+	@if python3 scripts/area_ledger.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    base=build/ledger_damaged > build/ledger_damaged.log 2>&1; then echo "area: FAIL the damaged ledger passed"; exit 1; fi
+	@grep "FAIL .*unparsed" build/ledger_damaged.log
+	@echo "area: the damaged ledger was refused"
 
 check-pins:
 	@for revision in $(filter-out base,$(REVISIONS)); do \

@@ -12,15 +12,39 @@ set build_dir $::env(FLOW_BUILD)
 
 set_thread_count $::env(THREADS)
 
-# Report a step with its wall time
+# Report a step with its wall time. The cells as the step left them go to the stage's ledger, from
+# which scripts/area_ledger.py tells what each step added, removed and resized.
 proc flow_step {text} {
-    global flow_step_start
+    global flow_step_start flow_step_text
     set now [clock milliseconds]
     if {[info exists flow_step_start]} {
         puts [format "flow: %.1f s" [expr {($now - $flow_step_start) / 1000.0}]]
+        flow_ledger $flow_step_text
     }
     set flow_step_start $now
+    set flow_step_text $text
     puts "flow: $text"
+}
+
+# Write every instance with its master under the step's name; the first write of a stage starts
+# its file anew
+proc flow_ledger {text} {
+    global build_dir flow_ledger_open
+    set block [ord::get_db_block]
+    if {$block eq "NULL" || $block eq ""} {
+        return
+    }
+    set stage [file rootname [file tail [info script]]]
+    file mkdir $build_dir/ledger
+    set path $build_dir/ledger/$stage.txt
+    set mode [expr {[info exists flow_ledger_open] ? "a" : "w"}]
+    set flow_ledger_open 1
+    set file [open $path $mode]
+    puts $file "== $text"
+    foreach inst [$block getInsts] {
+        puts $file "[$inst getName] [[$inst getMaster] getName]"
+    }
+    close $file
 }
 
 # Stop the stage with a message
