@@ -3,8 +3,9 @@
 # Synthesis
 SYNTHESIZE = gatesyn tools/synth.tcl
 
-# Layout stages, run as Tcl scripts
+# Layout stages, run as Tcl scripts, with the repairs that take this tool's own options
 LAYOUT = laypnr -exit
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Equivalence reference and proof
 REFERENCE = gatesyn ref --threads $(THREADS)
