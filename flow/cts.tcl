@@ -25,11 +25,13 @@ set register_heads [trunk_heads clk $nodes $trunk_nets registers [dict get $clk_
 set gate_heads [trunk_heads clk $nodes $trunk_nets gates [dict get $clk_loads gates] $trunk_stage_length]
 detailed_placement
 
-# The leaves are built below the heads and the gates alone, so the trunk and the SRAM taps stay as drawn
+# The leaves are built below the heads and the gates alone, so the trunk and the SRAM taps stay as drawn.
+# The cells that drive the register clusters are the smallest leaf cell, which meets the tree's slew
+# aim at eight clock pins; the levels above keep the choice of all leaf cells.
 flow_step "build the leaf trees"
 set leaf_nets [concat $register_heads $gate_heads [trunk_gated_nets] pclk]
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size $trunk_fanout_most \
-    -buf_list $trunk_leaf_cells -max_skew $cts_leaf_skew -apply_ndr none
+    -buf_list $trunk_leaf_cells -sink_clustering_buffer $trunk_sink_cell -max_skew $cts_leaf_skew -apply_ndr none
 
 flow_step "split clock nets over the fanout limit"
 trunk_split_fanout
@@ -49,13 +51,14 @@ set advance [trunk_advance [dict get $clk_loads srams]]
 flow_step "balance the feeds against the SRAM taps"
 trunk_balance $register_heads [dict get $clk_loads srams] $advance
 
-flow_step "repair hold at both corners, then setup"
+flow_step "repair hold at both corners"
 trunk_freeze $trunk_nets
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 set guards [flow_guard_pin_rows $sram_pin_rows]
-repair_timing -hold -hold_margin $cts_hold_margin
-repair_timing -setup -setup_margin $place_setup_margin
+flow_repair_hold_missed $cts_hold_margin
+flow_step "repair setup after the hold repair"
+flow_repair_setup_failing $place_setup_margin
 detailed_placement
 flow_release_pin_rows $guards
 check_placement -verbose

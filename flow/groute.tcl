@@ -30,16 +30,35 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "flow: global routes give setup %.3f ns and hold %.3f ns" $setup_slack $hold_slack]
 
-# Repair on the routes only what they broke, then route the touched nets again
-if {$setup_slack < 0 || $hold_slack < 0} {
-    flow_step "repair on the global routes"
+# Repair on the routes only what they broke, then route the touched nets again. Hold is padded only
+# at ends that miss the margin: ends that meet it get nothing more in hand.
+if {$hold_slack < 0} {
+    flow_step "repair hold on the global routes"
     global_route -start_incremental
     set guards [flow_guard_pin_rows $sram_pin_rows]
-    repair_timing -hold -hold_margin $route_hold_margin
-    repair_timing -setup -setup_margin 0
+    flow_repair_hold_missed $route_hold_margin
     detailed_placement
     flow_release_pin_rows $guards
+    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_hold.rpt
+    estimate_parasitics -global_routing
+}
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_slack < 0} {
+    flow_step "repair setup on the global routes"
+    global_route -start_incremental
+    flow_repair_setup_failing 0
+    detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+    estimate_parasitics -global_routing
+}
+
+# The routes of the repaired nets can leave a driver under its load: repair those on the new routes
+if {[report_electrical_faults] ne ""} {
+    flow_step "repair slew, load and fanout on the repaired routes"
+    global_route -start_incremental
+    repair_design
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_design2.rpt
     estimate_parasitics -global_routing
 }
 

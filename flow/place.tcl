@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/ties.tcl
 source $flow_dir/report.tcl
 source $build_dir/outline.tcl
 
@@ -11,6 +12,14 @@ flow_read_liberty
 read_db $build_dir/floorplan.odb
 flow_read_constraints
 flow_routing_setup_layers
+
+# Synthesis buffered nets before the cells had places; those buffers would pull the first placement
+# and the scan order, and the repairs below buffer again on real places
+flow_step "remove synthesis buffers"
+remove_buffers
+
+flow_step "share tie cells among the SRAMs' constant pins"
+ties_share_srams $ties_group_most $ties_span_most
 
 flow_step "place for scan order"
 global_placement -density $place_density -random_seed $place_seed
@@ -28,7 +37,7 @@ scan_buffer_tree test_mode $cells_port_driver
 
 flow_step "repair slew, load and fanout"
 estimate_parasitics -placement
-repair_design -max_wire_length $place_max_wire
+repair_design
 
 flow_step "legalize"
 detailed_placement

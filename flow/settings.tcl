@@ -27,8 +27,11 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Placement
 set place_density 0.60
 set place_seed 1
-set place_max_wire 400
 set place_setup_margin 0.1
+
+# Tie cells of the SRAMs' constant pins: up to the fanout limit, over four bits of the widest SRAM
+set ties_group_most 8
+set ties_span_most 40.0
 
 # Scan
 set scan_chains_clk 7

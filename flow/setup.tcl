@@ -47,6 +47,21 @@ proc flow_ledger {text} {
     close $file
 }
 
+# Repairs that a layout tool may do more narrowly: these are OpenROAD's, and the hooks that the
+# Makefile names (LAYOUT_HOOKS) may replace them. Setup repair of the failing paths:
+proc flow_repair_setup_failing {margin} {
+    repair_timing -setup -setup_margin $margin
+}
+
+# Hold repair of the ends that miss the margin
+proc flow_repair_hold_missed {margin} {
+    repair_timing -hold -hold_margin $margin
+}
+
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 # Stop the stage with a message
 proc flow_fail {text} {
     puts "flow: FAIL $text"

@@ -4,6 +4,7 @@ set trunk_cell sg13g2_buf_16
 set trunk_head_cell sg13g2_buf_8
 set trunk_pad_cell sg13g2_buf_2
 set trunk_leaf_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set trunk_sink_cell sg13g2_buf_4
 set trunk_fanout_most 8
 set trunk_stage_length 400.0
 
