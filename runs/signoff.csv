@@ -1,31 +1,31 @@
 name,figure,value
 ovsf_rake-base,bench_block_cycles,4651
 ovsf_rake-base,bench_dropped_symbols,0
-ovsf_rake-base,cell_area_um2,610085
+ovsf_rake-base,cell_area_um2,595508
 ovsf_rake-base,core_area_um2,3.4982e+06
 ovsf_rake-base,die_area_um2,3.58069e+06
 ovsf_rake-base,excepted_endpoints,3128
 ovsf_rake-base,exceptions,12
-ovsf_rake-base,hold_slack_ns,0.066244
+ovsf_rake-base,hold_slack_ns,0.057299
 ovsf_rake-base,max_delays_ns,73.138
 ovsf_rake-base,period_ns,8.138
-ovsf_rake-base,power_mw,16.9171
-ovsf_rake-base,setup_slack_ns,0.756886
+ovsf_rake-base,power_mw,16.0717
+ovsf_rake-base,setup_slack_ns,0.605762
 ovsf_rake-base,synth_cells,34398
 ovsf_rake-base,timed_endpoints,21414
-ovsf_rake-base,wire_length_um,2.30493e+06
+ovsf_rake-base,wire_length_um,2.33885e+06
 ovsf_rake-sttd,bench_block_cycles,4651
 ovsf_rake-sttd,bench_dropped_symbols,0
-ovsf_rake-sttd,cell_area_um2,778149
+ovsf_rake-sttd,cell_area_um2,756637
 ovsf_rake-sttd,core_area_um2,3.4982e+06
 ovsf_rake-sttd,die_area_um2,3.58069e+06
 ovsf_rake-sttd,excepted_endpoints,3650
 ovsf_rake-sttd,exceptions,12
-ovsf_rake-sttd,hold_slack_ns,0.046031
+ovsf_rake-sttd,hold_slack_ns,0.034313
 ovsf_rake-sttd,max_delays_ns,73.138
 ovsf_rake-sttd,period_ns,8.138
-ovsf_rake-sttd,power_mw,17.6151
-ovsf_rake-sttd,setup_slack_ns,0.536182
+ovsf_rake-sttd,power_mw,16.7678
+ovsf_rake-sttd,setup_slack_ns,0.201942
 ovsf_rake-sttd,synth_cells,41781
 ovsf_rake-sttd,timed_endpoints,27262
-ovsf_rake-sttd,wire_length_um,3.34766e+06
+ovsf_rake-sttd,wire_length_um,3.26026e+06
