@@ -75,8 +75,14 @@ if {$electrical_faults ne ""} {
 }
 
 flow_step "repair antennas on the global routes"
-set diodes [repair_antennas $cells_antenna_diode -ratio_margin $route_antenna_margin]
-puts "flow: [llength $diodes] antenna diodes"
+repair_antennas $cells_antenna_diode -ratio_margin $route_antenna_margin
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $cells_antenna_diode} {
+        incr diodes
+    }
+}
+puts "flow: $diodes antenna diodes in the block"
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_antenna.rpt
