@@ -61,8 +61,8 @@ Registers               as in the Interface          adds ``CTRL.STTD``, ``CTRL.
                                                      ``PHASE`` and ``OFFSET`` fields of the
                                                      lists, and ``PAIR_DROP_COUNT`` (0x0C8)
 Access to 0x0C8         ends with ``apb_slverr``     served
-Clock latency, slow     2.44 to 2.57 ns              2.18 to 2.32 ns
-Power, workload         16.9 mW                      17.6 mW
+Clock latency, slow     2.30 to 2.51 ns              2.24 to 2.47 ns
+Power, workload         16.1 mW                      16.8 mW
 Cells, synthesized      34,407                       41,790
 ======================  ===========================  ==========================================
 
@@ -104,19 +104,19 @@ Port       Frequency       Notes
 
 The block's clock trees are built and balanced inside it. Budget the
 latencies below from each clock port to the registers, measured on the
-routed blocks of ``signoff-7`` (``base``) and ``sttd-1`` (``sttd``),
-extracted for timing. Budget the larger figure if the chip may take either
+routed blocks of release 1.1, ``signoff-9`` (``base``) and ``sttd-3``
+(``sttd``), extracted for timing. Budget the larger figure if the chip may take either
 revision. The SRAMs are
-clocked from the trunk ahead of the registers, at 0.40 to 1.07 ns (slow) and
-0.17 to 0.49 ns (fast), which the block's own hold budget needs.
+clocked from the trunk ahead of the registers, at 0.41 to 1.11 ns (slow) and
+0.17 to 0.52 ns (fast), which the block's own hold budget needs.
 
 =====================  =========================  =========================
 Port and revision      Slow, late (ns)            Fast, late (ns)
 =====================  =========================  =========================
-``clk``, ``base``      2.44 to 2.57, mean 2.51    1.06 to 1.14, mean 1.10
-``clk``, ``sttd``      2.18 to 2.32, mean 2.24    0.93 to 1.03, mean 0.97
-``pclk``, ``base``     0.65 to 0.66               0.29 to 0.30
-``pclk``, ``sttd``     0.45                       0.19
+``clk``, ``base``      2.30 to 2.51, mean 2.37    1.01 to 1.09, mean 1.04
+``clk``, ``sttd``      2.24 to 2.47, mean 2.35    0.97 to 1.10, mean 1.02
+``pclk``, ``base``     0.67 to 0.68               0.29 to 0.30
+``pclk``, ``sttd``     0.41 to 0.42               0.18
 =====================  =========================  =========================
 
 In scan shift both clocks run at 25 MHz. ``test_mode`` bypasses the reset

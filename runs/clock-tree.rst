@@ -145,3 +145,41 @@ derated difference between regions, against a setup slack of 0.76 ns at the
 slow corner. It would move the RTL and the clock tree of a signed-off block
 for little gain, so the tree is kept as it is. The integration notes give
 the latency that the chip's clock must assume.
+
+Release 1.1: cluster drivers
+----------------------------
+
+For release 1.1 the tree builder drives each cluster of up to eight
+register clock pins with ``sg13g2_buf_4``, the smallest cell of its leaf
+list, in place of the 8x and 16x buffers that it had chosen to even out
+loads. The clusters still meet the tree's slew aim of 103.6 ps. Nothing
+else in the tree changed: the trunk, the heads, the gates, the pads and the
+levels are as above, and the register latency is still set by the latest
+gated leaf tree. The run record titled Area recovery for release 1.1 gives
+why and what it saved: about 5,000 um2 on ``base`` and 9,200 on ``sttd``
+of routed cell area against the tree builder's own choice. The release's
+clock power fell by 0.86 and 0.74 mW; this change and the other recovery
+changes both count in that, and they were not measured apart.
+
+On the routed base block of ``signoff-9`` (release 1.1), at the slow corner,
+from the clock report of ``make check-clocks``:
+
+===============================  =====  =====  =====  =====  =====  ======  =====
+Feed (registers)                 Root   Trunk  Feed   Pads   Gate   Leaves  Total
+===============================  =====  =====  =====  =====  =====  ======  =====
+Energy data gate (367)           0.256  0.354  0.423  0.234  0.170  0.954   2.392
+Channel estimator gate (351)     0.256  0.206  0.438  0.000  0.226  1.385   2.511
+FHT lane gate 0 (384)            0.256  0.206  0.371  0.212  0.152  1.173   2.370
+Combiner gate (924)              0.256  0.354  0.423  0.240  0.180  0.958   2.411
+Scheduler gate (547)             0.256  0.354  0.396  0.416  0.178  0.713   2.314
+Band east head (345)             0.256  0.630  0.000  0.758  0.000  0.733   2.377
+Lane east head (5)               0.256  0.171  0.000  1.778  0.000  0.138   2.343
+===============================  =====  =====  =====  =====  =====  ======  =====
+
+The channel estimator's gate is now the feed without a pad and sets the
+latency. The registers arrive at 2.30 to 2.51 ns (skew 0.215 ns) at the slow
+corner and 1.01 to 1.09 ns at the fast one. On ``sttd`` (``sttd-3``) they
+arrive at 2.24 to 2.47 ns (skew 0.226 ns) and 0.97 to 1.10 ns, and its
+latest feed is the channel estimator's gate too (2.435 ns). The SRAMs stay
+at least 1.29 ns (``base``) and 1.23 ns (``sttd``) ahead of the
+registers' mean, against the least advance of 0.8 ns.

@@ -261,3 +261,103 @@ the L.
      - 49,499
      - 778,149
      - :doc:`release-1.0`
+   * - ledger-1.0
+     - clean build of release 1.0's files with the cell ledger, both revisions to GDS; same layouts as ``signoff-8`` and ``sttd-2`` (figures of ``sttd``)
+     - as sttd-2
+     - 0
+     - as sttd-2
+     - as sttd-2
+     - not run
+     - 49,499
+     - 778,149
+     - :doc:`area-recovery`
+   * - recovery-1
+     - ``sttd`` routed with synthesis buffers removed, shared SRAM ties, no wire-length cut and narrow setup and hold repairs; flow's extracted timing (base: 38,588 cells, 600,490 um2)
+     - +0.319 (flow)
+     - 0
+     - +0.025 (flow)
+     - none over the tracks, busiest tile 0.92 of a layer's tracks
+     - not run
+     - 47,442
+     - 765,817 (60.07% of the L)
+     - :doc:`area-recovery`
+   * - recovery-2
+     - ``recovery-1`` with power and area recovery on the ``sttd`` global routes, judged there; changed no cell
+     - +0.063 (global route)
+     - 0
+     - +0.017 (global route)
+     - not run
+     - not run
+     - 47,443
+     - 765,824
+     - :doc:`area-recovery`
+   * - recovery-3
+     - ``recovery-1`` with the register clusters driven by 4x buffers, ``sttd`` routed; flow's extracted timing (base: 38,683 cells, 595,508 um2); the layouts of ``c0f552b``
+     - +0.258 (flow)
+     - 0
+     - +0.027 (flow)
+     - none over the tracks, busiest tile 0.92 of a layer's tracks
+     - not run
+     - 47,609
+     - 756,637 (59.77% of the L)
+     - :doc:`area-recovery`
+   * - slew-200
+     - ``recovery-1`` with a leaf slew aim of 200 ps in place of ``recovery-3``'s change, ``sttd`` routed, left out
+     - +0.252 (flow)
+     - 0
+     - +0.026 (flow)
+     - none over the tracks, busiest tile 0.91 of a layer's tracks
+     - not run
+     - 47,313
+     - 762,904 (59.98% of the L)
+     - :doc:`area-recovery`
+   * - try-1
+     - sign-off slack, clocks, electrical, power, equivalence and structure on the ``recovery-3`` layouts, both revisions, PASS (figures of ``sttd``)
+     - +0.202
+     - 0
+     - +0.034
+     - not run
+     - not run
+     - 47,609
+     - 756,637
+     - :doc:`area-recovery`
+   * - signoff-9
+     - whole run with ``--record`` on the base layout of ``c0f552b``, PASS
+     - +0.606
+     - 0
+     - +0.057
+     - none over the tracks, busiest tile 0.87 of a layer's tracks
+     - 0
+     - 38,683
+     - 595,508
+     - :doc:`area-recovery`
+   * - sttd-3
+     - whole run with ``--record`` on the ``sttd`` layout of ``c0f552b``, PASS; floorplan check 45 of 45 at 59.8% of the L
+     - +0.202
+     - 0
+     - +0.034
+     - none over the tracks, busiest tile 0.92 of a layer's tracks
+     - 0
+     - 47,609
+     - 756,637
+     - :doc:`area-recovery`
+   * - signoff-10
+     - release run of the base revision on the layout of ``c0f552b``, PASS
+     - +0.606
+     - 0
+     - +0.057
+     - as signoff-9
+     - 0
+     - 38,683
+     - 595,508
+     - :doc:`release-1.1`
+   * - sttd-4
+     - release run of the diversity revision on the layout of ``c0f552b``, PASS
+     - +0.202
+     - 0
+     - +0.034
+     - as sttd-3
+     - 0
+     - 47,609
+     - 756,637
+     - :doc:`release-1.1`
