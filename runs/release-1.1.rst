@@ -1,6 +1,8 @@
 Release 1.1
 ===========
 
+Release 1.1 is commit ``c69dad1``.
+
 Release 1.1 recovers the area and power that the layout added beyond the
 function and the scan, in release 1.0's outline and pins, with the same RTL,
 testbench and constraints. The run record titled Area recovery for release
@@ -64,6 +66,24 @@ Hand-off views
 and checked each set: 12 of 12 views present, 170 pins in the abstract and
 in each timing model against 170 port bits, and each damaged abstract
 refused. Each corner's timing model is written in a session of its own.
+
+From a clean checkout
+---------------------
+
+``make signoff SIGNOFF_FLAGS="--release -j 7"`` then ran in a fresh clone of
+``c69dad1`` with an empty ``build/``. It built both revisions from the RTL to
+the stream, with routed DEFs that hash as those of ``signoff-10`` and
+``sttd-4``, and passed (runs ``signoff-11`` and ``sttd-5``)::
+
+    SIGNOFF PASS ovsf_rake-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ovsf_rake-sttd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    pins: PASS all 172 pins equal in name, direction, use, layer, shape and location
+
+The own checks after each passed as above (floorplan 45 of 45, clocks 30 of
+30 at each corner, TopMetal2, scan shift, reset), and ``make views area`` in
+the same clone built and checked both sets of views and the area tables,
+each refusing its damaged input. The test command, ``.ci/run``, passed in
+another fresh clone of ``c69dad1`` with an empty home folder, in 9 minutes.
 
 Not run
 -------

@@ -361,3 +361,23 @@ the L.
      - 47,609
      - 756,637
      - :doc:`release-1.1`
+   * - signoff-11
+     - ``make signoff`` with the release bars in a clean clone of ``c69dad1``, base, PASS
+     - +0.606
+     - 0
+     - +0.057
+     - as signoff-9
+     - 0
+     - 38,683
+     - 595,508
+     - :doc:`release-1.1`
+   * - sttd-5
+     - the same run's diversity revision, PASS, then the pin comparison, PASS
+     - +0.202
+     - 0
+     - +0.034
+     - as sttd-3
+     - 0
+     - 47,609
+     - 756,637
+     - :doc:`release-1.1`
