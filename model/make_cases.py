@@ -298,6 +298,29 @@ def case_evidence_random():
                 stream, initial_delays(dl.STANDARD_DELAYS), script.writes, active=True)
 
 
+# The searcher moves finger 2 by a half chip for every third block, and SF 128 code 50 comes on air at block 5
+MOVES_BLOCKS = 13
+MOVES_EVERY = 3
+MOVES_NODE = (7, 50)
+MOVES_LISTED = list(range(8, MOVES_BLOCKS))
+
+
+def case_evidence_moves():
+    channels = dl.standard_channels(dl.STANDARD_DATA)
+    channels.append(dl.Channel(dl.DATA, 1 << MOVES_NODE[0], MOVES_NODE[1], 12.8, start_chip=5 * rake.BLOCK_CHIPS))
+    stream = dl.make_stream(592, channels, dl.STANDARD_PATHS, dl.STANDARD_NOISE, stream_length(MOVES_BLOCKS),
+                            FIRST_STROBE, seed=805)
+    updates = initial_delays(dl.STANDARD_DELAYS)
+    for count, block in enumerate(range(MOVES_EVERY, MOVES_BLOCKS, MOVES_EVERY)):
+        updates.append((block_start(block) + 300, 2, dl.STANDARD_DELAYS[2] + (count + 1) % 2))
+    script = Script()
+    script.setup(592, STANDARD_CTRL | rake.CTRL_AUTO, window=1, threshold=4 * dl.STANDARD_BLOCK_THRESHOLD,
+                 comb_shift=9)
+    return Case("evidence_moves", "Finger 2 moved for every third block, windows of 1, and SF 128 code 50 on air "
+                "from block 5, listed from block 8.", stream, sorted(updates), script.writes, energy=True,
+                active=True)
+
+
 def case_stop_pending():
     blocks = 2 * STOP_WINDOW + 1
     stop = block_start(blocks)
@@ -390,6 +413,7 @@ CASES = {
     "evidence_w2": lambda: case_evidence(2),
     "evidence_w3": lambda: case_evidence(3),
     "evidence_random": case_evidence_random,
+    "evidence_moves": case_evidence_moves,
     "stop_pending": case_stop_pending,
 }
 
@@ -511,6 +535,18 @@ def check_evidence_random(case, result):
         raise AssertionError("no period picks wrongly on one block")
 
 
+def check_evidence_moves(result):
+    restarts = [block.index for block in result.blocks if block.restarted]
+    if restarts != [0, 4, 7, 10]:
+        raise AssertionError(f"fingers restarted in blocks {restarts}")
+    closes = [window.last_block for window in result.windows]
+    if closes != [3, 7, 11]:
+        raise AssertionError(f"periods close after blocks {closes}")
+    listed = [block.index for block in result.blocks if MOVES_NODE in list_of(block)]
+    if listed != MOVES_LISTED:
+        raise AssertionError(f"SF 128 code 50 listed in blocks {listed}")
+
+
 def check_stop_pending(result):
     if len(result.windows) != 2:
         raise AssertionError(f"{len(result.windows)} scheduler runs")
@@ -560,6 +596,8 @@ def check_case(case, result):
         check_evidence(case, result)
     if case.name == "evidence_random":
         check_evidence_random(case, result)
+    if case.name == "evidence_moves":
+        check_evidence_moves(result)
     if case.name == "stop_pending":
         check_stop_pending(result)
     if case.name == "delays":

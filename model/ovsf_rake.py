@@ -847,10 +847,8 @@ class Rake:
         # Restart moved fingers and take the weights
         delays = self.capture_delays
         restarted = []
-        any_moved = False
         for finger in range(self.fingers):
             moved = self.previous_delays is None or self.previous_delays[finger] != delays[finger]
-            any_moved = any_moved or moved
             if self.first_since_run or moved:
                 self.estimate_fresh[finger] = True
                 self.estimate_valid[finger] = False
@@ -870,10 +868,11 @@ class Rake:
             self._pair_boundary(entries, ctrl, reweighted)
         boundary_drops = self.result.pair_drop_count - pair_drops
 
-        # Open a period at a start, after a stop or a close, at an applied commit and at a moved finger.
-        # The period samples the window length and the scheduler's settings, and opens a window.
+        # Open a period at a start, after a stop or a close and at an applied commit. A moved finger opens
+        # none: the sums stay valid across it, and a searcher that moves fingers more often than a period
+        # lasts would otherwise keep every period from closing.
         period_first = (first_since_run or self.stopped or self.period_blocks == 0 or self.period_closed
-                        or committed or any_moved)
+                        or committed)
         if period_first:
             self.period_blocks = 1
             self.window_position = 0

@@ -190,20 +190,37 @@ class ClearingEventTest(unittest.TestCase):
         result = run(stream, writes)
         self.check_restart(result, blocks, blocks)
 
-    def test_moved_finger_restarts_the_period(self):
+    def test_moved_finger_keeps_the_period(self):
         blocks = 12
         stream = downlink(dl.STANDARD_DATA, blocks, seed=631)
         updates = sorted(UPDATES + [(block_start(6) + 200, 2, 48)])
         result = run(stream, setup(self.window, self.threshold), updates)
         print(f"period: finger moved for block 6, scheduler after blocks "
               f"{[w.last_block for w in result.windows]}", flush=True)
-        self.assertEqual(result.blocks[7].restarted, [2])
-        self.check_restart(result, 7, blocks)
 
-        # An update to the delay a finger already has moves nothing
-        updates = sorted(UPDATES + [(block_start(6) + 200, 2, dl.STANDARD_DELAYS[2])])
-        result = run(stream, setup(self.window, self.threshold), updates)
+        # The estimator restarts the finger, and the period runs on
+        self.assertEqual(result.blocks[7].restarted, [2])
         self.check_restart(result, blocks, blocks)
+
+    def test_frequent_moves_still_list_a_new_channel(self):
+        # The searcher moves finger 2 by a half chip for every third block, and SF 128 code 50 comes on air
+        # at block 5. Windows of 1 with N of 8 close a period every 4 blocks, so a move that opened a period
+        # would keep every period after the first from closing, and the channel would never be listed.
+        blocks = 13
+        channels = dl.standard_channels(dl.STANDARD_DATA)
+        channels.append(dl.Channel(dl.DATA, 128, 50, 12.8, start_chip=5 * rake.BLOCK_CHIPS))
+        stream = dl.make_stream(592, channels, dl.STANDARD_PATHS, dl.STANDARD_NOISE, block_start(blocks) + 200,
+                                FRAME, seed=805)
+        updates = list(UPDATES)
+        for count, block in enumerate(range(3, blocks, 3)):
+            updates.append((block_start(block) + 300, 2, dl.STANDARD_DELAYS[2] + (count + 1) % 2))
+        result = run(stream, setup(1, 4 * dl.STANDARD_BLOCK_THRESHOLD), sorted(updates))
+        listed = [block.index for block in result.blocks if (7, 50) in list_of(block)]
+        print(f"period: finger 2 moved for blocks 4, 7 and 10, scheduler after blocks "
+              f"{[w.last_block for w in result.windows]}, SF 128 code 50 listed in blocks {listed}", flush=True)
+        self.assertEqual([b.index for b in result.blocks if b.restarted], [0, 4, 7, 10])
+        self.assertEqual([w.last_block for w in result.windows], [3, 7, 11])
+        self.assertEqual(listed, [8, 9, 10, 11, 12])
 
     def test_stop_drops_the_pending_result_and_the_count(self):
         second_frame = FRAME + rake.SLOTS_PER_FRAME * rake.SAMPLES_PER_SLOT
