@@ -26,6 +26,22 @@ GROUTE_SCRIPTS := $(FLOW_COMMON) flow/groute.tcl flow/report.tcl $(CONSTRAINTS)
 ROUTE_SCRIPTS := $(FLOW_COMMON) flow/route.tcl flow/report.tcl $(CONSTRAINTS)
 FINAL := $(BUILD)/final
 
+# The functional ECO that ships on the release 1.1 layouts, as a patch of the RTL in eco/ (ECO= for none).
+# SHIPPED is the routed block that ships: the ECO's, or the release's without one.
+ECO ?= period_moves
+ECO_DIR := build/eco/$(ECO)
+ECO_BUILD := $(ECO_DIR)/$(REVISION)
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_DESIGN := $(ECO_DIR)/$(DESIGN_TOP)_$(REVISION).json
+ECO_RTL := $(addprefix $(ECO_DIR)/src/,$(RTL))
+SHIPPED := $(if $(ECO),$(ECO_FINAL),$(FINAL))
+SHIPPED_DESIGN := $(if $(ECO),$(ECO_DESIGN),$(DESIGN))
+SHIPPED_CONFIG := $(if $(ECO),signoff/$(DESIGN_TOP)_eco_$(REVISION).toml,signoff/$(DESIGN_TOP).toml)
+SHIPPED_VARS := $(if $(ECO),-D eco=$(ECO),-D revision=$(REVISION))
+SHIPPED_DB := $(if $(ECO),$(ECO_BUILD)/eco.odb,$(BUILD)/route.odb)
+SHIPPED_DONE := $(if $(ECO),$(ECO_BUILD)/eco.done,$(BUILD)/route.done)
+SHIPPED_SYNTH := $(if $(ECO),$(ECO_BUILD)/synth/$(DESIGN_TOP).v,$(SYNTH_NETLIST))
+
 # The revision's defines reach every step that reads the RTL
 export DESIGN_TOP DESIGN_MACROS DESIGN_DEFINES THREADS
 export DESIGN_PARAMETERS := FINGERS=$(FINGERS)
@@ -37,7 +53,7 @@ export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: model-check bench tools-check all synth floorplan place cts groute route final early check-floorplan check-clocks check-layers \
+.PHONY: eco shipped model-check bench tools-check all synth floorplan place cts groute route final early check-floorplan check-clocks check-layers \
     check-final check-pins area signoff signoff-revision equiv ci ci-revision clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -115,6 +131,74 @@ $(FINAL)/$(DESIGN_TOP).v: $(BUILD)/route.done
 $(FINAL)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).def flow/gds.py
 	STREAM_DEF=$< STREAM_GDS=$@ $(STREAM) flow/gds.py 2>&1 | tee $(BUILD)/gds.log
 
+# Functional ECO: the patch applied to a copy of the RTL, the copy synthesized, its netlist given the routed
+# block's scan chains, and that netlist taken into the routed block of release 1.1
+$(ECO_DIR)/src.key: FORCE
+	$(call update_key,eco/$(ECO).patch $(RTL),)
+
+$(ECO_DIR)/src.done: $(ECO_DIR)/src.key
+	rm -rf $(ECO_DIR)/src
+	mkdir -p $(ECO_DIR)/src
+	cp --parents $(RTL) $(ECO_DIR)/src/
+	cd $(ECO_DIR)/src && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/$(ECO).patch
+	@touch $@
+
+$(ECO_DESIGN): $(ECO_DIR)/src.done $(DESIGN) scripts/eco_design.py
+	python3 scripts/eco_design.py $(DESIGN) $(ECO_DIR)/src $@
+
+$(ECO_BUILD)/synth.key: $(ECO_DIR)/src.done FORCE
+	$(call update_key,$(ECO_RTL) $(DESIGN) $(CONSTRAINTS) tools/synth.tcl flow/cells.tcl flow/views.tcl,FINGERS=$(FINGERS) DEFINES=$(DESIGN_DEFINES))
+
+$(ECO_BUILD)/synth.done: $(ECO_BUILD)/synth.key
+	@mkdir -p $(ECO_BUILD)/synth
+	@printf '%s\n' $(ECO_RTL) > $(ECO_BUILD)/synth/sources.f
+	SYNTH_DIR=$(ECO_BUILD)/synth DESIGN_SOURCES=$(ECO_BUILD)/synth/sources.f SYNTH_NETLIST=$(ECO_BUILD)/synth/$(DESIGN_TOP).v \
+	    $(SYNTHESIZE) 2>&1 | tee $(ECO_BUILD)/synth.log
+	@touch $@
+
+$(ECO_BUILD)/scan.key: $(BUILD)/route.done FORCE
+	$(call update_key,$(BUILD)/route.def flow/eco_scan.tcl $(FLOW_COMMON),)
+
+$(ECO_BUILD)/scan.done: $(ECO_BUILD)/scan.key
+	FLOW_BUILD=$(ECO_BUILD) ECO_START=$(BUILD)/route.odb ECO_SCAN_MAP=$(ECO_BUILD)/scan_map.txt \
+	    $(LAYOUT) flow/eco_scan.tcl 2>&1 | tee $(ECO_BUILD)/scan.log
+	@touch $@
+
+$(ECO_BUILD)/netlist.key: $(ECO_BUILD)/synth.done $(ECO_BUILD)/scan.done FORCE
+	$(call update_key,$(ECO_BUILD)/synth/$(DESIGN_TOP).v $(ECO_BUILD)/scan_map.txt flow/eco_netlist.tcl flow/scan.tcl $(FLOW_COMMON),)
+
+$(ECO_BUILD)/netlist.done: $(ECO_BUILD)/netlist.key
+	FLOW_BUILD=$(ECO_BUILD) ECO_SYNTH_NETLIST=$(ECO_BUILD)/synth/$(DESIGN_TOP).v ECO_SCAN_MAP=$(ECO_BUILD)/scan_map.txt \
+	    ECO_NETLIST=$(ECO_BUILD)/patched.v $(LAYOUT) flow/eco_netlist.tcl 2>&1 | tee $(ECO_BUILD)/netlist.log
+	@touch $@
+
+$(ECO_BUILD)/eco.key: $(ECO_BUILD)/netlist.done $(BUILD)/route.done FORCE
+	$(call update_key,$(BUILD)/route.def $(ECO_BUILD)/patched.v flow/eco.tcl flow/report.tcl $(ECO_HOOKS) $(FLOW_COMMON) $(CONSTRAINTS),)
+
+$(ECO_BUILD)/eco.done: $(ECO_BUILD)/eco.key
+	FLOW_BUILD=$(ECO_BUILD) ECO_START=$(BUILD)/route.odb ECO_NETLIST=$(ECO_BUILD)/patched.v ECO_BUILD=$(ECO_BUILD) \
+	    ECO_OUTLINE=$(BUILD)/outline.tcl $(LAYOUT) flow/eco.tcl 2>&1 | tee $(ECO_BUILD)/eco.log
+	@touch $@
+
+$(ECO_FINAL)/$(DESIGN_TOP).def: $(ECO_BUILD)/eco.done
+	@mkdir -p $(ECO_FINAL)
+	cp $(ECO_BUILD)/eco.def $@
+
+$(ECO_FINAL)/$(DESIGN_TOP).v: $(ECO_BUILD)/eco.done
+	@mkdir -p $(ECO_FINAL)
+	cp $(ECO_BUILD)/eco.v $@
+
+$(ECO_FINAL)/$(DESIGN_TOP).gds: $(ECO_FINAL)/$(DESIGN_TOP).def flow/gds.py
+	STREAM_DEF=$< STREAM_GDS=$@ $(STREAM) flow/gds.py 2>&1 | tee $(ECO_BUILD)/gds.log
+
+$(ECO_BUILD)/eco.png: $(ECO_BUILD)/eco.done flow/image.tcl
+	IMAGE_DEF=$(ECO_BUILD)/eco.def IMAGE_PNG=$@ $(PICTURE) flow/image.tcl > $(ECO_BUILD)/eco.png.log 2>&1
+
+eco: $(ECO_DESIGN) $(ECO_FINAL)/$(DESIGN_TOP).gds $(ECO_FINAL)/$(DESIGN_TOP).def $(ECO_FINAL)/$(DESIGN_TOP).v $(ECO_BUILD)/eco.png
+
+# The routed block that ships, with its design description
+shipped: $(if $(ECO),eco,final)
+
 # Pictures of the saved stages
 $(BUILD)/%.png: $(BUILD)/%.done flow/image.tcl
 	IMAGE_DEF=$(BUILD)/$*.def IMAGE_PNG=$@ $(PICTURE) flow/image.tcl > $(BUILD)/$*.png.log 2>&1
@@ -138,7 +222,7 @@ check-floorplan: $(BUILD)/place.done
 
 # Clock insertion delay, skew, SRAM clock advance and SRAM hold at both corners. The placed block,
 # whose clocks reach the SRAMs with no advance, must be refused.
-check-clocks: $(FINAL)/$(DESIGN_TOP).def
+check-clocks: $(SHIPPED)/$(DESIGN_TOP).def
 	for corner in slow fast; do \
 	    CHECK_CORNER=$$corner CHECK_DEF=$< $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/clocks_$$corner.log || exit 1; \
 	done
@@ -149,7 +233,7 @@ check-clocks: $(FINAL)/$(DESIGN_TOP).def
 	@echo "check: the placed block was refused"
 
 # TopMetal2 stays empty in the stream; a copy with two wide straps must be refused
-check-layers: $(FINAL)/$(DESIGN_TOP).gds
+check-layers: $(SHIPPED)/$(DESIGN_TOP).gds
 	CHECK_GDS=$< $(STREAM) scripts/check_layers.py 2>&1 | tee $(BUILD)/layers.log
 	@if CHECK_DAMAGE=1 CHECK_GDS=$< $(STREAM) scripts/check_layers.py > $(BUILD)/layers_damaged.log 2>&1; then \
 	    echo "check: FAIL the damaged stream passed"; exit 1; fi
@@ -157,17 +241,19 @@ check-layers: $(FINAL)/$(DESIGN_TOP).gds
 	@echo "check: the damaged stream was refused"
 
 # Floorplan, utilization over the L and scan on the routed block
-check-final: $(FINAL)/$(DESIGN_TOP).def
+check-final: $(SHIPPED)/$(DESIGN_TOP).def
 	CHECK_DEF=$< CHECK_LEF=$(BUILD)/place.lef $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_final.log
 
-# The whole run of one revision: every stage to the stream, sign-off at every corner and mode, then the
-# project's own checks. SIGNOFF_FLAGS=--record renews its figures in runs/signoff.csv.
-signoff-revision: final
+# The whole run of one revision: every stage to the stream of release 1.1, the ECO on it, sign-off of the
+# block that ships at every corner and mode, then the project's own checks. SIGNOFF_FLAGS=--record renews
+# its figures in runs/signoff.csv.
+signoff-revision: shipped $(SHIPPED_DESIGN)
 	@status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -D revision=$(REVISION) --out build/signoff/$(REVISION) $(SIGNOFF_FLAGS) 2>&1 \
+	signoff run $(SHIPPED_CONFIG) $(SHIPPED_VARS) --out build/signoff/$(REVISION) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(BUILD)/signoff.log || status=1; \
-	$(MAKE) -k --no-print-directory check-final check-clocks check-layers check-scan || status=1; \
-	$(MAKE) --no-print-directory check-reset RESET_NETLISTS="$(SYNTH_NETLIST) $(FINAL)/$(DESIGN_TOP).v" || status=1; \
+	$(MAKE) -k --no-print-directory check-final check-clocks check-layers check-scan $(if $(ECO),eco-equiv) || status=1; \
+	$(MAKE) --no-print-directory check-reset RESET_DESIGN=$(SHIPPED_DESIGN) \
+	    RESET_NETLISTS="$(SHIPPED_SYNTH) $(SHIPPED)/$(DESIGN_TOP).v" || status=1; \
 	exit $$status
 
 # Both revisions, one after the other, then the comparison of their pins
@@ -180,7 +266,8 @@ signoff:
 	exit $$status
 
 # Every revision has the base revision's pins; a copy with srch_slot moved must be refused
-PIN_LAYOUTS := $(foreach revision,$(REVISIONS),build/flow/$(revision)/final/$(DESIGN_TOP).def)
+PIN_LAYOUTS := $(foreach revision,$(REVISIONS),$(if $(ECO),build/eco/$(ECO)/$(revision),build/flow/$(revision))/final/$(DESIGN_TOP).def)
+PIN_BASE := $(firstword $(PIN_LAYOUTS))
 
 # Cells that the layout adds after synthesis, by class and step, for every revision. A ledger with
 # a line cut short must be refused.
@@ -199,16 +286,15 @@ area: FORCE
 	@echo "area: the damaged ledger was refused"
 
 check-pins:
-	@for revision in $(filter-out base,$(REVISIONS)); do \
-	    $(MAKE) --no-print-directory final REVISION=$$revision || exit 1; \
+	@for revision in $(REVISIONS); do \
+	    $(MAKE) --no-print-directory shipped REVISION=$$revision || exit 1; \
 	done
-	$(MAKE) --no-print-directory final REVISION=base
-	@for layout in $(filter-out build/flow/base/%,$(PIN_LAYOUTS)); do \
-	    python3 scripts/compare_pins.py build/flow/base/final/$(DESIGN_TOP).def $$layout || exit 1; \
+	@for layout in $(filter-out $(PIN_BASE),$(PIN_LAYOUTS)); do \
+	    python3 scripts/compare_pins.py $(PIN_BASE) $$layout || exit 1; \
 	done
 	@echo "pins: moving srch_slot in a copy, which the comparison must refuse"
-	sed '/- srch_slot /,/;/ s/FIXED ( \([0-9]*\)0 /FIXED ( \15 /' build/flow/base/final/$(DESIGN_TOP).def > build/flow/base/pins_moved.def
-	@if python3 scripts/compare_pins.py build/flow/base/final/$(DESIGN_TOP).def build/flow/base/pins_moved.def \
+	sed '/- srch_slot /,/;/ s/FIXED ( \([0-9]*\)0 /FIXED ( \15 /' $(PIN_BASE) > build/flow/base/pins_moved.def
+	@if python3 scripts/compare_pins.py $(PIN_BASE) build/flow/base/pins_moved.def \
 	    > build/flow/base/pins_moved.log 2>&1; then echo "pins: FAIL the moved pin passed"; exit 1; fi
 	@grep "FAIL srch_slot places" build/flow/base/pins_moved.log
 	@echo "pins: the moved pin was refused"
@@ -217,9 +303,10 @@ check-pins:
 model-check:
 	python3 -m unittest discover -s tests/model
 
-# Sign-off checks of the sources: lock, design description, bench, coverage and mutants
-bench:
-	signoff run signoff/$(DESIGN_TOP).toml -D revision=$(REVISION) --only lock,design,bench,coverage,mutants \
+# Sign-off checks of the sources that ship, the ECO's patched RTL with it: lock, design description, bench,
+# coverage and mutants
+bench: $(SHIPPED_DESIGN)
+	signoff run $(SHIPPED_CONFIG) $(SHIPPED_VARS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/bench-$(REVISION)
 
 # Checks of one revision that need no routing
@@ -242,19 +329,20 @@ SCAN_CHECK := build/scanchk/$(REVISION)
 check-scan-placed: $(BUILD)/place.done
 	DESIGN=$(DESIGN) scripts/check_scan.sh $(BUILD)/place.v $(SCAN_CHECK)/placed
 
-check-scan: $(FINAL)/$(DESIGN_TOP).v
+check-scan: $(SHIPPED)/$(DESIGN_TOP).v
 	DESIGN=$(DESIGN) scripts/check_scan.sh $< $(SCAN_CHECK)/final
 
 # Reset from an unknown state, on the RTL and on the synthesized netlist
 RESET_NETLISTS ?= $(SYNTH_NETLIST) $(BUILD)/place.v
+RESET_DESIGN ?= $(DESIGN)
 
 check-reset: $(BUILD)/place.done
-	DESIGN=$(DESIGN) scripts/check_reset.sh $(RESET_NETLISTS) -o $(SCAN_CHECK)/reset
+	DESIGN=$(RESET_DESIGN) scripts/check_reset.sh $(RESET_NETLISTS) -o $(SCAN_CHECK)/reset
 
 # Hand-off views of the routed block. Each timing model is written in a session of its own at one corner,
 # since a session with several corners gives every model the slow corner's clock-to-output.
 .PHONY: views views-revision
-VIEWS := $(BUILD)/views
+VIEWS := $(if $(ECO),$(ECO_BUILD),$(BUILD))/views
 VIEWS_SCRATCH := build/views/$(REVISION)
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -263,7 +351,7 @@ VIEWS_COPIES := $(addprefix $(VIEWS)/$(DESIGN_TOP),.gds .v .def)
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).spef)
 VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(DESIGN_TOP)_$(mode).sdc)
 VIEWS_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib)
-VIEWS_LAYOUT = VIEWS_DIR=$(VIEWS) VIEWS_SCRATCH=$(VIEWS_SCRATCH) VIEWS_CORNERS="$(VIEWS_CORNERS)" THREADS=$(VIEWS_THREADS) $(LAYOUT)
+VIEWS_LAYOUT = VIEWS_DB=$(SHIPPED_DB) VIEWS_DIR=$(VIEWS) VIEWS_SCRATCH=$(VIEWS_SCRATCH) VIEWS_CORNERS="$(VIEWS_CORNERS)" THREADS=$(VIEWS_THREADS) $(LAYOUT)
 VIEWS_CHECK = python3 scripts/check_views.py --top $(DESIGN_TOP) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) \
     --outline $(BUILD)/outline.tcl --settings flow/settings.tcl \
     --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --timer "$(TIMER)"
@@ -288,11 +376,11 @@ views-revision: $(VIEWS_COPIES) $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS_SPEF) $(VIEWS
 	@grep "FAIL lef pins: .*not in the abstract srch_slot" $(VIEWS_SCRATCH)/check_damaged.log
 	@echo "views: the damaged abstract was refused"
 
-$(VIEWS_COPIES): $(VIEWS)/%: $(FINAL)/%
+$(VIEWS_COPIES): $(VIEWS)/%: $(SHIPPED)/%
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN_TOP).lef $(VIEWS_SPEF) &: $(BUILD)/route.done flow/handoff.tcl flow/handoff_extract.tcl $(FLOW_COMMON)
+$(VIEWS)/$(DESIGN_TOP).lef $(VIEWS_SPEF) &: $(SHIPPED_DONE) flow/handoff.tcl flow/handoff_extract.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEWS_SCRATCH)
 	$(VIEWS_LAYOUT) flow/handoff_extract.tcl 2>&1 | tee $(VIEWS_SCRATCH)/extract.log
 

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set views_dir $::env(VIEWS_DIR)
 set views_scratch $::env(VIEWS_SCRATCH)
 set views_corners $::env(VIEWS_CORNERS)
+set views_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$build_dir/route.odb"}]
 file mkdir $views_dir $views_scratch
 
 # The kit's SRAMs have no fast view at -40 C, so the fast corner takes theirs at -55 C

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] handoff.tcl]
 
 flow_step "read the routed block"
 flow_read_kit
-read_db $build_dir/route.odb
+read_db $views_db
 
 flow_step "write the abstract"
 write_abstract_lef [views_file .lef]

@@ -8,7 +8,7 @@ set corner $::env(VIEWS_CORNER)
 flow_step "read the routed block at $corner"
 flow_read_kit
 views_read_corner $corner
-read_db $build_dir/route.odb
+read_db $views_db
 
 # Drop the ports' driving cells, which the model would count into every arc
 flow_step "copy the functional constraints without driving cells"

@@ -10,7 +10,7 @@ define_corners {*}$views_corners
 foreach corner $views_corners {
     views_read_corner $corner $corner
 }
-read_db $build_dir/route.odb
+read_db $views_db
 foreach corner $views_corners {
     read_spef -corner $corner [views_file _$corner.spef]
 }
