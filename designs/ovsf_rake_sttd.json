@@ -60,8 +60,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases",
-      "tests/cases_sttd"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [

@@ -1011,7 +1011,7 @@ Bench cases
 ~~~~~~~~~~~
 
 The reference model generates the cases of the revision into
-``tests/cases_sttd``. Each runs with ``CTRL.STTD`` set on a two-antenna
+``tests/cases``, each named ``sttd_`` and so on. Each runs with ``CTRL.STTD`` set on a two-antenna
 downlink, and each must match the model symbol for symbol, with its
 ``PAIR_DROP_COUNT`` (``pairdrop.hex``) and ``OVERRUN_COUNT`` at the end. The
 model's own checks of the revision are in ``tests/model/test_sttd.py``.

@@ -7,9 +7,9 @@ strobes and delay updates at one sample every 16 cycles, answers the symbol
 port with a ready that is always high, random or held low, and reaches the
 registers through an APB master. Every combined symbol is compared, in
 order, with the reference model's output for the same stimulus. The model's
-cases are in ``tests/cases`` and, for the diversity revision, in
-``tests/cases_sttd``, one folder a case, written by ``model/make_cases.py``,
-which also checks that each case tests what it is meant to. The port
+cases are in ``tests/cases``, one folder a case, those of the diversity
+revision named ``sttd_`` and so on. ``model/make_cases.py`` writes them and
+also checks that each case tests what it is meant to. The port
 protocol is checked by ``tb/ovsf_rake_checks.sv`` and by the assertions in
 the RTL.
 

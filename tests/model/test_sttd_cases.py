@@ -9,7 +9,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
 import make_cases
 
-CASES = make_cases.CASES_STTD_DIR
+CASES = make_cases.CASES_DIR
 REQUIRED = ["README.txt", "samples.hex", "events.hex", "apb.hex", "expected.hex", "boundaries.hex", "ready.hex",
             "overrun.hex", "pairdrop.hex", "blockdrops.hex", "lists.hex"]
 WIDTHS = {"samples.hex": 4, "events.hex": 8, "apb.hex": 17, "expected.hex": 12, "boundaries.hex": 6,
