@@ -81,6 +81,8 @@ class Case:
     parts: list = field(default_factory=list)
     resets: list = field(default_factory=list)
     early_writes: list = None
+    sttd_lists: bool = False
+    reset_window: tuple = None
 
 
 class Script:
@@ -814,11 +816,20 @@ CASES_STTD = {
 # Checks of the diversity cases
 
 class NotedRake(rake.Rake):
-    """The model, noting PAIR_DROP_COUNT after each block that it processes."""
+    """The model, noting PAIR_DROP_COUNT after each block that it processes,
+    the halves that the block copies and those that it stores."""
 
     def _process(self, sample, captured):
+        self.copied = 0
         super()._process(sample, captured)
-        self.result.blocks[-1].drop_count = self.result.pair_drop_count
+        block = self.result.blocks[-1]
+        block.drop_count = self.result.pair_drop_count
+        block.copied = self.copied
+        block.stored = sum(self.stored)
+
+    def _combine_pairs(self, *arguments):
+        self.copied = sum(self.pending)
+        return super()._combine_pairs(*arguments)
 
 
 def run_model(case):
@@ -835,6 +846,13 @@ def run_model(case):
                       [update for update in case.delay_updates if update[0] < end], case.early_writes)
     early.starts = model.starts
     early.stored_at_end = sum(model.stored) + sum(model.pending)
+
+    # A block still in process at the reset gives nothing
+    early.cut = [block for block in early.blocks if block.boundary + rake.BLOCK_DONE_SAMPLES > end]
+    if early.cut:
+        kept = len(early.blocks) - len(early.cut)
+        early.blocks = early.blocks[:kept]
+        early.symbols = [symbol for symbol in early.symbols if symbol.block < kept]
     return result, early
 
 
@@ -981,6 +999,239 @@ def check_sttd_case(case, result, early=None):
         check_reset_case(case, result, early)
 
 
+# Stream cases: stops that meet a start, pairing fields, a core reset in the pair store's copy
+
+# Samples from the stop boundary to the splice of the second downlink, whose frame strobe restarts processing
+MEET_SPLICE = 400
+
+# The last block of a frame, where the frame strobe of the next one falls
+LAST_BLOCK = rake.SLOTS_PER_FRAME * rake.BLOCKS_PER_SLOT - 1
+
+# Entries that store a half in slot 14 block 4: odd-phase SF 256 and SF 512 at OFFSET 1
+STOP_FRAME_DATA = [(512, 301, 11.0, True, 0), (512, 45, 11.0, True, 0, 2), (256, 13, 10.0, True, 1),
+                   (128, 5, 10.0, True, 0)]
+
+
+def meet_writes(script, stop_block, ctrl, clear_at=100, set_at=300):
+    script.write(block_start(stop_block) + clear_at, rake.CTRL, ctrl & ~rake.CTRL_RUN)
+    script.write(block_start(stop_block) + set_at, rake.CTRL, ctrl)
+
+
+def case_sttd_stop_frame():
+    first = sttd_stream(LAST_BLOCK + 1, seed=213, channels=sttd_channels(STOP_FRAME_DATA))
+    second = sttd_stream(6, seed=214, channels=sttd_channels(STOP_FRAME_DATA))
+    stream = spliced(first, second, block_start(LAST_BLOCK + 1) + MEET_SPLICE)
+
+    # Clear and set RUN in slot 14 block 4, before the next frame's strobe in that block
+    script = Script()
+    script.setup(STTD_CODE, STTD_CTRL, comb_shift=10, entries=sttd_entries(STOP_FRAME_DATA), commit=True)
+    meet_writes(script, LAST_BLOCK, STTD_CTRL)
+    return sttd_case("sttd_stop_frame", "RUN cleared and set again in slot 14 block 4, before the frame strobe in "
+                     "that block, which starts nothing. The stop block stores halves, dropped at the restart on the "
+                     "frame strobe of a second downlink.", stream, script.writes, parts=[first, second])
+
+
+def case_frame_meet():
+    stop_block = 2
+    retimed = block_start(stop_block) + 700
+    stop = retimed + rake.ALIGN_DELAY
+    restart = stop + 2 * MEET_SPLICE
+    length = restart + rake.ALIGN_DELAY + 3 * rake.BLOCK_SAMPLES + TAIL_SAMPLES
+    before = standard_stream(0, seed=117, length=length)
+    after = dl.make_stream(592, dl.standard_channels(dl.STANDARD_DATA), dl.STANDARD_PATHS, dl.STANDARD_NOISE,
+                           length, restart, seed=118)
+
+    # A re-timed frame strobe after RUN is set again, inside the stop block. Zero the samples that the chips
+    # after it read, since the generator keeps stepping where the model would take the new slot's chips.
+    before.strobes[retimed] = rake.STROBE_FRAME
+    before.samples[retimed - rake.ALIGN_DELAY:retimed + rake.ALIGN_DELAY + 1] = 0
+    before.samples[stop:] = after.samples[stop:]
+    before.strobes[stop:] = after.strobes[stop:]
+
+    script = Script()
+    script.setup(592, STANDARD_CTRL, comb_shift=9, entries=standard_entries(), commit=True)
+    meet_writes(script, stop_block, STANDARD_CTRL, clear_at=200, set_at=400)
+    return Case("frame_meet", "RUN cleared and set again in block 2, then a re-timed frame strobe in the same block, "
+                "whose start boundary is the stop boundary, and a restart on a later frame strobe.",
+                before, initial_delays(dl.STANDARD_DELAYS), script.writes)
+
+
+# Pairing fields as (stage, code, pair, phase, offset), and whether a commit with STTD in effect keeps the entry
+PAIRING_LIST = [((5, 7, True, True, 0), False), ((6, 20, False, True, 0), True), ((7, 5, True, False, 3), True),
+                ((9, 300, True, False, 6), False), ((9, 301, True, False, 7), False),
+                ((9, 302, False, False, 5), True), ((8, 40, True, True, 0), True), ((9, 303, True, False, 4), True),
+                ((9, 304, True, False, 5), False)]
+
+
+def pairing_words(valid_rule=False):
+    return [rake.entry_word(stage, code, kept or not valid_rule, pair, phase, offset)
+            for (stage, code, pair, phase, offset), kept in PAIRING_LIST]
+
+
+def case_pairing_off():
+    script = Script()
+    script.setup(592, STANDARD_CTRL, comb_shift=9, entries=[spec for spec, _ in PAIRING_LIST], commit=True)
+    return Case("pairing_off", "Standard downlink, a fixed list with PAIR, PHASE and OFFSET set on most entries "
+                "and CTRL.STTD clear, which must give the base results.",
+                standard_stream(3, seed=119), initial_delays(dl.STANDARD_DELAYS), script.writes,
+                sttd_lists=True)
+
+
+def case_sttd_pairing():
+    channels = sttd_channels([(32, 7, 12.0, True, 0), (64, 20, 10.0, False, 0), (128, 5, 10.0, True, 0),
+                              (256, 40, 10.0, True, 1), (512, 303, 11.0, True, 0, 8)])
+    script = Script()
+    script.setup(STTD_CODE, STTD_CTRL, comb_shift=10, entries=[spec for spec, _ in PAIRING_LIST], commit=True)
+    return sttd_case("sttd_pairing", "The pairing list of pairing_off with CTRL.STTD set, whose refused entries read "
+                     "valid 0 with their other fields as written.", sttd_stream(4, seed=215, channels=channels),
+                     script.writes)
+
+
+# The core reset comes this many samples after the boundary of the block whose copy it cuts. The bench asserts
+# rst_n 3 cycles after the fe_valid of the sample before the one that the reset names.
+COPY_RESET_SAMPLES = 34
+BENCH_RESET_CYCLES = 3
+SAMPLE_CYCLES = 16
+
+# The plan's copy window, in cycles from the fe_valid of the boundary sample: after the last read of stage 1
+# (512 reads from the cycle after the block start cycle, cycle 2) and done about 50 cycles later
+COPY_FIRST_CYCLE = 3 + 512
+COPY_LAST_CYCLE = COPY_FIRST_CYCLE + 50
+COPY_BLOCK = 3
+
+# Fourteen odd-phase SF 256 entries and P-CCPCH, so that every entry stores a half in each block of slot 0
+COPY_DATA = [(256, code, 6.0, True, 1) for code in range(20, 160, 10)]
+
+
+def case_sttd_copy_reset():
+    channels = sttd_channels(COPY_DATA)
+    first = sttd_stream(COPY_BLOCK + 2, seed=216, channels=channels)
+    core_reset = block_start(COPY_BLOCK + 1) + COPY_RESET_SAMPLES
+    setup_at = core_reset + 300
+    restart = core_reset + 600
+    second = sttd_stream(4, seed=217, channels=channels)
+    stream = spliced(first, second, restart)
+
+    updates = initial_delays(STTD_DELAYS)
+    updates += [(core_reset + 200 + finger, finger, delay) for finger, delay in enumerate(STTD_DELAYS)]
+    writes = Script()
+    writes.setup(STTD_CODE, STTD_CTRL, comb_shift=10, entries=sttd_entries(COPY_DATA), commit=True)
+    again = []
+    index = setup_at
+    for _, address, data in writes.writes:
+        again.append((index, address, data))
+        index += WRITE_SPACING
+    return sttd_case("sttd_copy_reset", f"Fourteen odd-phase SF 256 entries and P-CCPCH pairwise, rst_n alone at "
+                     f"sample {core_reset}, while block {COPY_BLOCK} copies their halves, then the setup again and "
+                     f"a start on the frame strobe at sample {restart + FIRST_STROBE}.", stream, again,
+                     parts=[first, second], delay_updates=updates, resets=[(core_reset, RESET_CORE)],
+                     early_writes=writes.writes,
+                     reset_window=(block_start(COPY_BLOCK + 1), COPY_FIRST_CYCLE, COPY_LAST_CYCLE))
+
+
+def frame_strobes_between(case, first, last):
+    return [int(s) for s in np.flatnonzero(case.stream.strobes == rake.STROBE_FRAME) if first < s < last]
+
+
+def check_meet(case, runs):
+    """RUN cleared and set again before a frame strobe inside the stop block, so the strobe's start boundary is
+    the stop boundary and starts nothing."""
+    stop_block = runs[0][-1]
+    clear, rise = [index for index, address, data in case.writes if index > 0 and address == rake.CTRL]
+    strobes = frame_strobes_between(case, stop_block.capture_start, stop_block.boundary)
+    if len(runs) != 2 or not (stop_block.capture_start < clear < rise) or len(strobes) != 1:
+        raise AssertionError(f"{len(runs)} runs, RUN written at {clear} and {rise}, strobes {strobes} in the stop "
+                             f"block from {stop_block.capture_start}")
+    if not rise + BOUNDARY_MARGIN < strobes[0] or stop_block.boundary != strobes[0] + rake.ALIGN_DELAY:
+        raise AssertionError(f"the strobe at {strobes[0]} does not follow RUN or meet the stop boundary at "
+                             f"{stop_block.boundary}")
+
+    # The code is loaded before the strobe, so only the stop keeps it from starting
+    code = [data for index, address, data in case.writes if address == rake.CODE][0]
+    if rise + rake.WRITE_LANDED + (code + 1) // SAMPLE_CYCLES + 1 >= strobes[0]:
+        raise AssertionError(f"code {code} is not loaded by the strobe at {strobes[0]}")
+    restart = runs[1][0]
+    later = frame_strobes_between(case, stop_block.boundary, restart.boundary)
+    if restart.boundary <= stop_block.boundary or restart.boundary != later[-1] + rake.ALIGN_DELAY + \
+            rake.BLOCK_SAMPLES:
+        raise AssertionError(f"restart at {restart.boundary} after the stop at {stop_block.boundary}")
+    return stop_block
+
+
+def check_stream_case(case, result, early):
+    runs = sttd_runs(result) if case.revision == "sttd" else [[]]
+    if case.name == "sttd_stop_frame":
+        stop_block = check_meet(case, runs)
+        drops_in_blocks = sum(block.pair_drops for block in result.blocks)
+        at_start = result.pair_drop_count - drops_in_blocks
+        if (stop_block.captured, stop_block.slot, stop_block.block_in_slot) != (LAST_BLOCK, 14, 4):
+            raise AssertionError(f"stop block {stop_block.captured} in slot {stop_block.slot} block "
+                                 f"{stop_block.block_in_slot}")
+        completed = [tag_counts(stop_block, tag) for tag in (1, 2)]
+        if stop_block.pair_drops or not stop_block.copied or completed != [3, 2] or stop_block.stored != 2 \
+                or at_start != stop_block.stored:
+            raise AssertionError(f"stop block: {stop_block.pair_drops} drops, {stop_block.copied} halves copied, "
+                                 f"P-CCPCH and SF 512 symbols {completed}, {stop_block.stored} stored, "
+                                 f"{at_start} dropped at the start")
+        errors, checked = decision_errors(result, case.parts[1], runs[1])
+        if errors > checked // 200 or checked < 80:
+            raise AssertionError(f"{errors} wrong decisions of {checked} after the restart")
+        print(f"make_cases: {case.name}: stop block {stop_block.captured} completes {stop_block.copied} halves, "
+              f"stores {stop_block.stored}, dropped at the start", flush=True)
+    if case.name == "frame_meet":
+        runs = [[]]
+        for block in result.blocks:
+            if block.restarted == list(range(rake.FINGERS)) and runs[-1]:
+                runs.append([])
+            runs[-1].append(block)
+        check_meet(case, runs)
+        if len(runs[1]) != 3:
+            raise AssertionError(f"{len(runs[1])} blocks after the restart")
+    if case.name == "pairing_off":
+        sttd = NotedRake(revision="sttd").run(case.stream.samples, case.stream.strobes, case.delay_updates,
+                                              case.writes)
+        base_lists = [block.entries[2:2 + len(PAIRING_LIST)] for block in result.blocks]
+        sttd_lists = [block.entries[2:2 + len(PAIRING_LIST)] for block in sttd.blocks]
+        same = [(s.block, s.tag, s.i, s.q) for s in sttd.symbols] == [(s.block, s.tag, s.i, s.q)
+                                                                      for s in result.symbols]
+        tags = {symbol.tag for symbol in result.symbols}
+        if not same or sttd.pair_drop_count or tags != set(range(2 + len(PAIRING_LIST))):
+            raise AssertionError(f"sttd with STTD clear gives other symbols ({same}), tags {sorted(tags)}")
+        if any(words != pairing_words() for words in sttd_lists):
+            raise AssertionError("an entry is not kept as written with STTD clear")
+        if any(words != [word & rake.ENTRY_MASK for word in pairing_words()] for words in base_lists):
+            raise AssertionError("the base list keeps a pairing field")
+        result.sttd_blocks = sttd.blocks
+    if case.name == "sttd_pairing":
+        kept = [entry for entry, (_, rule) in enumerate(PAIRING_LIST, start=2) if rule]
+        tags = {symbol.tag for symbol in result.symbols}
+        if any(block.entries[2:2 + len(PAIRING_LIST)] != pairing_words(True) for block in result.blocks) \
+                or tags != set(kept) | {0, 1}:
+            raise AssertionError(f"lists or tags {sorted(tags)} against the pairing rules")
+    if case.name == "sttd_copy_reset":
+        offset = SAMPLE_CYCLES * (COPY_RESET_SAMPLES - 1) + BENCH_RESET_CYCLES
+        cut = early.cut
+        if len(cut) != 1 or cut[0].captured != COPY_BLOCK or cut[0].copied != len(COPY_DATA) + 1:
+            raise AssertionError(f"the reset cuts {[(b.captured, b.copied) for b in cut]}")
+        if not COPY_FIRST_CYCLE < offset < COPY_LAST_CYCLE:
+            raise AssertionError(f"the reset comes {offset} cycles after the boundary, outside the copy")
+        if any(rake.entry_fields(word)[1] < 8 for word in cut[0].entries if rake.entry_fields(word)[0]):
+            raise AssertionError("the cut block has taps that leave before the copy")
+        drops = {block.captured: block.pair_drops for block in result.blocks if block.pair_drops}
+        if len(runs) != 1 or drops != {0: len(COPY_DATA), 1: len(COPY_DATA) + 1}:
+            raise AssertionError(f"{len(runs)} runs, drops after the restart {drops}")
+        errors, checked = decision_errors(result, case.parts[1], runs[0])
+        if errors > checked // 200 or checked < 100:
+            raise AssertionError(f"{errors} wrong decisions of {checked} after the restart")
+        print(f"make_cases: {case.name}: rst_n {offset} cycles after the boundary of block {COPY_BLOCK}, "
+              f"which copies {cut[0].copied} halves", flush=True)
+
+
+CASES.update({"frame_meet": case_frame_meet, "pairing_off": case_pairing_off})
+CASES_STTD.update({"sttd_stop_frame": case_sttd_stop_frame, "sttd_pairing": case_sttd_pairing,
+                   "sttd_copy_reset": case_sttd_copy_reset})
+
+
 # Files
 
 def write_lines(path, lines):
@@ -1045,6 +1296,11 @@ def write_case(case, result, folder, early=None):
         write_lines(folder / "active.hex", [f"{word:08x}" for word in result.active])
     write_lines(folder / "lists.hex", [f"{word:08x}" for part in parts for block in part.blocks
                                        for word in block.entries[2:]])
+    if case.sttd_lists:
+        write_lines(folder / "lists_sttd.hex", [f"{word:08x}" for block in result.sttd_blocks
+                                                for word in block.entries[2:]])
+    if case.reset_window:
+        write_lines(folder / "resetwindow.hex", [f"{value:06x}" for value in case.reset_window])
     if case.overrun:
         write_lines(folder / "overrun.hex", [f"{result.overrun_count:04x}"])
 
@@ -1079,6 +1335,7 @@ def main(argv=None):
             check_sttd_case(case, result, early)
         else:
             check_case(case, result)
+        check_stream_case(case, result, early)
         write_case(case, result, arguments.out / name, early)
         print(f"make_cases: {name}: {len(case.stream.samples)} samples, {summarize(result)}", flush=True)
     print(f"make_cases: wrote {len(names)} cases to {arguments.out}")

@@ -14,7 +14,7 @@ REQUIRED = ["README.txt", "samples.hex", "events.hex", "apb.hex", "expected.hex"
             "overrun.hex", "pairdrop.hex", "blockdrops.hex", "lists.hex"]
 WIDTHS = {"samples.hex": 4, "events.hex": 8, "apb.hex": 17, "expected.hex": 12, "boundaries.hex": 6,
           "active.hex": 8, "overrun.hex": 4, "pairdrop.hex": 4, "ready.hex": 8,
-          "lists.hex": 8, "blockdrops.hex": 4, "resets.hex": 8}
+          "lists.hex": 8, "lists_sttd.hex": 8, "resetwindow.hex": 6, "blockdrops.hex": 4, "resets.hex": 8}
 ENDS = {"apb.hex": "f" * 17, "expected.hex": "0" * 12, "boundaries.hex": "ffffff", "ready.hex": "ffffffff",
         "resets.hex": "ffffffff"}
 
