@@ -390,8 +390,11 @@ no bench case of the revision has run.
        counts for a restart only after the stop boundary, as the base
        sequencer and the model already did.
      - Model check ``test_stop_in_the_last_block_of_a_frame``, which passed
-       before too. An ``sttd_stop`` variant with the stop in slot 14 block
-       4 is open.
+       before too. Bench case ``sttd_stop_frame`` (RUN cleared and set in
+       slot 14 block 4, before the frame strobe in that block) in run
+       ``sttd_discard``, and ``frame_meet`` with a re-timed strobe in the
+       stop block on both revisions. Both pass, and fail on an RTL copy that
+       starts at the stop boundary.
    * - D5
      - The interface said both that the first access after ``rst_n`` is
        served and that it may end with ``apb_slverr``, so no result could
@@ -428,8 +431,11 @@ no bench case of the revision has run.
        reads STTD and PCCPCH_STTD, and an invalidated entry reads valid 0
        with its fields as written.
      - Model check ``test_pairing_fields_are_ignored_with_sttd_clear``,
-       failing before. Bench runs of the base cases with such an entry and
-       of the ``ACTIVE`` reads are open.
+       failing before. Bench case ``pairing_off`` (such entries with STTD
+       clear, base symbols on both revisions, the fields read 0 in
+       ``base``) and ``sttd_pairing`` (the ``ACTIVE`` reads of the refused
+       entries). Both pass, and fail on RTL copies that judge the fields
+       with STTD clear or keep ``OFFSET`` 7.
    * - D9
      - Floored terms give the I of s1 and the Q of s2 a mean error of -1
        LSB, and a term clamped before the sum distorts an output in range.

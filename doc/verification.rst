@@ -100,10 +100,14 @@ Bench runs
 
 The sign-off allows twelve runs a design description, so some runs take
 several cases, with a core reset between them. The times below are the
-processor seconds of each run in the sign-off's bench check, which counted
-6.5 s in all for ``base`` and 21.9 s for ``sttd``, against its limit of 40.
-Runs of ``tb/run_bench.sh`` on the same RTL took 6.5 to 8.5 s and 19.0 to
-23.8 s, depending on the load of the machine.
+processor seconds of each run in the sign-off's bench check (``--only
+design,bench -j 4``) with the stream cases in, which counted 8.0 s in all
+for ``base`` and 28.8 s for ``sttd``, against its limit of 40. The machine
+then had a load average of about 33 on 15 cores, and the runs that did not
+change took up to a quarter longer than in the check before the stream
+cases, which counted 6.5 s and 21.9 s. The stream cases added about 5.4 s
+to ``sttd_discard`` (``sttd_stop_frame`` streams 81 blocks), and under a
+second to each other run that took one.
 
 Base revision
 ~~~~~~~~~~~~~
@@ -120,30 +124,32 @@ Base revision
      - ``workload``
      - Standard downlink on three paths, windows of 2, automatic selection.
        Gives the design's block time and dropped symbols.
-     - 0.41
+     - 0.43
    * - ``backpressure``
      - ``backpressure``
      - Fixed list, ready low for 300 cycles in mid stages, so the stall
        holds the FHT.
-     - 0.38
+     - 0.40
    * - ``whole_tree``
-     - ``whole_tree``
+     - ``whole_tree``, ``pairing_off``
      - Every SF 4 code, then 14 SF 16 codes after a commit, ready high.
-     - 0.31
+       A fixed list whose entries carry ``PAIR``, ``PHASE`` and ``OFFSET``,
+       which the base revision reads as 0 and ignores.
+     - 0.52
    * - ``worst_list``
      - ``worst_list``
      - The legal list with the longest stall (1,092 symbols a block).
-     - 0.23
+     - 0.20
    * - ``delays``
      - ``delays``
      - Fingers at delays 0 and 255 on paths in antiphase, moves between
        blocks and in a boundary cycle.
-     - 0.45
+     - 0.49
    * - ``energy``
      - ``energy_w1``, ``energy_w5``
      - All 1,020 energy words after periods of 1 and of 5 blocks, sibling
        SF 16 codes toggling the stall, clamped outputs.
-     - 0.73
+     - 1.11
    * - ``scheduler``
      - ``scheduler``, ``evidence_w1``, ``evidence_w2``, ``evidence_w3``,
        ``evidence_random``
@@ -151,35 +157,37 @@ Base revision
        S-CCPCH at SF 256 code 3 picked after 4, 2 and 2 windows of 1, 2 and
        3 blocks from a start, and random data at SF 128 and SF 256 over
        three periods with no wrong pick.
-     - 1.89
+     - 2.00
    * - ``stop_pending``
      - ``stop_pending``
      - A stop while the second period's list is pending, and a restart on a
        frame strobe that must keep the first list and its tags.
-     - 0.55
+     - 0.56
    * - ``overrun``
      - ``overrun``
      - Ready held low for a block period from early in block 2, so that
        block 2 is unfinished at the next boundary whatever the combiner's
        speed, and the next block is discarded and counted.
-     - 0.30
+     - 0.33
    * - ``frame``
-     - ``frame``
+     - ``frame``, ``frame_meet``
      - Slot strobes from slot 13, a missing slot strobe, RUN cleared and set
-       in one block, restart on re-timed frame strobes.
-     - 0.84
+       in one block, restart on re-timed frame strobes. RUN cleared and set
+       again with a re-timed frame strobe after it in the stop block, which
+       starts nothing.
+     - 1.59
    * - ``apb``
      - none
      - Every register's reset value, access type and mask, unmapped
        addresses, back-to-back accesses, commits, delays, the code load
        time, ``BLOCK_CYCLES`` after two blocks.
-     - 0.18
+     - 0.20
    * - ``resets``
      - none
      - Each reset alone in mid-traffic and at its minimum length, both
        together, presetn in each clk cycle of a write, rst_n in each pclk
        cycle of a read, and the first access after each reset.
-     - 0.20
+     - 0.21
 
 Diversity revision
 ~~~~~~~~~~~~~~~~~~
@@ -202,7 +210,7 @@ register map.
      - Two SF 512 codes, an SF 256 code of odd phase, SF 128 and SF 32 codes
        pairwise, one code alone and P-CCPCH pairwise over ten blocks. Gives
        the revision's block time and dropped symbols.
-     - 1.35
+     - 0.67
    * - ``sttd_pairs``
      - ``sttd_clean``, ``sttd_pccpch``, ``sttd_commit``, ``sttd_list``
      - Decoding without noise with antenna 2 the stronger, an SF 512 code at
@@ -211,44 +219,49 @@ register map.
        mid-pair, and two entries that a commit refuses. An SF 256 or SF 512
        entry in every list position, pairwise at every ``OFFSET`` and phase
        and alone, moved one entry down by a commit.
-     - 3.27
+     - 2.76
    * - ``sttd_frame``
      - ``sttd_frame``
      - P-CCPCH and an SF 512 code from slot 0 through slot 14 into the next
        frame, 76 blocks.
-     - 4.58
+     - 5.15
    * - ``sttd_discard``
-     - ``sttd_discard``, ``sttd_stop``
+     - ``sttd_discard``, ``sttd_stop``, ``sttd_stop_frame``
      - A block discarded between the halves of pairs, and a stop and
-       restart with halves stored.
-     - 1.22
+       restart with halves stored. RUN cleared and set again in slot 14
+       block 4, before the frame strobe in that block.
+     - 6.58
    * - ``sttd_worst``
-     - ``sttd_worst``, ``worst_list``
+     - ``sttd_worst``, ``worst_list``, ``sttd_pairing``
      - The list with the most combiner work, within 6,000 cycles, and the
-       base list with the longest stall.
-     - 0.51
+       base list with the longest stall. The pairing fields of
+       ``pairing_off`` with ``CTRL.STTD`` set, where a commit refuses some.
+     - 1.00
    * - ``sttd_reset``
-     - ``sttd_reset``
+     - ``sttd_reset``, ``sttd_copy_reset``
      - ``presetn`` alone between pair halves, which must complete,
        ``rst_n`` alone with four halves stored, which must give no symbol
-       of them, and the restart after it.
-     - 1.33
+       of them, and the restart after it. ``rst_n`` while the pair store
+       copies 15 halves after stage 1.
+     - 1.54
    * - ``traffic``
-     - ``workload``, ``backpressure``, ``whole_tree``, ``overrun``
-     - As in the base runs of these names.
-     - 1.99
+     - ``workload``, ``backpressure``, ``whole_tree``, ``overrun``,
+       ``pairing_off``
+     - As in the base runs of these names. ``pairing_off`` must give the
+       base symbols, with the pairing fields read as written.
+     - 2.84
    * - ``periods``
      - ``delays``, ``energy_w1``, ``energy_w5``, ``stop_pending``
      - As in the base runs of these names.
-     - 2.54
+     - 2.94
    * - ``scheduler``
      - as in ``base``
      - As in the base run.
-     - 3.33
+     - 2.97
    * - ``frame``
-     - ``frame``
+     - ``frame``, ``frame_meet``
      - As in the base run.
-     - 1.17
+     - 1.72
    * - ``apb``
      - none
      - The base checks with the ``sttd`` map, ``PAIR_DROP_COUNT`` and its
@@ -257,11 +270,11 @@ register map.
        combined alone and kept whole by a commit while ``STTD`` is clear,
        and ``CTRL.STTD`` written while running, which must wait for the next
        start.
-     - 0.27
+     - 0.37
    * - ``resets``
      - none
      - As in the base run, with the ``sttd`` registers.
-     - 0.31
+     - 0.29
 
 The sign-off took ``sttd_workload``'s block time, 4,651 cycles, as the
 revision's figure, and 0 dropped symbols. Its blocks end with the last
@@ -272,9 +285,80 @@ against 5,850 by the count in the specification's Combiner throughput
 section. The base lists give no stall on ``sttd``: ``worst_list`` and
 ``whole_tree`` end at 4,651, against 5,667 and 5,159 on ``base``.
 
-All twelve runs of each revision also pass in the simulator from an
+All twelve runs of each revision also passed in the simulator from an
 unknown start (6.4 s and 16.5 s of wall-clock time), and in Verilator from
-a random start (``-r``).
+a random start (``-r``), before the stream cases below were added. The
+runs that took a stream case (``whole_tree`` and ``frame`` of ``base``,
+``sttd_discard``, ``sttd_worst``, ``sttd_reset``, ``traffic`` and ``frame``
+of ``sttd``) were run again in the simulator and from a random start in
+Verilator, and passed. The others were not run again there.
+
+Stream cases
+~~~~~~~~~~~~
+
+These cases check a stop that meets a start, the pairing fields of the
+code list and a core reset inside the pair store's copy. Each is written by
+``model/make_cases.py``, which refuses a case that misses its purpose, as
+the last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - Case
+     - Stimulus
+     - Must show, and what the generator checks
+   * - ``frame_meet``
+     - Standard downlink, RUN cleared 200 samples into captured block 2
+       and set again 200 samples later, then a re-timed frame strobe in
+       the same block, and a restart on a frame strobe 800 samples after
+       the stop boundary.
+     - The strobe comes after RUN is set and after the code has loaded,
+       and its start boundary is the stop boundary. It starts nothing:
+       block 2 is processed as a stop block and the next block is the
+       first after the later strobe, with every finger restarted.
+   * - ``sttd_stop_frame``
+     - Two-antenna downlink with P-CCPCH, SF 512 codes at ``OFFSET`` 0
+       and 1, an odd-phase SF 256 code and an SF 128 code, all pairwise.
+       RUN cleared and set again in slot 14 block 4 (captured block 74),
+       before the next frame's strobe in that block, then a restart on the
+       frame strobe of a second downlink.
+     - The stop block completes the three halves of block 73 with no drop,
+       gives three P-CCPCH symbols (the last lone), stores two halves and
+       has them dropped and counted at the restart. The pairs after it
+       decode.
+   * - ``pairing_off``
+     - Standard downlink and a fixed list of nine entries with ``PAIR``,
+       ``PHASE`` and ``OFFSET`` in the combinations of
+       ``sttd_pairing``, ``CTRL.STTD`` clear. Runs on both revisions.
+     - The ``sttd`` model with ``STTD`` clear gives the base model's
+       symbols and no drop. ``ACTIVE`` holds every entry valid, with the
+       fields as written in ``sttd`` (``lists_sttd.hex``) and as 0 in
+       ``base`` (``lists.hex``).
+   * - ``sttd_pairing``
+     - The same list with ``CTRL.STTD`` set, on a two-antenna downlink.
+     - ``PAIR`` with ``PHASE`` at stages 5 and 8, ``PAIR`` at stage 9 with
+       ``OFFSET`` 4 to 7, ``PHASE`` or ``OFFSET`` alone. The entries with
+       ``PHASE`` off stage 8 or ``OFFSET`` 5 to 7 read valid 0 with their
+       other fields as written in every block and give no symbol. The
+       others give symbols.
+   * - ``sttd_copy_reset``
+     - Fourteen odd-phase SF 256 entries and P-CCPCH, pairwise. ``rst_n``
+       alone 34 samples after the boundary that takes captured block 3,
+       then the setup again and a start on a new frame strobe.
+     - Block 3 copies 15 halves. The bench asserts ``rst_n`` 531 cycles
+       after that boundary, inside the copy window of 515 to 565 cycles
+       that the specification's Pair store section gives (after the 512
+       reads of stage 1 that follow the block start cycle, and done about
+       50 cycles later). The bench checks the cycle against
+       ``resetwindow.hex``. No symbol of block 3 leaves, no half survives
+       the reset, and the restart drops 14 pairs in its block 0 and 15
+       halves at block 1, as in the model.
+
+A debug copy of the bench that printed the pair store's copy state when
+``rst_n`` fell found the copy waiting on the read of entry 3, with 15
+halves pending, so the reset does cut the copy. That probe reaches inside
+the design and is not part of the bench.
 
 Coverage
 --------
@@ -459,19 +543,61 @@ apb_slverr 0 after 4 wait states, expected apb_slverr while the APB side
 sees the core in reset`` and ``first access after presetn set up at pclk
 edge 1 and served at edge 10``, on both revisions' RTL.
 
+Stream cases on a faulty RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stream case passes on the released RTL of both revisions. Each was
+seen to fail once on a copy of the RTL with one fault, outside the
+repository, in Verilator. The runs named are the design description's, so a
+run's first message can come from an earlier case of the run, and the case
+column says which case gave it. ``frame_meet`` was run alone, because the
+older ``frame`` case fails first on the same fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - Case (run)
+     - Fault in the copy
+     - First message
+   * - ``sttd_stop_frame`` (``sttd_discard``, ``sttd``)
+     - The sequencer starts at a boundary that an armed frame strobe meets
+       even while running, so the stop boundary is also taken as a start
+     - ``symbol 864 of block 74: tag 0 I 11871 Q 4617, expected tag 0 I 220
+       Q 9699``. ``sttd_discard`` and ``sttd_stop`` passed before it.
+   * - ``frame_meet`` (``frame``, ``base``)
+     - The same fault
+     - ``symbol 64 of block 2: tag 2 I 5617 Q 4922, expected tag 2 I 5380
+       Q -6876``
+   * - ``pairing_off`` (``traffic``, ``sttd``)
+     - A commit refuses ``PHASE`` off stage 8 and ``OFFSET`` 5 to 7 with
+       ``CTRL.STTD`` clear too
+     - ``symbol 0 of block 0: tag 3 I 0 Q 0, expected tag 2 I 0 Q 0``. The
+       four older cases of the run passed.
+   * - ``sttd_pairing`` (``sttd_worst``, ``sttd``)
+     - A commit refuses ``OFFSET`` 5 and 6 at stage 9 but keeps 7
+     - ``ACTIVE6 in block 0: 0xc079012d, expected 0x4079012d``. The run
+       ``sttd_pairs``, whose ``sttd_commit`` refuses ``OFFSET`` 6, passed
+       on this fault.
+   * - ``sttd_copy_reset`` (``sttd_reset``, ``sttd``)
+     - ``rst_n`` does not clear the flags of the halves that the block in
+       process may complete
+     - ``PAIR_DROP_COUNT after block 3: 29, expected 14``. The case
+       ``sttd_reset`` passed before it, since no such flag is set at its
+       reset.
+
 Not run
 -------
 
 The netlist runs of the sign-off (gatesim) were not run for either
 revision. The simulator's runs from an unknown start were run once for each
-revision, on the RTL, not on the netlists. These outcomes of the interface
-have no test yet:
+revision, on the RTL, not on the netlists. The coverage and mutant checks
+were not run again with the stream cases, so their figures above are those
+of the bench before them. These outcomes of the interface have no test
+yet:
 
 * a ``PAIR_DROP_COUNT`` clear in a boundary cycle with drops, and one in the
   cycle after it,
 * a ``PAIR_DROP_COUNT`` clear and a ``COMMIT`` held through ``presetn`` and
   so written twice,
-* ``CTRL.RUN`` cleared and set again with a frame strobe inside the stop
-  block,
-* the pair drop count's limit of 65,535,
-* ``rst_n`` while the pair store copies halves after stage 1.
+* the pair drop count's limit of 65,535.
