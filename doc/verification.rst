@@ -586,6 +586,11 @@ older ``frame`` case fails first on the same fault.
        ``sttd_reset`` passed before it, since no such flag is set at its
        reset.
 
+The bench's check of the reset cycle against ``resetwindow.hex`` was run
+once on a copy of the case with the window's first cycle moved to 540, and
+failed with ``rst_n asserted 531 cycles after the boundary at sample 4451,
+outside cycles 540 to 565``.
+
 Not run
 -------
 
