@@ -301,12 +301,26 @@ The APB side of the bridge sees the core reset through a two-stage
 synchronizer on ``pclk``. An access whose setup phase is sampled while the
 APB side still sees the core in reset ends in its first access cycle with
 ``apb_slverr`` and has no effect. Number the rising edges of ``pclk`` from
-the rising edge of ``rst_n``. The core leaves reset within 3 ``clk`` cycles
-(24.4 ns), and the APB side sees it out of reset from edge 2, 3 or 4 on,
-depending on the phase of the two clocks. So an access whose setup phase is
-sampled at edge 2 or earlier always ends with ``apb_slverr``, one sampled at
-edge 5 or later is always served, and one sampled at edge 3 or 4 can end
-either way. After ``presetn`` the bridge takes no access until 3 ``pclk``
+the rising edge of ``rst_n``, edge 1 being the first after it. The reset
+state that the APB side sees changes at the third rising edge of ``clk``
+after ``rst_n`` rises, one cycle after the core's own release, so 16.3 to
+24.4 ns after the rise. The synchronizer takes the change at the first
+``pclk`` edge after that ``clk`` edge, edge k, and the APB side sees the
+core out of reset from edge k + 1. An access whose setup phase is sampled
+at edge k + 1 or earlier ends with ``apb_slverr``, and one sampled at edge
+k + 2 or later is served. Edge 2 comes more than 25 ns after the rise,
+always after the third ``clk`` edge, so k is 1 or 2:
+
+* k is 1 where edge 1 comes after the third ``clk`` edge, and an access
+  sampled at edge 3 is then served.
+* k is 2 where edge 1 comes before it, and an access sampled at edge 3 then
+  ends with ``apb_slverr``.
+
+An access sampled at edge 2 or earlier therefore always ends with
+``apb_slverr``, and one sampled at edge 4 or later is always served. Where
+``rst_n`` rises within the setup and hold window of a ``clk`` edge, or the
+third ``clk`` edge falls within that window of edge 1, a synchronizer can
+take either edge, and an access sampled at edge 3 can end either way. After ``presetn`` the bridge takes no access until 3 ``pclk``
 cycles after its own synchronized release, that is until edge 5 after
 ``presetn`` rises, and holds ``apb_ready`` low meanwhile. By then the core
 reset state has crossed, and the access is served, or ends with
