@@ -85,15 +85,126 @@ specification's Cycle budget section.
 First access after a reset
 --------------------------
 
-The ``resets`` run sets up a write and then a read of ``THRESHOLD`` at each
-of ``pclk`` edges 1 to 6 after ``rst_n`` rises, for ten phases of the release
-against ``pclk`` (120 accesses). An access set up at edge 2 or earlier must
-end with ``apb_slverr`` in its first access cycle and leave the register at
-its reset value, one set up at edge 5 or later must be served, and one at
-edge 3 or 4 may do either. After both resets released together, and after
-``presetn`` alone, the first access must be served. Both revisions refused
-every access set up at edges 1 and 2, 16 of 20 at edge 3 and none from
-edge 4 on.
+The ``resets`` run releases ``rst_n`` at twenty phases against ``pclk``, 1.3
+to 24.1 ns after a ``pclk`` edge in steps of 1.2 ns, and sets up a write and
+then a read of ``THRESHOLD`` at each of ``pclk`` edges 1 to 6 after each
+release (240 accesses). From the release time and the two clock periods the
+bench works out the third ``clk`` edge after the release and the first
+``pclk`` edge after it, edge k, as the interface's Resets section gives. It
+then expects every access set up at edge k + 1 or earlier to end with
+``apb_slverr`` in its first access cycle and to leave the register at its
+reset value, and every access set up at edge k + 2 or later to be served. A
+release whose ``clk`` edge, or whose third ``clk`` edge, comes within 0.1 ns
+of the edge it is compared with is moved 0.3 ns later, so that no outcome
+rests on a near race. After both resets released together, and after
+``presetn`` alone, the first access must be served.
+
+Both revisions gave every expected outcome, with the same counts:
+
+==================================  ====  ====  ====  ====  ====  ====
+Setup edge after ``rst_n``          1     2     3     4     5     6
+==================================  ====  ====  ====  ====  ====  ====
+Ended with ``apb_slverr`` (of 40)   40    40    33    0     0     0
+==================================  ====  ====  ====  ====  ====  ====
+
+Edge k was 1 in 43 of the 240 releases, where edge 1 came after the third
+``clk`` edge, and 2 in the other 197. The seven accesses served at edge 3
+are those of the releases with k of 1 that were set up there. The releases
+were moved 27 times, and afterwards no two compared edges were closer than
+0.111 ns.
+
+Registers written twice
+-----------------------
+
+An access phase that the master holds through ``presetn`` is carried out
+again after the bridge has settled, so a write lands twice. The bench sets
+up such a write about 105 to 125 ns before the ``fe_valid`` of a boundary
+sample and asserts ``presetn`` for 8 ``pclk`` cycles one access cycle
+before an undisturbed write would end, after the core has taken the write.
+The master then holds the access phase until ``apb_ready``, and the second
+write lands after the boundary. In a twin stream the master drops the
+phase at ``presetn`` instead, which shows that the first write landed
+before the boundary. Each test runs on a fresh core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 34 36
+
+   * - Register
+     - Run
+     - Between the two writes
+     - Checked
+   * - ``COMMIT``
+     - ``resets``
+     - The boundary of block 1, which applies the shadow list. Only the
+       chips of block 1 carry samples, and the list has no valid entry.
+     - ``ACTIVE2`` holds the new entry and ``COMMIT`` reads 1 after the
+       held write, ``COMMIT`` reads 0 after block 2. Six energy words are
+       other than 0 after block 1 and all 0 after block 2, whose period
+       the second application opened. No symbol, and in ``sttd`` no pair
+       drop.
+   * - ``OVERRUN_COUNT``
+     - ``resets``
+     - The discard of block 2, behind block 0, which ready held low stalls.
+       The count is 1 from the discard of block 1 before the first write.
+     - Held: the count and ``STATUS.OVERRUN`` read 0. Dropped: 1 and set,
+       where a first write that had not landed would leave 2. Block 0's
+       512 symbols then arrive.
+   * - ``PAIR_DROP_COUNT`` (``sttd``)
+     - ``apb``
+     - The 7 drops at the boundary of block 1 of case ``sttd_list``. The
+       count is 7, from the drops counted in block 0, before the first write.
+     - Held: the count and ``STATUS.PAIR_DROP`` read 0. Dropped: 7 and set,
+       where a first write that had not landed would leave 14. The cut
+       write is set up earlier than the last clear of the sweep below
+       that left the drops counted.
+
+Pair drop count cleared at a boundary
+-------------------------------------
+
+The ``apb`` run of ``sttd`` streams case ``sttd_list`` from a fresh core
+up to the boundary of block 1, where the halves that block 0 stored meet
+the weight rule and are dropped, and writes ``PAIR_DROP_COUNT`` with its
+setup edge at a chosen time against the ``fe_valid`` of the boundary
+sample. Four samples after the boundary it reads the count and
+``STATUS.PAIR_DROP``. Block 1's own drops come only with its stage-9 reads,
+thousands of cycles later. Each point starts the stream up to 42 cycles
+later than at once, which moves the ``pclk`` edges against the boundary, and
+takes the latest setup edge at most one ``clk`` period (8.138 ns) after the
+last point. Both clocks are periodic, so the cycle in which a write lands
+depends only on its setup time against the boundary. Consecutive writes
+then land in the same or the next ``clk`` cycle, and the writes of the
+sweep land in every cycle from the first to the last.
+
+The bench expects every count to be either the first point's, which must be
+other than 0, or 0, with ``STATUS.PAIR_DROP`` set exactly with a count, and
+no count after the first 0. The last point must come at least a ``clk``
+period after the first 0. The ``sttd`` RTL gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Setup against the boundary sample (ns)
+     - ``PAIR_DROP_COUNT``
+     - ``STATUS.PAIR_DROP``
+   * - -52.3, -44.6, -36.9, -29.2, -21.5, -13.9
+     - 7
+     - 1
+   * - -6.2, 1.5, 9.2, 16.9
+     - 0
+     - 0
+
+The count steps from 7 to 0 between two writes 7.7 ns apart, so the two
+land in consecutive cycles, and no write left a part of the drops. The
+interface says that a clear before the boundary cycle leaves the drops
+counted and one in it takes them, so the write at -6.2 ns landed in the
+boundary cycle and the one at -13.9 ns in the cycle before it. The writes
+at 1.5 and 9.2 ns land one or two cycles later, so one of them landed in
+the cycle after the boundary cycle, and it read 0 too. The sweep can't tell
+from the ports alone that the step comes at the boundary cycle and not one
+cycle later. A clear that lost to its boundary cycle's drops would move the
+step by one write and still pass.
 
 Bench runs
 ----------
@@ -103,7 +214,13 @@ several cases, with a core reset between them. The times below are the
 processor seconds of each run in the sign-off's bench check, which counted
 6.5 s in all for ``base`` and 21.9 s for ``sttd``, against its limit of 40.
 Runs of ``tb/run_bench.sh`` on the same RTL took 6.5 to 8.5 s and 19.0 to
-23.8 s, depending on the load of the machine.
+23.8 s, depending on the load of the machine. The ``apb`` and ``resets``
+rows were measured after the tests of the exact first access, the writes
+held through ``presetn`` and the pair drop clear sweep were added, as the
+user and system time of each run of the Verilator model that
+``tb/run_bench.sh`` builds. All twelve runs then took 7.95 s for ``base``
+and 23.18 s for ``sttd``, and the sign-off's bench check was not run
+again.
 
 Base revision
 ~~~~~~~~~~~~~
@@ -178,8 +295,10 @@ Base revision
      - none
      - Each reset alone in mid-traffic and at its minimum length, both
        together, presetn in each clk cycle of a write, rst_n in each pclk
-       cycle of a read, and the first access after each reset.
-     - 0.20
+       cycle of a read, the first access after each reset, with the exact
+       outcome at each edge after rst_n, and ``COMMIT`` and
+       ``OVERRUN_COUNT`` written twice through presetn.
+     - 0.82
 
 Diversity revision
 ~~~~~~~~~~~~~~~~~~
@@ -256,12 +375,14 @@ register map.
        read as ``STTD`` and ``PCCPCH_STTD`` both set, pairwise entries
        combined alone and kept whole by a commit while ``STTD`` is clear,
        and ``CTRL.STTD`` written while running, which must wait for the next
-       start.
-     - 0.27
+       start. A ``PAIR_DROP_COUNT`` clear swept across a boundary with
+       drops in steps of at most a clk period, and written twice through
+       presetn across it.
+     - 2.12
    * - ``resets``
      - none
      - As in the base run, with the ``sttd`` registers.
-     - 0.31
+     - 0.95
 
 The sign-off took ``sttd_workload``'s block time, 4,651 cycles, as the
 revision's figure, and 0 dropped symbols. Its blocks end with the last
@@ -459,6 +580,59 @@ apb_slverr 0 after 4 wait states, expected apb_slverr while the APB side
 sees the core in reset`` and ``first access after presetn set up at pclk
 edge 1 and served at edge 10``, on both revisions' RTL.
 
+New tests seen to fail
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tests of the exact first access after ``rst_n``, the writes held
+through ``presetn`` and the pair drop clear sweep pass on the released RTL
+of both revisions. Each was seen to fail once, in Verilator, on a copy of
+the bench with its expected outcome moved or on a copy of the RTL with a
+fault, both outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 46
+
+   * - Test
+     - Copy
+     - First message
+   * - First access after ``rst_n`` (``resets``, ``base``)
+     - Bench expecting service one edge earlier
+     - ``write 0x010 (THRESHOLD) set up at pclk edge 2 after rst_n: done,
+       apb_slverr 1 after 0 wait states, expected it served from edge 2
+       (third clk edge 19.463 ns and pclk edge 1 23.700 ns after rst_n)``
+   * - ``COMMIT`` held (``resets``, ``base``)
+     - Bench expecting one write, so no commit pending after ``presetn``
+     - ``read 0x01c (COMMIT): 0x00000001, expected 0x00000000 under mask
+       0xffffffff``
+   * - ``OVERRUN_COUNT`` dropped (``resets``, ``base``)
+     - Bench expecting the count of a first write that never landed
+     - ``read 0x024 (OVERRUN_COUNT): 0x00000001, expected 0x00000002 under
+       mask 0xffffffff``
+   * - ``OVERRUN_COUNT`` held (``resets``, ``base``)
+     - Bench expecting the discard between the writes counted
+     - ``read 0x024 (OVERRUN_COUNT): 0x00000000, expected 0x00000001 under
+       mask 0xffffffff``
+   * - ``PAIR_DROP_COUNT`` dropped (``apb``, ``sttd``)
+     - Bench expecting the count of a first write that never landed
+     - ``read 0x0c8 (PAIR_DROP_COUNT): 0x00000007, expected 0x0000000e
+       under mask 0xffffffff``
+   * - ``PAIR_DROP_COUNT`` held (``apb``, ``sttd``)
+     - RTL whose bridge restarts an access phase only after a setup phase
+       seen since ``presetn``
+     - ``write 0x0c8 (PAIR_DROP_COUNT) held through presetn: apb_ready 0,
+       apb_slverr 0 after 200 access cycles after presetn``
+   * - Pair drop clear sweep (``apb``, ``sttd``)
+     - RTL that adds one of a boundary's drops in the boundary cycle and
+       the rest a cycle later
+     - ``clear set up -6.185 ns from the boundary sample: PAIR_DROP_COUNT 6,
+       expected 7 or 0``
+
+The RTL copy with the bridge fault also fails ``resets`` first on an
+existing check (``first access after presetn, read 0x004 (CTRL): timed
+out``), so the ``COMMIT`` and ``OVERRUN_COUNT`` held tests were seen to fail
+from the bench copies only.
+
 Not run
 -------
 
@@ -467,10 +641,9 @@ revision. The simulator's runs from an unknown start were run once for each
 revision, on the RTL, not on the netlists. These outcomes of the interface
 have no test yet:
 
-* a ``PAIR_DROP_COUNT`` clear in a boundary cycle with drops, and one in the
-  cycle after it,
-* a ``PAIR_DROP_COUNT`` clear and a ``COMMIT`` held through ``presetn`` and
-  so written twice,
+* a check from the ports that the first ``PAIR_DROP_COUNT`` clear that takes
+  a boundary's drops landed in the boundary cycle and not in the cycle
+  after it (see Pair drop count cleared at a boundary),
 * ``CTRL.RUN`` cleared and set again with a frame strobe inside the stop
   block,
 * the pair drop count's limit of 65,535,
