@@ -220,7 +220,8 @@ held through ``presetn`` and the pair drop clear sweep were added, as the
 user and system time of each run of the Verilator model that
 ``tb/run_bench.sh`` builds. All twelve runs then took 7.95 s for ``base``
 and 23.18 s for ``sttd``, and the sign-off's bench check was not run
-again.
+again. The changed runs, ``apb`` and ``resets`` of both revisions,
+also passed in the simulator from an unknown start, with the same counts.
 
 Base revision
 ~~~~~~~~~~~~~
