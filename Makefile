@@ -235,6 +235,16 @@ clean-flow:
 
 FORCE:
 
+# Counter limits of the register file, proved on both revisions. formal-fault removes a saturation in
+# a copy of the register file, which every proof must refuse.
+.PHONY: formal formal-fault
+
+formal:
+	scripts/formal.sh
+
+formal-fault:
+	scripts/formal.sh fault
+
 # Scan shift through every chain, on the placed and on the routed netlist
 .PHONY: check-scan-placed check-scan check-reset
 SCAN_CHECK := build/scanchk/$(REVISION)
