@@ -297,7 +297,110 @@ period), the fingers' clamps at 127 and -127, the overrun count's limit of
 take, the fixed-entry test at stage 9, and both nodes of a pair appended to
 the list in one cycle. ``base`` also misses the slot number's wrap from 14,
 which ``sttd_frame`` reaches, and ``sttd`` misses the pair drop count's
-limit of 65,535.
+limit of 65,535. Both limits are proved on the register file instead, as
+Counter limits below describes.
+
+Counter limits
+--------------
+
+No bench run can take ``OVERRUN_COUNT`` or ``PAIR_DROP_COUNT`` to 65,535, so
+their limits are proved on ``reg_file`` alone with SymbiYosys, by
+k-induction of depth 4. The wrapper ``formal/counters.sv`` instantiates
+``reg_file`` with ``FINGERS`` 3 and takes ``STTD`` from the define
+``OVSF_RAKE_STTD``, as the top does. Every input of ``reg_file`` is free in
+every cycle, ``pair_drops`` included at its full width of 6 bits (0 to 63
+drops in a cycle). Only two assumptions are made: the first cycle is in
+reset, and no request comes while an energy read is pending, which the
+bridge ensures and ``reg_file`` asserts.
+
+You run both proofs and their covers with::
+
+    make formal          # base and sttd, into build/formal
+    make formal-fault    # the same proofs on copies without the saturation
+
+The proofs read the RTL as it is, with the bench's model of the clock gate
+cell. Yosys's ``formalff -declockgate`` turns each latch-based gate into a
+clock enable on ``clk`` before the proof, so that one clock drives every
+register. This changes no register's value from cycle to cycle. The
+asynchronous reset is seen at the clock edges.
+
+Each property is checked in every cycle, in both revisions unless marked.
+The increment is the ``overrun`` input for ``OVERRUN_COUNT`` and
+``pair_drops`` for ``PAIR_DROP_COUNT``, and a clear is a write to the count's
+own address (0x024 or 0x0C8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Property
+     - Checked
+   * - Reset
+     - Both counts and both sticky bits are 0 while ``rst_n`` is low and in
+       the first cycle after it.
+   * - Step
+     - Without a clear, each count becomes min(old + increment, 65,535).
+       It never decreases and holds at 65,535, so it never wraps.
+   * - Clear
+     - A clear gives a count of 0 and clears its ``STATUS`` bit, whatever
+       the increment of that cycle, so a clear in a boundary cycle wins.
+   * - Sticky bit
+     - ``STATUS.OVERRUN`` and ``STATUS.PAIR_DROP`` are set exactly while
+       their count is above 0. Without a clear a bit is set by any non-zero
+       increment and never falls.
+   * - Read back
+     - A read of ``OVERRUN_COUNT``, ``PAIR_DROP_COUNT`` or ``STATUS``
+       returns the counts and bits of its request cycle. The base revision
+       answers ``PAIR_DROP_COUNT`` with ``apb_slverr`` and keeps its drop
+       count and bit at 0.
+
+Six covers show that the assumptions leave these cases reachable: a count of
+3 read back, a clear in a cycle with an increment and a count above 0, and
+a ``STATUS`` read with the bit set, for both counts. The proofs gave:
+
+==============  ===========================================  =======
+Task            Result                                       Seconds
+==============  ===========================================  =======
+``base``        PASS, base case and induction                1
+``sttd``        PASS, base case and induction                1
+``base_cover``  3 of 3 covers reached, by step 5             1
+``sttd_cover``  6 of 6 covers reached, by step 5             2
+==============  ===========================================  =======
+
+``make formal`` took 4.5 s of wall-clock time. It fails unless each task
+ends with ``DONE (PASS, rc=0)``, so an undecided proof, a missing tool or a
+time-out of 600 s fails it.
+
+``make formal-fault`` writes two copies of ``reg_file.v`` into
+``build/formal/fault``. In ``overrun_wraps.v`` the test
+``overrun_count != 16'hFFFF`` is replaced by ``1'b1``, and in
+``drops_wrap.v`` the drop count takes ``drops_sum[15:0]`` instead of the
+saturated sum. Every proof must end without a pass and with a failed
+assertion. It took 3.3 s, and each proof failed in its induction step:
+
+=====================  ======================  ============================  ==============================
+Proof                  Copy                    Failed lines of counters.sv   Last step of the trace
+=====================  ======================  ============================  ==============================
+``base``               ``overrun_wraps.v``     173, 188, 189, 192            0xFFFF + 1 gives 0x0000
+``sttd``               ``overrun_wraps.v``     173, 188, 189, 192            0xFFFF + 1 gives 0x0000
+``sttd``               ``drops_wrap.v``        174, 196, 197                 0xFFCD + 0x33 gives 0x0000
+=====================  ======================  ============================  ==============================
+
+The lines are the sticky bit against its count, the count not below the old
+one, the saturated sum and, for the overrun count, the hold at 65,535. Each
+log ends with lines such as::
+
+    summary: engine_0 (smtbmc yices) returned pass for basecase
+    summary: engine_0 (smtbmc yices) returned FAIL for induction
+    summary:   failed assertion counters._witness_.check_619 at counters.sv:188.13-188.58
+    DONE (UNKNOWN, rc=4)
+
+SymbiYosys calls this result UNKNOWN, because the base case of 4 cycles
+from reset can't reach the wrap. The induction trace starts from a count
+of 65,535 (or 65,485 for the drops), which the faulty copy reaches from
+reset after as many discards or drops, so the failure is real.
+A trace from reset to the wrap was not made: ``abc bmc3`` needed 12 s for
+the first 200 of the 65,536 cycles and was stopped.
 
 Mutants
 -------
@@ -468,10 +571,9 @@ revision, on the RTL, not on the netlists. These outcomes of the interface
 have no test yet:
 
 * a ``PAIR_DROP_COUNT`` clear in a boundary cycle with drops, and one in the
-  cycle after it,
+  cycle after it, which are proved only on the register file,
 * a ``PAIR_DROP_COUNT`` clear and a ``COMMIT`` held through ``presetn`` and
   so written twice,
 * ``CTRL.RUN`` cleared and set again with a frame strobe inside the stop
   block,
-* the pair drop count's limit of 65,535,
 * ``rst_n`` while the pair store copies halves after stage 1.
