@@ -424,8 +424,8 @@ left entry 11 marked as changed at every boundary, since ``sttd_list`` held
 an SF 256 code alone there. ``sttd_list`` now moves its codes one entry
 down after block 5, and that mutant fails ``sttd_pairs`` with ``symbol 129
 of block 6: tag 14 I -4677 Q -4368, expected tag 11 I -7841 Q -6826``. The
-two mutants of the first draw were not drawn again, so their runs against
-the final bench were not repeated. The survivors below change no port and
+two mutants of the first draw were not drawn again, and their reruns on the
+final bench are given below. The survivors below change no port and
 no register that software reads. Their numbers are those of each
 revision's draw.
 
@@ -478,6 +478,114 @@ revision's draw.
        the register. The extra loads come in the update, pair and block
        start cycles, and the next select cycle overwrites them before any
        update reads the register.
+
+First draw's survivors on the final bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two survivors of the first draw were made again on copies of the final
+``sttd`` RTL and run against the whole ``sttd`` bench in Verilator. The
+draw's record names the place but not the polarity, nor for the tap match
+the bit or the side of the compare, so every variant was run:
+
+* Pending halves. In ``pair_store.v`` line 54 the register
+  ``half_pending`` becomes ``half_pending_held``, and every reader sees
+  ``half_pending = {half_pending_held[15:7], X, half_pending_held[5:0]}``,
+  with X ``1'b0``, ``1'b1`` or ``!half_pending_held[6]``.
+* Tap match of entry 12. In ``pair_combiner.v`` line 95,
+  ``active_list[14*e+9 +: 4] == tap_stage`` becomes
+  ``((e == 12) ? ((active_list[14*e+9 +: 4] & MASK) | SET) : active_list[14*e+9 +: 4]) == tap_stage``
+  for the entry's stage bit, or the same on ``tap_stage`` for the tap's
+  stage bit, with MASK clearing bit k and SET giving it 0 or 1. The pair
+  match on the next line is unchanged.
+
+You repeat them with::
+
+    scripts/rerun_mutants.sh                  # the unchanged copy, then all 19
+    scripts/rerun_mutants.sh pending6_stuck0  # one of them
+
+Each copy, its diff and its bench log are in ``build/mutants-rerun``. A
+mutant takes about 75 s, most of it the Verilator build. The unchanged copy
+passed all twelve runs, and every mutant was caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Mutant
+     - Runs that fail
+     - First message
+   * - Pending bit 6 stuck at 0
+     - ``sttd_pairs``
+     - ``symbol 33 of block 2: tag 10 I -8089 Q 6267, expected tag 6 I
+       6402 Q 8502`` (case ``sttd_list``)
+   * - Pending bit 6 stuck at 1, and inverted
+     - all but ``resets``
+     - ``PAIR_DROP_COUNT after block 0: 3, expected 1``
+       (``sttd_workload``). The base cases and ``apb`` see a drop count or
+       ``STATUS.PAIR_DROP`` that must be 0.
+   * - Entry stage bit 0 stuck at 0
+     - ``sttd_pairs``, ``sttd_worst``
+     - ``PAIR_DROP_COUNT after block 1: 13, expected 14`` (``sttd_list``)
+   * - Entry stage bit 0 stuck at 1
+     - ``sttd_pairs``, ``traffic``
+     - ``symbol 104 of block 5: tag 12 I 399 Q -367, expected tag 15 I
+       4189 Q 3833`` (``sttd_list``)
+   * - Entry stage bit 1 stuck at 0
+     - ``sttd_worst``
+     - ``symbol 518 of block 0: tag 13 I 0 Q 0, expected tag 12 I 0 Q 0``
+       (``worst_list``)
+   * - Entry stage bit 1 stuck at 1
+     - ``sttd_pairs``, ``traffic``
+     - ``PAIR_DROP_COUNT after block 1: 13, expected 14`` (``sttd_list``)
+   * - Entry stage bit 2 stuck at 0
+     - ``traffic``
+     - ``symbol 1546 of block 3: tag 13 I 4689 Q 7036, expected tag 12 I
+       -10586 Q 9757`` (``whole_tree``)
+   * - Entry stage bit 2 stuck at 1
+     - ``sttd_pairs``, ``sttd_worst``
+     - ``PAIR_DROP_COUNT after block 1: 13, expected 14`` (``sttd_list``)
+   * - Entry stage bit 3 stuck at 0
+     - ``sttd_pairs``
+     - ``PAIR_DROP_COUNT after block 1: 13, expected 14`` (``sttd_list``)
+   * - Entry stage bit 3 stuck at 1
+     - ``sttd_worst``, ``traffic``
+     - ``symbol 518 of block 0: tag 13 I 0 Q 0, expected tag 12 I 0 Q 0``
+       (``worst_list``)
+   * - Tap stage bit 0 stuck at 0
+     - ``sttd_pairs``, ``sttd_worst``, ``traffic``
+     - ``PAIR_DROP_COUNT after block 1: 13, expected 14`` (``sttd_list``)
+   * - Tap stage bit 0 stuck at 1
+     - ``traffic``
+     - ``symbol 1546 of block 3: tag 13 I 4689 Q 7036, expected tag 12 I
+       -10586 Q 9757`` (``whole_tree``)
+   * - Tap stage bit 1 stuck at 0
+     - ``sttd_worst``, ``traffic``
+     - ``symbol 518 of block 0: tag 13 I 0 Q 0, expected tag 12 I 0 Q 0``
+       (``worst_list``)
+   * - Tap stage bit 1 stuck at 1
+     - ``sttd_pairs``, ``traffic``
+     - ``PAIR_DROP_COUNT after block 1: 13, expected 14`` (``sttd_list``)
+   * - Tap stage bit 2 stuck at 0
+     - ``sttd_worst``, ``traffic``
+     - ``symbol 1088 of block 0: tag 12 I 0 Q 0, expected tag 0 I 0 Q 0``
+       (``worst_list``)
+   * - Tap stage bit 2 stuck at 1
+     - ``sttd_pairs``, ``sttd_worst``
+     - ``PAIR_DROP_COUNT after block 1: 13, expected 14`` (``sttd_list``)
+   * - Tap stage bit 3 stuck at 0
+     - ``sttd_pairs``
+     - ``PAIR_DROP_COUNT after block 1: 13, expected 14`` (``sttd_list``)
+   * - Tap stage bit 3 stuck at 1
+     - ``sttd_worst``, ``traffic``
+     - ``symbol 518 of block 0: tag 13 I 0 Q 0, expected tag 12 I 0 Q 0``
+       (``worst_list``)
+
+Note that six of them are caught by one run each. Pending bit 6 stuck at 0
+and stage bit 3 stuck at 0 on either side fail only ``sttd_pairs``, first in
+``sttd_list``. The entry's stage bit 1 stuck at 0 fails only ``sttd_worst``
+(``worst_list``), and the entry's stage bit 2 stuck at 0 and the tap's stage
+bit 0 stuck at 1 fail only ``traffic`` (``whole_tree``). Only the mutants
+above were run, and no new draw was made.
 
 Fails before the fix
 --------------------
