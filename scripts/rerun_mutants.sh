@@ -124,6 +124,7 @@ for name in "${MUTANTS[@]}"; do
     echo "mutants: $name, sttd bench in $copy"
     (cd "$copy" && tb/run_bench.sh -R sttd -s verilator) > "$OUT/$name.log" 2>&1
     status=$?
+    rm -rf "$copy/build/tb/sttd/verilator"
     grep "^bench: \|^    " "$OUT/$name.log" | sed 's/^/    /'
     failed=$(grep -c "^bench: verilator .* FAIL " "$OUT/$name.log")
     if [ "$name" = original ]; then
