@@ -490,7 +490,110 @@ period), the fingers' clamps at 127 and -127, the overrun count's limit of
 take, the fixed-entry test at stage 9, and both nodes of a pair appended to
 the list in one cycle. ``base`` also misses the slot number's wrap from 14,
 which ``sttd_frame`` reaches, and ``sttd`` misses the pair drop count's
-limit of 65,535.
+limit of 65,535. Both limits are proved on the register file instead, as
+Counter limits below describes.
+
+Counter limits
+--------------
+
+No bench run can take ``OVERRUN_COUNT`` or ``PAIR_DROP_COUNT`` to 65,535, so
+their limits are proved on ``reg_file`` alone with SymbiYosys, by
+k-induction of depth 4. The wrapper ``formal/counters.sv`` instantiates
+``reg_file`` with ``FINGERS`` 3 and takes ``STTD`` from the define
+``OVSF_RAKE_STTD``, as the top does. Every input of ``reg_file`` is free in
+every cycle, ``pair_drops`` included at its full width of 6 bits (0 to 63
+drops in a cycle). Only two assumptions are made: the first cycle is in
+reset, and no request comes while an energy read is pending, which the
+bridge ensures and ``reg_file`` asserts.
+
+You run both proofs and their covers with::
+
+    make formal          # base and sttd, into build/formal
+    make formal-fault    # the same proofs on copies without the saturation
+
+The proofs read the RTL as it is, with the bench's model of the clock gate
+cell. Yosys's ``formalff -declockgate`` turns each latch-based gate into a
+clock enable on ``clk`` before the proof, so that one clock drives every
+register. This changes no register's value from cycle to cycle. The
+asynchronous reset is seen at the clock edges.
+
+Each property is checked in every cycle, in both revisions unless marked.
+The increment is the ``overrun`` input for ``OVERRUN_COUNT`` and
+``pair_drops`` for ``PAIR_DROP_COUNT``, and a clear is a write to the count's
+own address (0x024 or 0x0C8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Property
+     - Checked
+   * - Reset
+     - Both counts and both sticky bits are 0 while ``rst_n`` is low and in
+       the first cycle after it.
+   * - Step
+     - Without a clear, each count becomes min(old + increment, 65,535).
+       It never decreases and holds at 65,535, so it never wraps.
+   * - Clear
+     - A clear gives a count of 0 and clears its ``STATUS`` bit, whatever
+       the increment of that cycle, so a clear in a boundary cycle wins.
+   * - Sticky bit
+     - ``STATUS.OVERRUN`` and ``STATUS.PAIR_DROP`` are set exactly while
+       their count is above 0. Without a clear a bit is set by any non-zero
+       increment and never falls.
+   * - Read back
+     - A read of ``OVERRUN_COUNT``, ``PAIR_DROP_COUNT`` or ``STATUS``
+       returns the counts and bits of its request cycle. The base revision
+       answers ``PAIR_DROP_COUNT`` with ``apb_slverr`` and keeps its drop
+       count and bit at 0.
+
+Six covers show that the assumptions leave these cases reachable: a count of
+3 read back, a clear in a cycle with an increment and a count above 0, and
+a ``STATUS`` read with the bit set, for both counts. The proofs gave:
+
+==============  ===========================================  =======
+Task            Result                                       Seconds
+==============  ===========================================  =======
+``base``        PASS, base case and induction                1
+``sttd``        PASS, base case and induction                1
+``base_cover``  3 of 3 covers reached, by step 5             1
+``sttd_cover``  6 of 6 covers reached, by step 5             2
+==============  ===========================================  =======
+
+``make formal`` took 4.5 s of wall-clock time. It fails unless each task
+ends with ``DONE (PASS, rc=0)``, so an undecided proof, a missing tool or a
+time-out of 600 s fails it.
+
+``make formal-fault`` writes two copies of ``reg_file.v`` into
+``build/formal/fault``. In ``overrun_wraps.v`` the test
+``overrun_count != 16'hFFFF`` is replaced by ``1'b1``, and in
+``drops_wrap.v`` the drop count takes ``drops_sum[15:0]`` instead of the
+saturated sum. Every proof must end without a pass and with a failed
+assertion. It took 3.3 s, and each proof failed in its induction step:
+
+=====================  ======================  ============================  ==============================
+Proof                  Copy                    Failed lines of counters.sv   Last step of the trace
+=====================  ======================  ============================  ==============================
+``base``               ``overrun_wraps.v``     173, 188, 189, 192            0xFFFF + 1 gives 0x0000
+``sttd``               ``overrun_wraps.v``     173, 188, 189, 192            0xFFFF + 1 gives 0x0000
+``sttd``               ``drops_wrap.v``        174, 196, 197                 0xFFCD + 0x33 gives 0x0000
+=====================  ======================  ============================  ==============================
+
+The lines are the sticky bit against its count, the count not below the old
+one, the saturated sum and, for the overrun count, the hold at 65,535. Each
+log ends with lines such as::
+
+    summary: engine_0 (smtbmc yices) returned pass for basecase
+    summary: engine_0 (smtbmc yices) returned FAIL for induction
+    summary:   failed assertion counters._witness_.check_619 at counters.sv:188.13-188.58
+    DONE (UNKNOWN, rc=4)
+
+SymbiYosys calls this result UNKNOWN, because the base case of 4 cycles
+from reset can't reach the wrap. The induction trace starts from a count
+of 65,535 (or 65,485 for the drops), which the faulty copy reaches from
+reset after as many discards or drops, so the failure is real.
+A trace from reset to the wrap was not made: ``abc bmc3`` needed 12 s for
+the first 200 of the 65,536 cycles and was stopped.
 
 Mutants
 -------
@@ -514,8 +617,8 @@ left entry 11 marked as changed at every boundary, since ``sttd_list`` held
 an SF 256 code alone there. ``sttd_list`` now moves its codes one entry
 down after block 5, and that mutant fails ``sttd_pairs`` with ``symbol 129
 of block 6: tag 14 I -4677 Q -4368, expected tag 11 I -7841 Q -6826``. The
-two mutants of the first draw were not drawn again, so their runs against
-the final bench were not repeated. The survivors below change no port and
+two mutants of the first draw were not drawn again, and their reruns on the
+final bench are given below. The survivors below change no port and
 no register that software reads. Their numbers are those of each
 revision's draw.
 
@@ -568,6 +671,114 @@ revision's draw.
        the register. The extra loads come in the update, pair and block
        start cycles, and the next select cycle overwrites them before any
        update reads the register.
+
+First draw's survivors on the final bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two survivors of the first draw were made again on copies of the final
+``sttd`` RTL and run against the whole ``sttd`` bench in Verilator. The
+draw's record names the place but not the polarity, nor for the tap match
+the bit or the side of the compare, so every variant was run:
+
+* Pending halves. In ``pair_store.v`` line 54 the register
+  ``half_pending`` becomes ``half_pending_held``, and every reader sees
+  ``half_pending = {half_pending_held[15:7], X, half_pending_held[5:0]}``,
+  with X ``1'b0``, ``1'b1`` or ``!half_pending_held[6]``.
+* Tap match of entry 12. In ``pair_combiner.v`` line 95,
+  ``active_list[14*e+9 +: 4] == tap_stage`` becomes
+  ``((e == 12) ? ((active_list[14*e+9 +: 4] & MASK) | SET) : active_list[14*e+9 +: 4]) == tap_stage``
+  for the entry's stage bit, or the same on ``tap_stage`` for the tap's
+  stage bit, with MASK clearing bit k and SET giving it 0 or 1. The pair
+  match on the next line is unchanged.
+
+You repeat them with::
+
+    scripts/rerun_mutants.sh                  # the unchanged copy, then all 19
+    scripts/rerun_mutants.sh pending6_stuck0  # one of them
+
+Each copy, its diff and its bench log are in ``build/mutants-rerun``. A
+mutant takes about 75 s, most of it the Verilator build. The unchanged copy
+passed all twelve runs, and every mutant was caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Mutant
+     - Runs that fail
+     - First message
+   * - Pending bit 6 stuck at 0
+     - ``sttd_pairs``
+     - ``symbol 33 of block 2: tag 10 I -8089 Q 6267, expected tag 6 I
+       6402 Q 8502`` (case ``sttd_list``)
+   * - Pending bit 6 stuck at 1, and inverted
+     - all but ``resets``
+     - ``PAIR_DROP_COUNT after block 0: 3, expected 1``
+       (``sttd_workload``). The base cases and ``apb`` see a drop count or
+       ``STATUS.PAIR_DROP`` that must be 0.
+   * - Entry stage bit 0 stuck at 0
+     - ``sttd_pairs``, ``sttd_worst``
+     - ``PAIR_DROP_COUNT after block 1: 13, expected 14`` (``sttd_list``)
+   * - Entry stage bit 0 stuck at 1
+     - ``sttd_pairs``, ``traffic``
+     - ``symbol 104 of block 5: tag 12 I 399 Q -367, expected tag 15 I
+       4189 Q 3833`` (``sttd_list``)
+   * - Entry stage bit 1 stuck at 0
+     - ``sttd_worst``
+     - ``symbol 518 of block 0: tag 13 I 0 Q 0, expected tag 12 I 0 Q 0``
+       (``worst_list``)
+   * - Entry stage bit 1 stuck at 1
+     - ``sttd_pairs``, ``traffic``
+     - ``PAIR_DROP_COUNT after block 1: 13, expected 14`` (``sttd_list``)
+   * - Entry stage bit 2 stuck at 0
+     - ``traffic``
+     - ``symbol 1546 of block 3: tag 13 I 4689 Q 7036, expected tag 12 I
+       -10586 Q 9757`` (``whole_tree``)
+   * - Entry stage bit 2 stuck at 1
+     - ``sttd_pairs``, ``sttd_worst``
+     - ``PAIR_DROP_COUNT after block 1: 13, expected 14`` (``sttd_list``)
+   * - Entry stage bit 3 stuck at 0
+     - ``sttd_pairs``
+     - ``PAIR_DROP_COUNT after block 1: 13, expected 14`` (``sttd_list``)
+   * - Entry stage bit 3 stuck at 1
+     - ``sttd_worst``, ``traffic``
+     - ``symbol 518 of block 0: tag 13 I 0 Q 0, expected tag 12 I 0 Q 0``
+       (``worst_list``)
+   * - Tap stage bit 0 stuck at 0
+     - ``sttd_pairs``, ``sttd_worst``, ``traffic``
+     - ``PAIR_DROP_COUNT after block 1: 13, expected 14`` (``sttd_list``)
+   * - Tap stage bit 0 stuck at 1
+     - ``traffic``
+     - ``symbol 1546 of block 3: tag 13 I 4689 Q 7036, expected tag 12 I
+       -10586 Q 9757`` (``whole_tree``)
+   * - Tap stage bit 1 stuck at 0
+     - ``sttd_worst``, ``traffic``
+     - ``symbol 518 of block 0: tag 13 I 0 Q 0, expected tag 12 I 0 Q 0``
+       (``worst_list``)
+   * - Tap stage bit 1 stuck at 1
+     - ``sttd_pairs``, ``traffic``
+     - ``PAIR_DROP_COUNT after block 1: 13, expected 14`` (``sttd_list``)
+   * - Tap stage bit 2 stuck at 0
+     - ``sttd_worst``, ``traffic``
+     - ``symbol 1088 of block 0: tag 12 I 0 Q 0, expected tag 0 I 0 Q 0``
+       (``worst_list``)
+   * - Tap stage bit 2 stuck at 1
+     - ``sttd_pairs``, ``sttd_worst``
+     - ``PAIR_DROP_COUNT after block 1: 13, expected 14`` (``sttd_list``)
+   * - Tap stage bit 3 stuck at 0
+     - ``sttd_pairs``
+     - ``PAIR_DROP_COUNT after block 1: 13, expected 14`` (``sttd_list``)
+   * - Tap stage bit 3 stuck at 1
+     - ``sttd_worst``, ``traffic``
+     - ``symbol 518 of block 0: tag 13 I 0 Q 0, expected tag 12 I 0 Q 0``
+       (``worst_list``)
+
+Note that six of them are caught by one run each. Pending bit 6 stuck at 0
+and stage bit 3 stuck at 0 on either side fail only ``sttd_pairs``, first in
+``sttd_list``. The entry's stage bit 1 stuck at 0 fails only ``sttd_worst``
+(``worst_list``), and the entry's stage bit 2 stuck at 0 and the tap's stage
+bit 0 stuck at 1 fail only ``traffic`` (``whole_tree``). Only the mutants
+above were run, and no new draw was made.
 
 Fails before the fix
 --------------------
@@ -765,4 +976,6 @@ yet:
 
 * a check from the ports that the first ``PAIR_DROP_COUNT`` clear that takes
   a boundary's drops landed in the boundary cycle and not in the cycle
-  after it (see Pair drop count cleared at a boundary).
+  after it (see Pair drop count cleared at a boundary). The register file's
+  rule that a clear wins in the boundary cycle is proved (see Counter
+  limits).
