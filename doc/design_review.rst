@@ -91,15 +91,17 @@ First review
      - A pair is combined in the block of its second symbol, with the first
        symbol's partial sums in the idle capture bank.
      - Cases ``sttd_workload``, ``sttd_discard``, ``sttd_commit`` and
-       ``sttd_worst``, and the model's pair store checks. The RTL is not
-       built yet.
+       ``sttd_worst``, and the model's pair store checks. The bench runs
+       ``sttd_workload``, ``sttd_pairs``, ``sttd_discard`` and ``sttd_worst``
+       pass on the ``sttd`` RTL in runs ``sttd-4`` and ``sttd-6``.
    * - R9
      - Four complex multipliers for sttd cost about 42% of the base logic.
      - medium
      - One complex multiplier a finger in the three-multiply form, from the
        worst list's count and a synthesis count of the multiplier units.
-     - The ``sttd`` synthesis and the block_cycles of ``sttd_worst``. Not
-       run yet.
+     - The ``sttd`` synthesis gave 41,790 cells against 34,407 (finding
+       D10), and ``sttd_worst`` ends every block at 5,767 cycles, inside the
+       budget of 6,000 (runs ``sttd-4`` and ``sttd-6``).
    * - R10
      - The SRAM input hold at the slow corner was taken from the smallest
        slew entry and left about -0.21 ns on 384 data-in pins.
@@ -159,7 +161,8 @@ Second review
      - Each code list entry gets a pairing phase, P-CCPCH's from the slot
        number.
      - Cases ``sttd_pccpch`` and ``sttd_frame``, and the model's P-CCPCH
-       checks. The RTL is not built yet.
+       checks. The bench runs ``sttd_pairs`` and ``sttd_frame`` pass on the
+       ``sttd`` RTL in runs ``sttd-4`` and ``sttd-6``.
    * - S5
      - A code list write in mid-block lost or mixed a channel's block.
      - medium
@@ -205,8 +208,9 @@ the requirements, the plan, the RTL and the model.
      - medium
      - The stored partial sums get a valid flag that a discard and a start
        clear.
-     - Case ``sttd_discard`` and the model's discard check. The RTL is not
-       built yet.
+     - Case ``sttd_discard`` and the model's discard check. The bench run
+       ``sttd_discard`` passes on the ``sttd`` RTL in runs ``sttd-4`` and
+       ``sttd-6``.
    * - C4
      - The plan and the model waited for the code at the frame strobe, the
        RTL at the start boundary 255 samples later.
@@ -242,10 +246,10 @@ the requirements, the plan, the RTL and the model.
 Later changes
 -------------
 
-These changes close findings of the reviews above. They have not been
-through a review of their own yet. The bench runs named here were written
-separately from the RTL, from the same rule. Each failed on the RTL before
-its change and passes on the RTL after it.
+These changes close findings of the reviews above. The bench runs named
+here were written separately from the RTL, from the same rule. Each failed
+on the RTL before its change and passes on the RTL after it. The changes
+then had a review of their own, below.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +267,8 @@ its change and passes on the RTL after it.
      - Evidence periods: the energy words sum whole windows until
        2 x B >= N, and the scheduler runs at that close with
        P(k) = B x 2^(8-k). A start, a stop, an applied commit and a moved
-       finger open a new period.
+       finger open a new period (finding L1 later took the moved finger
+       out).
      - Model checks of the period at windows of 1 to 5, of each event that
        opens a period, and of random data at windows of 1, 2 and 3 (0 wrong
        picks in 100 periods each). All pass, and fail on the model before
@@ -323,6 +328,91 @@ its change and passes on the RTL after it.
      - Mutant check of ``signoff-7``: 27 of 30 and 19 of 20 caught,
        survivors 14, 20, 22 and 97, each argued in the verification notes.
 
+Review of the later changes
+---------------------------
+
+The later changes above (S3, C2, C8, B1, F1 and M1) and the capture bank
+rule of the pair store (D12) were reviewed separately from their design,
+against the requirements, the plan, the interface, the RTL and the model.
+Cases were worked at limits, errors and mode changes, on the model and on
+a scratch copy of the bench, and only faults that a case shows are listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - A searcher that moves a finger more often than a period lasts keeps
+       every period after the first from closing. With windows of 1, N = 8
+       and finger 2 moved by a half chip for every third block, each period
+       was cut at B = 3, the scheduler ran only after block 3, and SF 128
+       code 50, on air from block 5, was never listed. Model and RTL agreed.
+     - high
+     - A moved finger opens no period. The sums stay valid across a move,
+       and the estimator and the ``sttd`` weight rule still restart the
+       finger. The plan, the interface and the model follow, and the RTL of
+       release 1.1 is changed by the functional ECO ``period_moves`` on both
+       revisions.
+     - Model checks ``test_frequent_moves_still_list_a_new_channel`` and
+       ``test_moved_finger_keeps_the_period``, failing before. Bench case
+       ``evidence_moves`` (run ``scheduler``, both revisions), which fails
+       on the RTL of release 1.1 with ``symbol 169 of block 8: tag 4 I
+       14622 Q 16688, expected tag 5 I -17421 Q 16167`` and passes on the
+       ECO's RTL in ``signoff-12`` and ``sttd-6``.
+   * - L2
+     - The floorplan stage holds the synthesized netlist to 60% of the L,
+       but the layout adds 21 to 26% of cell area, so ``sttd`` passed it at
+       55.2% while its routed block took 60.5% (``sttd-1``). The plan gave
+       about 153,000 um2 of room where the routed ``sttd`` block leaves
+       about 7,000.
+     - medium
+     - The plan gives the room after layout and names the floorplan check
+       of the routed block as the one that holds the bound. The floorplan
+       stage's gate stays on the synthesized netlist as an early warning,
+       since the layout scripts of release 1.1 are frozen.
+     - Floorplan check of the routed block in ``make signoff``: 54.6% and
+       59.8% of the L in ``signoff-12`` and ``sttd-6``.
+   * - L3
+     - With N = 31 and windows of 3 or 5 a period sums 18 or 20 blocks
+       while B stops at 16, so a T set for B blocks is up to 20% low.
+     - low
+     - The plan and the interface say that T is set for the blocks summed,
+       W x ceil(ceil(N/2)/W), which can be more than B.
+     - Model check ``test_count_saturates_at_16_blocks`` (words of blocks 0
+       to 19, B of 16).
+   * - L4
+     - A read of ``ENERGY_DATA`` waits for the scheduler too, which runs
+       for 1,279 cycles after the energy update, so with the worst list it
+       can wait about 6,950 cycles, against about 6,000 in the interface.
+     - low
+     - The interface gives up to about 7,000 cycles.
+     - None. The figure comes from the worst list's energy update, which
+       ends at cycle 5,666 (run ``worst_list``), and the scheduler's run
+       time. No bench run times an energy read.
+   * - L5
+     - The plan said that the assertions beside the capture banks allow
+       exactly the pair store's accesses, but none ties a copy read to the
+       other bank or a completion read to the bank in process.
+     - low
+     - The plan says what the assertions check. The RTL is left as it is: a
+       read of the wrong bank gives wrong pairs, which the cases compare.
+     - Runs ``sttd_pairs``, ``sttd_discard`` and ``sttd_worst`` pass with
+       the assertions active in ``sttd-6``.
+
+Cases that showed no fault: windows of 5 (``WINDOW`` 7) with N of 31, where
+B stops at 16 over a period of 20 blocks, ``WINDOW`` 0 with N of 0 and
+``WINDOW`` 6 with N of 1, a commit and a finger move in one block with
+settings written inside the period, a stop before, during and after a
+scheduler run, the count of ``BLOCK_CYCLES`` and its saturation, the pair
+store's bank use after a discard, and the outline's figures. Each case run
+on the RTL matched the model in every symbol, list and energy word.
+``rst_n`` and ``presetn`` in each phase were worked by reading only.
+
 Review of the diversity revision
 --------------------------------
 
@@ -331,8 +421,8 @@ reading only, against the requirements, before its RTL was written. The
 standard's own text could not be retrieved for it. The fixes below are in
 the plan, the interface and the reference model, and the model checks named
 here are in ``tests/model/test_sttd.py``. Those marked "fails before" failed
-on the model as it was before the fix. The ``sttd`` RTL is not built yet, so
-no bench case of the revision has run.
+on the model as it was before the fix. The bench cases were written before
+the ``sttd`` RTL, and the test column gives the runs on that RTL since.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +448,9 @@ no bench case of the revision has run.
        ``test_pairs_across_a_shift_change_are_dropped`` and
        ``test_pairs_decode_a_clean_channel``, all failing before. Bench
        cases ``sttd_clean`` (block 1 on, finger 0 moved at block 4),
-       ``sttd_workload`` and ``sttd_pccpch``, regenerated. Not run on RTL.
+       ``sttd_workload`` and ``sttd_pccpch``, regenerated. They pass on the
+       RTL in the bench check of ``sttd-4`` (``run/test=sttd_pairs pass
+       BENCH PASS``) and of ``sttd-6``.
    * - D2
      - SF 512 roles were fixed to the P-CCPCH slot, so a DPCH at a timing
        offset of 512 chips paired the wrong symbols with no drop counted.
@@ -370,8 +462,9 @@ no bench case of the revision has run.
        T = 2, and ``OFFSET`` 0 giving the former roles),
        ``test_offset_outside_the_slot_is_invalid`` and
        ``test_offset_change_drops_only_a_pairwise_sf512_half``, all failing
-       before. Bench case ``sttd_clean`` (SF 512 code 45 at ``OFFSET`` 1).
-       Not run on RTL.
+       before. Bench case ``sttd_clean`` (SF 512 code 45 at ``OFFSET`` 1),
+       which passes on the RTL in run ``sttd_pairs`` of ``sttd-4`` and
+       ``sttd-6``.
    * - D3
      - The SF 512 reading (first symbol of each slot lone) differs from a
        description built on the October 1999 version of the standard (last
@@ -400,20 +493,28 @@ no bench case of the revision has run.
        served and that it may end with ``apb_slverr``, so no result could
        fail.
      - medium
-     - The interface states what the bridge does: an access sampled at the
-       second ``pclk`` edge after ``rst_n`` or earlier ends with
-       ``apb_slverr``, one at the fifth or later is served. No RTL change.
-     - Bench run ``resets`` passes on the base RTL in Verilator, but it
-       accepts either outcome. A run with an access at each edge and each
-       phase of ``pclk`` against ``clk`` is open.
+     - The interface states what the bridge does, edge by edge: an access
+       sampled at the second ``pclk`` edge after ``rst_n`` or earlier ends
+       with ``apb_slverr``, one at the fourth or later is served, and the
+       third depends on the phase of the clocks by a stated rule. No RTL
+       change.
+     - Bench run ``resets`` on both revisions: an access at each of
+       ``pclk`` edges 1 to 6 after ``rst_n``, at 20 phases of the release,
+       each checked against the exact rule that the interface now gives for
+       edges 3 and 4. Passes in ``signoff-12`` and ``sttd-6``, and fails on
+       a copy of the bench that expects service one edge earlier.
    * - D6
      - A write carried out twice after ``presetn`` is not harmless for the
        ``PAIR_DROP_COUNT`` clear and ``COMMIT``.
      - medium
      - The interface lists ``OVERRUN_COUNT``, ``PAIR_DROP_COUNT`` and
        ``COMMIT`` with the outcome of each. No RTL change.
-     - Open (``presetn`` through a ``PAIR_DROP_COUNT`` clear with a drop
-       between the writes, and through a ``COMMIT`` across a boundary).
+     - Bench runs ``resets`` (``COMMIT`` across a boundary and
+       ``OVERRUN_COUNT`` with a discard between the writes, both revisions)
+       and ``apb`` (``PAIR_DROP_COUNT`` with drops between the writes,
+       ``sttd``), each held through ``presetn`` and once dropped at it.
+       Pass in ``signoff-12`` and ``sttd-6``, and fail on bench copies
+       that expect one write.
    * - D7
      - Whether a boundary's drops are counted in one cycle, and what a
        clear just after them leaves, was not said.
@@ -421,8 +522,12 @@ no bench case of the revision has run.
      - All drops of a boundary are added in its cycle. A clear in that cycle
        wins, and a clear later takes them all.
      - Model check ``test_clear_after_a_boundary_takes_all_of_its_drops``,
-       failing before (the model refused the write). A bench run with a
-       clear in the boundary cycle and one cycle after is open.
+       failing before (the model refused the write). Bench run ``apb``
+       (``sttd``) sweeps the clear across a boundary with drops in steps of
+       at most one ``clk`` period, and the formal proof of the register file
+       shows that a clear in the boundary cycle wins. The bench cannot show
+       from the ports which step lands in the boundary cycle, which stays
+       open.
    * - D8
      - ``PAIR`` and ``PHASE`` invalidated an entry even with ``CTRL.STTD``
        clear, unlike the base, and the ``ACTIVE`` readings were unclear.
@@ -451,8 +556,10 @@ no bench case of the revision has run.
      - The deviation is recorded with its reason, the base figure is that
        of run ``signoff-6``, and utilization is cell area over the L, with
        276,700 um2 left below 60%.
-     - Open until the ``sttd`` synthesis, whose cell count and cell area
-       decide it.
+     - The ``sttd`` synthesis gave 41,790 cells against 34,407 (+21.5%),
+       615,744 um2 of cells, 55.2% of the L, and the routed block 756,637
+       um2, 59.8% (runs ``sttd-3`` and ``sttd-4``). Open as a recorded
+       deviation from the requirements' about 8%.
    * - D11
      - "The slot and block of ``STATUS`` at the boundary that starts it"
        could be read one block late, which flips sigma and swaps the
@@ -462,7 +569,8 @@ no bench case of the revision has run.
        512j + 511), with ``STATUS`` left out.
      - Bench case ``sttd_clean`` now has the stronger path on antenna 2. A
        copy of the model with the sign flipped gets 170 of its 452 parts
-       wrong. Model check ``test_estimates_follow_the_rule``. Not run on RTL.
+       wrong. Model check ``test_estimates_follow_the_rule``. Passes on the
+       RTL in run ``sttd_pairs`` of ``sttd-4`` and ``sttd-6``.
    * - D12
      - The base's SRAM rule allowed capture bank reads only for a stage, so
        its assertion would fire at the first copy.
@@ -470,8 +578,9 @@ no bench case of the revision has run.
      - The rule and the assertion also allow copy reads of the other bank,
        and completion reads, store writes and copy writes of the bank in
        process, at addresses 496 to 511.
-     - The assertion in cases ``sttd_discard`` and ``sttd_worst``. Open
-       until the RTL is built.
+     - The capture bank assertions in ``fht_engine`` and ``pair_store``,
+       which hold in runs ``sttd_discard`` and ``sttd_worst`` of ``sttd-4``
+       and ``sttd-6``. They check less than the plan said (finding L5).
    * - D13
      - "No symbol is ever dropped" clashed with the pair drops that
        ``sttd_workload`` expects.
@@ -479,5 +588,6 @@ no bench case of the revision has run.
      - ``dropped_symbols`` counts symbols lost to throughput only, pair
        drops go to ``PAIR_DROP_COUNT``, and the interface's sentence says
        so.
-     - Bench case ``sttd_workload`` must report ``dropped_symbols`` 0 and
-       ``PAIR_DROP_COUNT`` 3. Not run on RTL.
+     - Bench case ``sttd_workload`` printed ``pair drop count 3 given, and
+       after each block`` and ``FIGURE dropped_symbols 0`` and passed, in
+       ``sttd-4`` and ``sttd-6``.

@@ -141,8 +141,9 @@ Field rules:
 * ``WINDOW``, ``THRESHOLD`` and ``RULE`` are sampled at the first block of
   each evidence period, at the boundary at which the FHT takes it, and hold
   for the whole period. The specification's Scheduler section says which
-  blocks open a period and when the scheduler runs. Set T for the period's
-  B blocks, since it is compared with their sum.
+  blocks open a period and when the scheduler runs. Set T for all the
+  blocks that the period sums, W x ceil(ceil(N/2)/W), since it is compared
+  with their sum. With N of 31 that can be more than the count of 16.
 * ``WINDOW_COUNT`` counts every window, whether or not its end closes a
   period, when the energy update of its last block ends. It wraps to 0 after
   65,535.
@@ -162,7 +163,9 @@ Field rules:
   are stored but not used. ``ACTIVE2`` to ``ACTIVE15`` reset to 0.
 * A read of ``ENERGY_DATA`` waits until the energy banks are idle (between
   the energy update of a block and the next block, and not while the
-  scheduler runs), so it can take up to about 6,000 cycles. The node index
+  scheduler runs), so it can take up to about 7,000 cycles: a block's
+  energy update ends by cycle 5,666 with the longest-stall list, and the
+  scheduler then runs for about 1,280 cycles. The node index
   is n = 2^k - 4 + c for code c at stage k. An index of 1,020 or more reads 0.
   The words hold the sums of the current evidence period so far. Those of a
   closed period stay readable until the first energy update of the next
@@ -227,6 +230,8 @@ Scheduler settings written inside a period               ``WINDOW``, ``THRESHOLD
                                                          first block of the next period
 Delay update in a boundary cycle                         Applied at the following boundary
 Two delay updates of one finger in a block               The last one is applied
+Delay update inside an evidence period                   The period runs on, and the moved finger's estimate
+                                                         restarts
 Discard between an ``OVERRUN_COUNT`` read and its clear  Lost from the count and from ``STATUS.OVERRUN``, which
                                                          the clear takes to 0, also in the clear's own cycle.
                                                          This is the specified behaviour

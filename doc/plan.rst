@@ -329,13 +329,19 @@ of 0. A block opens a new period, and B starts again from 1 with it, when:
 * it is taken at the boundary where a stop ends capture (``CTRL.RUN``
   cleared while processing runs),
 * a commit is applied at the boundary that takes it,
-* a finger's delay for it differs from the delay of the block processed
-  before, the estimator's test of a moved finger,
 * or the previous period closed with the block before.
 
+A moved finger opens no period. The energy identity holds block by block
+wherever the fingers sit, so the sums stay valid across a move, and a
+searcher that moves a finger more often than a period lasts would otherwise
+keep every period from closing and the list from following the downlink.
+The estimator still restarts a moved finger (see Channel estimate).
+
 ``WINDOW``, ``RULE`` and ``THRESHOLD`` are sampled at the first block of each
-period and hold for the whole period, so T is compared with a sum of B
-blocks and should be set for them. No other event changes what the energies
+period and hold for the whole period, so T is compared with the sum of the
+period's blocks and should be set for them. Those are W x ceil(ceil(N/2)/W)
+blocks, 20 for windows of 5 with N of 31, which can be more than the count B
+of 16. No other event changes what the energies
 mean while processing runs: a discarded block leaves the words alone, and
 ``CODE`` changes only while ``CTRL.RUN`` is 0. A slot strobe off the
 5,120-sample grid leaves the code out of phase until the next frame reload,
@@ -596,8 +602,13 @@ height. At 0.30 of the width the leg was 0.1 um short, so the notch was
 narrowed one step to 0.295 of the width. The floorplan stage now takes the
 die and notch as fixed figures, reports the utilization over the L from the
 synthesized netlist, and fails if the west leg can't hold the capture strips
-or the netlist takes more than 60% of the L, the most that the placement
-checks accept.
+or the netlist takes more than 60% of the L. That gate is an early warning
+only, because the layout adds 21 to 26% to the synthesized cell area (scan
+flops, the clock tree, buffering and hold cells). The floorplan check of the
+routed block holds the 60% bound on the routed cells, and it is the check
+that counts. At release 1.1 the routed blocks take 54.6% (``base``) and
+59.8% (``sttd``) of the L, which leaves about 168,000 and 7,000 um2 of cell
+area below the bound.
 
 The strips block Metal1 to Metal4, and Metal5 runs east to west over them,
 so north-south traffic passes only through the gaps and around the strips'
@@ -868,9 +879,14 @@ capture banks. Besides a stage's reads, a capture bank's read enable is
 high for a copy read, only of the other bank, and for a completion read,
 only of the bank of the block in process. Its write enable, besides the
 capture writes, is high for a store write or a copy write, only to the bank
-of the block in process. All four use addresses 496 to 511. The assertion
-beside each capture-bank SRAM allows exactly these, and still requires
-that the read and write enables are never high together.
+of the block in process. All four use addresses 496 to 511. The assertions
+check part of this rule: the store accesses stay at addresses 496 to 511,
+store writes go only to the bank of the block in process, store accesses
+never meet capture accesses, copy and completion reads never wait together,
+and each SRAM's read and write enables are never high together. No assertion
+ties a copy read to the other bank or a completion read to the bank in
+process. A read of the wrong bank gives wrong pairs, which the bench
+compares with the model.
 
 Each entry has two flags. F[e] marks a half that the block in process may
 complete, and N[e] a half that the block in process has stored. Every rule
@@ -989,7 +1005,9 @@ tree it gives 41,790 cells against the base's 34,407 (+21.5%) and 615,744
 um2 of cell area against 492,068 (+25.1%, 123,676 um2 of the 276,700 that
 the floorplan leaves), so utilization over the L is 55.2% after synthesis.
 The deviation from the requirements is therefore larger than estimated
-above. The run record titled Diversity revision RTL gives where the cells go.
+above. The layout then adds about 23%, so the routed ``sttd`` block takes
+59.8% of the L and leaves about 7,000 um2 below the 60% bound (see
+Floorplan). The run record titled Diversity revision RTL gives where the cells go.
 
 Known limits
 ~~~~~~~~~~~~
