@@ -312,7 +312,7 @@ bench: $(SHIPPED_DESIGN)
 # Checks of one revision that need no routing
 ci-revision: bench place check-floorplan check-scan-placed check-reset early equiv
 
-ci: model-check
+ci: model-check formal
 	@for revision in $(REVISIONS); do \
 	    $(MAKE) --no-print-directory ci-revision REVISION=$$revision || exit 1; \
 	done
