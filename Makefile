@@ -53,7 +53,7 @@ export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: eco shipped model-check bench tools-check all synth floorplan place cts groute route final early check-floorplan check-clocks check-layers \
+.PHONY: eco shipped pictures model-check bench tools-check all synth floorplan place cts groute route final early check-floorplan check-clocks check-layers \
     check-final check-pins area signoff signoff-revision equiv ci ci-revision clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -202,6 +202,16 @@ shipped: $(if $(ECO),eco,final)
 # Pictures of the saved stages
 $(BUILD)/%.png: $(BUILD)/%.done flow/image.tcl
 	IMAGE_DEF=$(BUILD)/$*.def IMAGE_PNG=$@ $(PICTURE) flow/image.tcl > $(BUILD)/$*.png.log 2>&1
+
+# Picture of the routed block that ships, as the README shows it, with 256 colours
+doc/images/route_$(REVISION).png: $(SHIPPED)/$(DESIGN_TOP).def flow/image.tcl
+	IMAGE_WIDTH=1000 IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/readme.png $(PICTURE) flow/image.tcl > $(BUILD)/readme.png.log 2>&1
+	convert $(BUILD)/readme.png -colors 256 PNG8:$@
+
+pictures:
+	@for revision in $(REVISIONS); do \
+	    $(MAKE) --no-print-directory doc/images/route_$$revision.png REVISION=$$revision || exit 1; \
+	done
 
 # Share of each layer's tracks that the routed wires take, tile by tile
 $(BUILD)/congestion.png: $(BUILD)/route.done scripts/congestion_map.py

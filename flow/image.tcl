@@ -7,4 +7,4 @@ foreach lef [view_lefs $::env(DESIGN_MACROS)] {
 }
 read_def $::env(IMAGE_DEF)
 puts "image: writing $::env(IMAGE_PNG)"
-save_image -width 2400 $::env(IMAGE_PNG)
+save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2400}] $::env(IMAGE_PNG)

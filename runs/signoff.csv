@@ -29,3 +29,33 @@ ovsf_rake-sttd,setup_slack_ns,0.201942
 ovsf_rake-sttd,synth_cells,41781
 ovsf_rake-sttd,timed_endpoints,27262
 ovsf_rake-sttd,wire_length_um,3.26026e+06
+ovsf_rake_eco-base,bench_block_cycles,4651
+ovsf_rake_eco-base,bench_dropped_symbols,0
+ovsf_rake_eco-base,cell_area_um2,595501
+ovsf_rake_eco-base,core_area_um2,3.4982e+06
+ovsf_rake_eco-base,die_area_um2,3.58069e+06
+ovsf_rake_eco-base,excepted_endpoints,3128
+ovsf_rake_eco-base,exceptions,12
+ovsf_rake_eco-base,hold_slack_ns,0.057289
+ovsf_rake_eco-base,max_delays_ns,73.138
+ovsf_rake_eco-base,period_ns,8.138
+ovsf_rake_eco-base,power_mw,16.0717
+ovsf_rake_eco-base,setup_slack_ns,0.605762
+ovsf_rake_eco-base,synth_cells,34444
+ovsf_rake_eco-base,timed_endpoints,21414
+ovsf_rake_eco-base,wire_length_um,2.33885e+06
+ovsf_rake_eco-sttd,bench_block_cycles,4651
+ovsf_rake_eco-sttd,bench_dropped_symbols,0
+ovsf_rake_eco-sttd,cell_area_um2,756661
+ovsf_rake_eco-sttd,core_area_um2,3.4982e+06
+ovsf_rake_eco-sttd,die_area_um2,3.58069e+06
+ovsf_rake_eco-sttd,excepted_endpoints,3650
+ovsf_rake_eco-sttd,exceptions,12
+ovsf_rake_eco-sttd,hold_slack_ns,0.034313
+ovsf_rake_eco-sttd,max_delays_ns,73.138
+ovsf_rake_eco-sttd,period_ns,8.138
+ovsf_rake_eco-sttd,power_mw,16.7679
+ovsf_rake_eco-sttd,setup_slack_ns,0.201942
+ovsf_rake_eco-sttd,synth_cells,42048
+ovsf_rake_eco-sttd,timed_endpoints,27262
+ovsf_rake_eco-sttd,wire_length_um,3.26028e+06
