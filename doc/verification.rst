@@ -472,8 +472,11 @@ the design and is not part of the bench.
 Coverage
 --------
 
-The sign-off's coverage check, run on the RTL of commit ``e214d93`` with
-``-j 4``, gave these figures against bars of 90%:
+The sign-off's coverage check, run on the ECO's RTL in ``signoff-12`` and
+``sttd-6`` with every test of this document in the bench, gave these
+figures against bars of 90%. They equal those of the bench of commit
+``e214d93``, since the new cases reach no line or branch that the others
+missed:
 
 ========  ======================  =====================
 Revision  Lines                   Branches
@@ -598,7 +601,7 @@ the first 200 of the 65,536 cycles and was stopped.
 Mutants
 -------
 
-On the same RTL the bench caught, against bars of 26 of 30 and 14 of 20:
+In the same runs the bench caught, against bars of 26 of 30 and 14 of 20:
 
 ========  ======================================  ===========================================
 Revision  Drawn over all modules                  Control logic
@@ -823,6 +826,11 @@ run of its own.
        The first block after the restart took the stale list. This run
        also failed so on the RTL with evidence periods but before the stop
        fix.
+   * - Evidence periods across a moved finger (ECO ``period_moves``)
+     - ``scheduler``, case ``evidence_moves``, both revisions
+     - ``symbol 169 of block 8: tag 4 I 14622 Q 16688, expected tag 5 I
+       -17421 Q 16167`` on the RTL of release 1.1, which never listed SF 128
+       code 50. The case passes on the ECO's RTL.
 
 Failures on the diversity RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -964,15 +972,28 @@ existing check (``first access after presetn, read 0x004 (CTRL): timed
 out``), so the ``COMMIT`` and ``OVERRUN_COUNT`` held tests were seen to fail
 from the bench copies only.
 
+Netlist runs
+------------
+
+The sign-off's netlist check (gatesim) runs every bench run of the design
+description on the synthesized netlist and on the routed netlist, each from
+three random starts and from all ones. In the release 1.1 runs
+``signoff-10`` and ``sttd-4`` it passed all 24 items of each revision, the
+twelve runs on ``build/flow/REVISION/synth/ovsf_rake.v`` and on the routed
+netlist of the DEF ``final/ovsf_rake.def``, each item reading ``passes from
+seed1, seed2, seed3, ones`` (647 s for ``base`` and 828 s for ``sttd``).
+Those runs used the bench of release 1.1. In the ECO runs ``signoff-12``
+and ``sttd-6`` it passed all 24 items again, on the patched synthesis
+netlist and on the ECO's routed netlist, with the bench of this document
+(600 s and 911 s).
+
 Not run
 -------
 
-The netlist runs of the sign-off (gatesim) were not run for either
-revision. The simulator's runs from an unknown start were run once for each
-revision, on the RTL, not on the netlists. The coverage and mutant checks
-were not run again with the stream cases, so their figures above are those
-of the bench before them. These outcomes of the interface have no test
-yet:
+The simulator's runs from an unknown start were run on the RTL, not on
+the netlists, and only for the runs that a new test changed. The mutant
+reruns of the first draw ran in Verilator only. These outcomes of the
+interface have no test yet:
 
 * a check from the ports that the first ``PAIR_DROP_COUNT`` clear that takes
   a boundary's drops landed in the boundary cycle and not in the cycle

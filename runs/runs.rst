@@ -381,3 +381,43 @@ the L.
      - 47,609
      - 756,637
      - :doc:`release-1.1`
+   * - eco-base-1
+     - whole run of the ECO ``period_moves`` on the base block, first bench; 30 passed, record missing (no row yet)
+     - +0.606
+     - 0
+     - +0.057
+     - none (ECO's changed nets)
+     - 0
+     - 38,683
+     - 595,501
+     - :doc:`eco-period-moves`
+   * - eco-sttd-1
+     - the same on the ``sttd`` block; 30 passed, record missing
+     - +0.202
+     - 0
+     - +0.034
+     - none (ECO's changed nets)
+     - 0
+     - 47,613
+     - 756,661
+     - :doc:`eco-period-moves`
+   * - signoff-12
+     - whole run with ``--record`` of the base ECO configuration, final bench but the collision tests, PASS; own checks PASS
+     - +0.606
+     - 0
+     - +0.057
+     - none (ECO's changed nets)
+     - 0
+     - 38,683
+     - 595,501
+     - :doc:`eco-period-moves`
+   * - sttd-6
+     - the same for ``sttd``, PASS; own checks PASS, 59.8% of the L
+     - +0.202
+     - 0
+     - +0.034
+     - none (ECO's changed nets)
+     - 0
+     - 47,613
+     - 756,661
+     - :doc:`eco-period-moves`
