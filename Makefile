@@ -53,7 +53,7 @@ export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: eco shipped pictures model-check bench tools-check all synth floorplan place cts groute route final early check-floorplan check-clocks check-layers \
+.PHONY: eco shipped shipped-design signoff-long pictures model-check bench tools-check all synth floorplan place cts groute route final early check-floorplan check-clocks check-layers \
     check-final check-pins area signoff signoff-revision equiv ci ci-revision clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -266,14 +266,30 @@ signoff-revision: shipped $(SHIPPED_DESIGN)
 	    RESET_NETLISTS="$(SHIPPED_SYNTH) $(SHIPPED)/$(DESIGN_TOP).v" || status=1; \
 	exit $$status
 
-# Both revisions, one after the other, then the comparison of their pins
+# Both revisions, one after the other, then the comparison of their pins and the runs too long for CI
 signoff:
 	@status=0; \
 	for revision in $(REVISIONS); do \
 	    $(MAKE) --no-print-directory signoff-revision REVISION=$$revision || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-pins || status=1; \
+	$(MAKE) --no-print-directory signoff-long || status=1; \
 	exit $$status
+
+# The bench of the RTL that ships in the simulator from an unknown start and in Verilator from a random
+# start, and the pair store and tap match mutants of the first sttd draw against the whole sttd bench
+signoff-long:
+	@status=0; \
+	for revision in $(REVISIONS); do \
+	    $(MAKE) --no-print-directory shipped-design REVISION=$$revision || exit 1; \
+	    design=$(if $(ECO),-d build/eco/$(ECO)/$(DESIGN_TOP)_$$revision.json); \
+	    tb/run_bench.sh -R $$revision $$design -s simulator || status=1; \
+	    tb/run_bench.sh -R $$revision $$design -s verilator -r || status=1; \
+	done; \
+	ECO=$(ECO) scripts/rerun_mutants.sh || status=1; \
+	exit $$status
+
+shipped-design: $(SHIPPED_DESIGN)
 
 # Every revision has the base revision's pins; a copy with srch_slot moved must be refused
 PIN_LAYOUTS := $(foreach revision,$(REVISIONS),$(if $(ECO),build/eco/$(ECO)/$(revision),build/flow/$(revision))/final/$(DESIGN_TOP).def)

@@ -9,9 +9,13 @@ Hand-off views
 --------------
 
 Each revision (``base`` and ``sttd``) is handed off as a set of views that
-``make views REVISION=NAME`` builds from the routed block into
-``build/flow/NAME/views``. Nothing in the list is committed, so every view
-rebuilds from a clean checkout. The target ends by checking the views against
+``make views REVISION=NAME`` builds from the routed block that ships. From
+release 1.2 that is the release 1.1 block with the functional ECO
+``period_moves``, and the views go to ``build/eco/period_moves/NAME/views``
+(``build/flow/NAME/views`` with ``ECO=``). The ECO changes a few gates of the
+period rule and moves no port, pin, clock tree cell or placed cell of
+release 1.1, so the ports, timing and power figures below hold for both. Nothing in
+the list is committed, so every view rebuilds from a clean checkout. The target ends by checking the views against
 each other.
 
 ==========================  ========================  ============================================

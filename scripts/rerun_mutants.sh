@@ -5,6 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 OUT=build/mutants-rerun
+ECO=${ECO-period_moves}
 MUTANTS=(original pending6_stuck0 pending6_stuck1 pending6_inverted)
 for bit in 0 1 2 3; do
     MUTANTS+=(tap12_stage${bit}_stuck0 tap12_stage${bit}_stuck1)
@@ -105,18 +106,32 @@ apply_mutant() {
     esac
 }
 
+# Take the RTL that ships: the release's, with the ECO's patch when one is named
+shipped=$OUT/shipped
+rm -rf "$shipped"
+mkdir -p "$shipped"
+cp -r rtl "$shipped/"
+if [ -n "$ECO" ]; then
+    echo "mutants: applying eco/$ECO.patch to the RTL"
+    if ! (cd "$shipped" && patch -p1 -s < "$OLDPWD/eco/$ECO.patch"); then
+        echo "mutants: FAIL eco/$ECO.patch does not apply"
+        exit 1
+    fi
+fi
+
 # Build each copy and run the whole sttd bench on it
 summary=()
 for name in "${MUTANTS[@]}"; do
     copy=$OUT/$name
     rm -rf "$copy"
     mkdir -p "$copy"
-    cp -r designs rtl tb tests tools "$copy/"
+    cp -r designs tb tests tools "$copy/"
+    cp -r "$shipped/rtl" "$copy/"
     if ! apply_mutant "$copy" "$name"; then
         summary+=("$name: FAIL the mutant could not be applied")
         continue
     fi
-    diff -u rtl "$copy/rtl" > "$OUT/$name.diff"
+    diff -u "$shipped/rtl" "$copy/rtl" > "$OUT/$name.diff"
     if [ "$name" != original ] && [ ! -s "$OUT/$name.diff" ]; then
         summary+=("$name: FAIL the copy is unchanged")
         continue
