@@ -206,6 +206,63 @@ from the ports alone that the step comes at the boundary cycle and not one
 cycle later. A clear that lost to its boundary cycle's drops would move the
 step by one write and still pass.
 
+Accesses cut by a reset
+-----------------------
+
+The bench takes an access as cut by a reset where the reset falls after the
+access's setup edge and before ``apb_ready`` rises. It records the time of
+every rise of ``apb_ready`` at the port for this.
+
+The ``resets`` run drops ``rst_n`` in each of about 20 ``clk`` cycles of a
+``THRESHOLD`` write and then of a read, from just after the setup edge to
+after the access would end, and releases it 8 ``pclk`` cycles later. A cut
+access must end with ``apb_slverr``. An access whose ``apb_ready`` rose
+before the reset may end either way, and a read served there must return
+the written word. After every point ``THRESHOLD`` must read its reset
+value, because the core reset clears a cut write whether or not it reached
+the core.
+
+It then drops ``presetn`` in each ``clk`` cycle of a ``THRESHOLD`` read,
+with the master leaving the bus. The next access, a read of ``RULE`` set up
+at the first ``pclk`` edge after the release, must be served at edge 5 or
+later with ``RULE``'s word, so that no reply of the abandoned read is left
+in the bridge. Last, it holds a read's access phase through ``presetn``
+after 1 to 3 access cycles (an undisturbed read ends after 4), and the
+bridge must carry it out again from edge 5 with the written word.
+
+Commit at a block boundary
+--------------------------
+
+The ``apb`` run writes ``SHADOW2`` with a valid entry, sets ``CTRL.RUN``
+with ``CTRL.AUTO`` clear, and sets up a ``COMMIT`` write at a chosen time
+against the ``fe_valid`` of the sample at which the FHT takes block 0. Four
+samples after that boundary it reads ``ACTIVE2`` and ``COMMIT``, which must
+show the entry applied with ``COMMIT`` at 0, or the old list with
+``COMMIT`` at 1. The points are placed as in the pair drop sweep, each at
+most a ``clk`` period after the last, from -28 ns to past 4 ns, each on a
+fresh core. The first point must be applied at the boundary, every point
+after the first pending one must be pending too, and the last must come at
+least a ``clk`` period after the first pending one. The first pending point
+and the last are followed to the next boundary, where the entry must be
+applied and ``COMMIT`` read 0.
+
+From the ports alone the sweep shows one step but not its cycle. In
+``sttd`` the bench therefore also requires the step to lie between the
+same two setup times as the pair drop clears' step. Both writes cross the
+bridge alike, and a clear in the boundary cycle wins while a commit in it
+waits, so the two steps coincide only where the commit in the boundary
+cycle waits. The RTL gave:
+
+==========  ====================================  ====================================
+Revision    Applied at block 0, set up up to      Applied at block 1, set up from
+==========  ====================================  ====================================
+``base``    -13.087 ns                            -5.425 ns
+``sttd``    -12.823 ns                            -5.161 ns
+==========  ====================================  ====================================
+
+In ``sttd`` the pair drop clears left the drops counted up to -13.867 ns
+and took them from -6.185 ns.
+
 Bench runs
 ----------
 
@@ -285,16 +342,27 @@ Base revision
      - none
      - Every register's reset value, access type and mask, unmapped
        addresses, back-to-back accesses, commits, delays, the code load
-       time, ``BLOCK_CYCLES`` after two blocks.
-     - 0.20
+       time, ``BLOCK_CYCLES`` after two blocks. A ``COMMIT`` write swept
+       across a boundary in steps of at most a clk period.
+     - 0.59
    * - ``resets``
      - none
      - Each reset alone in mid-traffic and at its minimum length, both
        together, presetn in each clk cycle of a write, rst_n in each pclk
        cycle of a read, the first access after each reset, with the exact
        outcome at each edge after rst_n, and ``COMMIT`` and
-       ``OVERRUN_COUNT`` written twice through presetn.
-     - 0.82
+       ``OVERRUN_COUNT`` written twice through presetn. rst_n in each clk
+       cycle of a write and of a read, which must end with apb_slverr
+       (fails, see Accesses cut by rst_n), presetn in each clk cycle of a
+       read, and a read held through presetn.
+     - 0.75
+
+The ``apb`` and ``resets`` times of both revisions are the Verilator
+processor times of ``tb/run_bench.sh`` on the RTL with the shipped ECO
+patch, not the sign-off's. Before the tests of cut accesses and of the
+commit sweep they were 0.37 s and 0.76 s in ``base`` and 1.90 s and 0.92 s
+in ``sttd``. ``resets`` fails there and stops without its time line, so
+its time is the processor time of the same run measured around the bench.
 
 Diversity revision
 ~~~~~~~~~~~~~~~~~~
@@ -378,12 +446,13 @@ register map.
        and ``CTRL.STTD`` written while running, which must wait for the next
        start. A ``PAIR_DROP_COUNT`` clear swept across a boundary with
        drops in steps of at most a clk period, and written twice through
-       presetn across it.
-     - 2.12
+       presetn across it. The ``COMMIT`` sweep of the base run, whose
+       step must match the clear's.
+     - 2.53
    * - ``resets``
      - none
      - As in the base run, with the ``sttd`` registers.
-     - 0.95
+     - 1.15
 
 The sign-off took ``sttd_workload``'s block time, 4,651 cycles, as the
 revision's figure, and 0 dropped symbols. Its blocks end with the last
@@ -958,6 +1027,64 @@ fault, both outside the repository.
        the rest a cycle later
      - ``clear set up -6.185 ns from the boundary sample: PAIR_DROP_COUNT 6,
        expected 7 or 0``
+   * - Access cut by ``rst_n`` (``resets``, both)
+     - None, it fails on the released RTL (see Accesses cut by rst_n)
+     - ``write 0x010 (THRESHOLD) with rst_n falling 54.275 ns after its
+       setup edge: done, apb_slverr 0, apb_ready rising 45.725 ns after
+       rst_n fell, expected apb_slverr``
+   * - Read cut by ``presetn`` (``resets``, ``base``)
+     - Bench expecting the next read of ``RULE`` to return the abandoned
+       read's word
+     - ``first access after presetn, read 0x014 (RULE): done, apb_slverr 0,
+       0x00000113, expected 0x5a000f0f``
+   * - Read held through ``presetn`` (``resets``, ``base``)
+     - Bench expecting a word other than the one written
+     - ``read 0x010 (THRESHOLD) held through presetn after 1 access cycles:
+       apb_ready 1, apb_slverr 0, 0xc0de0001 at pclk edge 10 after presetn,
+       expected 0xc0de0000 from edge 5``
+   * - ``COMMIT`` sweep (``apb``, ``base``)
+     - RTL that loses a ``COMMIT`` write landing in a block start cycle
+     - ``commit set up -5.425 ns from the boundary sample of block 0:
+       ACTIVE2 0x00000000, COMMIT 0, expected 0x80040003 and 0 or 0 and 1``
+   * - ``COMMIT`` sweep (``apb``, ``sttd``)
+     - RTL that applies a ``COMMIT`` write landing in a block start cycle
+       at that boundary
+     - ``the commit sweep to 10.309 ns has no commit a clk period after the
+       first that waited``, then ``commits applied up to -5.161 ns and
+       waiting from 2.501 ns, but pair drop clears left the drops up to
+       -13.867 ns and took them from -6.185 ns``
+
+The two bench copies for ``presetn`` also fail the ``rst_n`` checks first,
+as the released RTL does. The copy that moves the abandoned read's
+outcome stops after 20 errors, before the held reads. In ``base`` the
+commit fault that applies at once moves the step by one point, which only
+the sweep's length check notices, so the step's cycle is checked in
+``sttd`` alone.
+
+Accesses cut by rst_n
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``resets`` run fails on the released RTL of both revisions, with the
+ECO patch applied, and this is open. Where ``rst_n`` falls from about
+54 ns after the setup edge of a ``THRESHOLD`` access until ``apb_ready``
+rises, about 100 ns after the setup edge, the access ends without
+``apb_slverr``. A read there returns the word it read, and ``apb_ready``
+rises 3 to 46 ns after ``rst_n`` fell. The interface requires
+``apb_slverr`` for a read and for a write cut by ``rst_n``. Where ``rst_n``
+falls up to about 48 ns after the setup edge, the access ends with
+``apb_slverr``, and ``THRESHOLD`` reads its reset value after every point.
+The first messages were:
+
+.. code-block:: text
+
+    ERROR [resets] cycle 268113: write 0x010 (THRESHOLD) with rst_n falling 54.275 ns after its setup edge: done, apb_slverr 0, apb_ready rising 45.725 ns after rst_n fell, expected apb_slverr
+    ERROR [resets] cycle 269901: read 0x010 (THRESHOLD) with rst_n falling 55.019 ns after its setup edge: done, apb_slverr 0, read 0x3c000007, apb_ready rising 44.981 ns after rst_n fell, expected apb_slverr
+
+``base`` gave 6 such writes and 6 such reads of about 21 points each, and
+``sttd`` the same counts. The older sweep of ``rst_n`` in
+each ``pclk`` cycle of a read accepted either outcome and passes, with
+``read done`` and no ``apb_slverr`` from ``pclk`` cycle 3. The tests stay
+in and fail until the bridge or the interface changes.
 
 The RTL copy with the bridge fault also fails ``resets`` first on an
 existing check (``first access after presetn, read 0x004 (CTRL): timed
@@ -979,3 +1106,15 @@ yet:
   after it (see Pair drop count cleared at a boundary). The register file's
   rule that a clear wins in the boundary cycle is proved (see Counter
   limits).
+* in ``base``, the cycle of the ``COMMIT`` sweep's step, which ``sttd``
+  ties to the pair drop clears' step (see Commit at a block boundary),
+* the symbols of the block after a swept commit, which the sweep does not
+  stream far enough to see, only ``ACTIVE2`` and ``COMMIT``,
+* an ``ENERGY_DATA`` read issued during a block's energy update, which
+  must wait for the banks and return the period's sum so far.
+
+After these tests all twelve runs of each revision were run once in
+Verilator on the RTL with the ECO patch. The other ten passed in both, and
+``resets`` failed as described above. The simulator's runs, the random
+starts, the netlist runs and the sign-off's own bench check were not run
+again.
