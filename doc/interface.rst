@@ -278,10 +278,15 @@ An access cut by a reset:
 
 * A write cut by ``presetn`` is done fully or not at all. The held address and
   data do not change, so the core never writes a mixed word.
-* A write cut by ``rst_n`` may complete or be lost. The APB side sees the core
-  reset and ends the access with ``apb_slverr``.
-* A read cut by ``rst_n`` returns ``apb_slverr``. A read cut by ``presetn``
-  is abandoned. An access phase that the master holds through ``presetn`` is
+* The APB side sees ``rst_n`` through its two-stage synchronizer, from the
+  second rising edge of ``pclk`` after ``rst_n`` falls. An access that ends
+  (``apb_ready`` rising) at the first or second of those edges can still end
+  normally, because the core may have answered it before the reset: a read
+  then returns the word read before the reset, and a write has landed and
+  is then cleared by the reset. An access that is still in progress after
+  the second edge ends with ``apb_slverr``. Either way a write cut by
+  ``rst_n`` leaves the register at its reset value.
+* A read cut by ``presetn`` is abandoned. An access phase that the master holds through ``presetn`` is
   carried out again after the settling time, so such a write lands twice.
   This is the specified behaviour. A write done twice has the effect of one
   write, except for the registers below.

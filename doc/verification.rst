@@ -211,14 +211,16 @@ Accesses cut by a reset
 
 The bench takes an access as cut by a reset where the reset falls after the
 access's setup edge and before ``apb_ready`` rises. It records the time of
-every rise of ``apb_ready`` at the port for this.
+every rise of ``apb_ready`` at the port for this, and the time of the
+second ``pclk`` edge after ``rst_n`` falls, from which the APB side sees
+the reset.
 
 The ``resets`` run drops ``rst_n`` in each of about 20 ``clk`` cycles of a
 ``THRESHOLD`` write and then of a read, from just after the setup edge to
-after the access would end, and releases it 8 ``pclk`` cycles later. A cut
-access must end with ``apb_slverr``. An access whose ``apb_ready`` rose
-before the reset may end either way, and a read served there must return
-the written word. After every point ``THRESHOLD`` must read its reset
+after the access would end, and releases it 8 ``pclk`` cycles later. An
+access still in progress after the second ``pclk`` edge after the fall must
+end with ``apb_slverr``. One that ends by that edge may end either way, and
+a read served there must return the written word. After every point ``THRESHOLD`` must read its reset
 value, because the core reset clears a cut write whether or not it reached
 the core.
 
@@ -353,8 +355,9 @@ Base revision
        outcome at each edge after rst_n, and ``COMMIT`` and
        ``OVERRUN_COUNT`` written twice through presetn. rst_n in each clk
        cycle of a write and of a read, which must end with apb_slverr
-       (fails, see Accesses cut by rst_n), presetn in each clk cycle of a
-       read, and a read held through presetn.
+       unless it ends by the second pclk edge after the fall (see Accesses
+       cut by rst_n), presetn in each clk cycle of a read, and a read held
+       through presetn.
      - 0.75
 
 The ``apb`` and ``resets`` times of both revisions are the Verilator
@@ -1036,10 +1039,14 @@ fault, both outside the repository.
      - ``clear set up -6.185 ns from the boundary sample: PAIR_DROP_COUNT 6,
        expected 7 or 0``
    * - Access cut by ``rst_n`` (``resets``, both)
-     - None, it fails on the released RTL (see Accesses cut by rst_n)
+     - As first written, on the released RTL (see Accesses cut by rst_n).
+       As it stands, on a bench copy that lets the APB side see the reset
+       from the first ``pclk`` edge after the fall
      - ``write 0x010 (THRESHOLD) with rst_n falling 54.275 ns after its
        setup edge: done, apb_slverr 0, apb_ready rising 45.725 ns after
-       rst_n fell, expected apb_slverr``
+       rst_n fell, expected apb_slverr``, and on the copy the same point
+       with ``after the second pclk edge at 20.725 ns, expected
+       apb_slverr``
    * - Read cut by ``presetn`` (``resets``, ``base``)
      - Bench expecting the next read of ``RULE`` to return the abandoned
        read's word
@@ -1072,32 +1079,221 @@ the sweep's length check notices, so the step's cycle is checked in
 Accesses cut by rst_n
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ``resets`` run fails on the released RTL of both revisions, with the
-ECO patch applied, and this is open. Where ``rst_n`` falls from about
-54 ns after the setup edge of a ``THRESHOLD`` access until ``apb_ready``
-rises, about 100 ns after the setup edge, the access ends without
-``apb_slverr``. A read there returns the word it read, and ``apb_ready``
-rises 3 to 46 ns after ``rst_n`` fell. The interface requires
-``apb_slverr`` for a read and for a write cut by ``rst_n``. Where ``rst_n``
-falls up to about 48 ns after the setup edge, the access ends with
-``apb_slverr``, and ``THRESHOLD`` reads its reset value after every point.
-The first messages were:
+As first written, the test required ``apb_slverr`` for every access that
+``rst_n`` cut before ``apb_ready`` rose, as the interface then said, and it
+failed on the RTL of both revisions with the ECO patch, which leaves the bridge as it is. Where
+``rst_n`` fell from about 54 ns after the setup edge of a ``THRESHOLD``
+access until ``apb_ready`` rose, about 100 ns after the setup edge, the
+access ended without ``apb_slverr``, and a read returned the word it read.
+``apb_ready`` rose 3 to 46 ns after ``rst_n`` fell. The first messages
+were:
 
 .. code-block:: text
 
     ERROR [resets] cycle 268113: write 0x010 (THRESHOLD) with rst_n falling 54.275 ns after its setup edge: done, apb_slverr 0, apb_ready rising 45.725 ns after rst_n fell, expected apb_slverr
     ERROR [resets] cycle 269901: read 0x010 (THRESHOLD) with rst_n falling 55.019 ns after its setup edge: done, apb_slverr 0, read 0x3c000007, apb_ready rising 44.981 ns after rst_n fell, expected apb_slverr
 
-``base`` gave 6 such writes and 6 such reads of about 21 points each, and
-``sttd`` the same counts. The older sweep of ``rst_n`` in
-each ``pclk`` cycle of a read accepted either outcome and passes, with
-``read done`` and no ``apb_slverr`` from ``pclk`` cycle 3. The tests stay
-in and fail until the bridge or the interface changes.
+The interface's rule could not hold. The APB side learns of the core reset
+through its two-stage synchronizer, so for two ``pclk`` edges after
+``rst_n`` falls it still sees the core running, and an access that the core
+had answered before the reset ends normally there. The only RTL that could
+end every such access with ``apb_slverr`` would feed the asynchronous reset
+into the APB side's data logic, where a fall near a ``pclk`` edge could
+leave ``apb_ready`` or ``apb_slverr`` metastable. The interface now states
+the window (an access that ends at the first or second ``pclk`` edge after
+the fall may end normally, one still in progress after it ends with
+``apb_slverr``), and the bridge is unchanged. The test checks that rule at
+every point. In both revisions 7 writes and 7 reads of 21 or 22 points are
+still in progress when the APB side sees the reset and end with
+``apb_slverr``, and the rest are served, reads with the written word.
+``THRESHOLD`` reads its reset value after every point.
 
 The RTL copy with the bridge fault also fails ``resets`` first on an
 existing check (``first access after presetn, read 0x004 (CTRL): timed
 out``), so the ``COMMIT`` and ``OVERRUN_COUNT`` held tests were seen to fail
 from the bench copies only.
+
+Resets and requests that meet
+-----------------------------
+
+The table maps each reset requirement and every outcome that the interface
+gives for requests meeting on one address or resource to the bench run that
+checks it in each revision. A row marked open has no test, and a row marked
+partly says what its test leaves out. The runs are those of the design
+descriptions, which the sign-off ran in ``signoff-12`` and ``sttd-6``, with
+the additions of Accesses cut by a reset and Commit at a block boundary run
+since in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Requirement or outcome
+     - base
+     - sttd
+   * - **Resets**
+     -
+     -
+   * - Each reset alone in mid-traffic (``rst_n`` alone, ``presetn``
+       alone)
+     - ``resets``, presetn and then rst_n in zero-sample traffic, with
+       the configuration, symbols and reset values checked. Partly, since
+       no restart follows the rst_n.
+     - ``resets`` as in base. ``sttd_reset`` places presetn between pair
+       halves and rst_n with four halves stored, then restarts.
+       ``sttd_copy_reset`` cuts the pair copy.
+   * - An access in the first cycle after each reset ends (after
+       ``rst_n``, after ``presetn``, after both)
+     - ``resets``, write and read at pclk edges 1 to 6 after rst_n (20
+       phases), read at edge 1 after presetn and after both.
+     - ``resets`` as in base. ``sttd_reset`` adds a read at edge 1 after
+       each of its resets in traffic.
+   * - Resets at their minimum length (8 ``pclk`` cycles), alone and
+       together
+     - ``resets``, presetn alone, rst_n alone and both at 8 cycles, each
+       with its first access and register reads. The 8-cycle rst_n comes
+       after the stream.
+     - ``resets`` as in base. ``sttd_reset`` and ``sttd_copy_reset`` also
+       place 8-cycle resets in traffic.
+   * - From a random start state
+     - Every run, from X in the simulator and random with ``-r`` (both in
+       ``make signoff``), and in the sign-off's netlist runs of
+       ``signoff-12``. ``check_reset.sh``, outputs known after both resets
+       from X.
+     - As in base, with the ``sttd`` runs and ``check_reset.sh`` on the
+       ``sttd`` design.
+   * - Resets in each cycle of a transfer between the clocks
+     - ``resets``, presetn and rst_n each in every clk cycle of a write
+       and of a read.
+     - ``resets`` as in base.
+   * - **Requests that meet**
+     -
+     -
+   * - Block unfinished at the next aligned boundary, so the new block is
+       discarded and counted
+     - ``overrun``, block 3 discarded, ``OVERRUN_COUNT`` and
+       ``STATUS.OVERRUN`` read, then cleared.
+     - ``traffic`` (case ``overrun``), and ``sttd_discard`` with block 2
+       discarded between pair halves.
+   * - A read of ``ENERGY_DATA`` waits until the energy banks are idle
+     - open: every ``ENERGY_DATA`` read comes while the banks are idle,
+       so the wait and its length are never exercised.
+     - open: as in base.
+   * - ``COMMIT`` written in a boundary cycle
+     - ``apb``, a ``COMMIT`` swept across a boundary in steps of at most a
+       clk period, with exactly one step from applied to pending. Partly,
+       the step's cycle is not pinned.
+     - ``apb`` as in base, with the step tied to that of the
+       ``PAIR_DROP_COUNT`` clear sweep.
+   * - Shadow entry written while a commit is pending
+     - ``apb``, ``SHADOW3`` rewritten after ``COMMIT``, and ``ACTIVE3``
+       and block 0's symbols follow the new word.
+     - ``apb`` as in base.
+   * - Scheduler result and pending commit at one boundary
+     - open: no run has a commit pending when a period's result is
+       ready, with ``CTRL.AUTO`` set or clear.
+     - open: as in base.
+   * - ``CTRL.RUN`` cleared with a scheduler result pending
+     - ``stop_pending``, the second period's list is dropped and the
+       restart keeps the first. Partly, no scheduler run is in work at
+       the clear.
+     - ``periods`` (case ``stop_pending``) as in base, with the same
+       gap.
+   * - Scheduler settings written inside a period
+     - ``scheduler`` (case ``scheduler``), ``WINDOW`` and ``THRESHOLD``
+       written in the first period are taken at the second. Partly,
+       ``RULE`` is never written mid-period.
+     - ``scheduler`` as in base, with the same gap.
+   * - Delay update in a boundary cycle
+     - ``apb``, finger 2 updated with the boundary sample, ``DELAY2``
+       read before and after the next boundary. ``delays``, finger 2
+       restarts a block later.
+     - ``apb`` as in base, and ``periods`` (case ``delays``).
+   * - Two delay updates of one finger in a block
+     - ``apb``, finger 2 updated twice before the first boundary and
+       ``DELAY2`` reads the second. ``delays``, finger 1 moved twice in
+       one block.
+     - ``apb`` as in base, and ``periods`` (case ``delays``).
+   * - Delay update inside an evidence period
+     - ``scheduler`` (case ``evidence_moves``), finger 2 moved every
+       third block while the periods still close after blocks 3, 7 and
+       11.
+     - ``scheduler`` (case ``evidence_moves``) as in base.
+   * - Discard between an ``OVERRUN_COUNT`` read and its clear
+     - ``resets``, a held clear lands again after block 2's discard, and
+       count and bit read 0. Partly, a same-cycle discard is only proved
+       formally.
+     - ``resets`` as in base, with the same gap.
+   * - APB access while ``rst_n`` is asserted
+     - ``resets``, a read and a write in the core reset end with
+       ``apb_slverr`` within one wait state, and ``THRESHOLD`` keeps its
+       reset value.
+     - ``resets`` as in base, and a read in each rst_n of
+       ``sttd_reset`` and ``sttd_copy_reset``.
+   * - ``PAIR_DROP_COUNT`` cleared in a boundary cycle (sttd)
+     - not applicable
+     - ``apb``, a clear swept across the boundary of block 1 of
+       ``sttd_list``. Partly, the ports can't tell the boundary cycle
+       from the next one.
+   * - ``PAIR_DROP_COUNT`` cleared after a boundary (sttd)
+     - not applicable
+     - ``apb``, the sweep's clears after the boundary take all 7 drops,
+       never a part. Partly, no read comes between the boundary and such
+       a clear.
+   * - ``CTRL.RUN`` cleared and set again before a frame strobe inside
+       the stop block
+     - ``frame`` (case ``frame_meet``), the strobe starts nothing and
+       processing restarts at a later frame strobe.
+     - ``frame`` (case ``frame_meet``), and ``sttd_discard`` (case
+       ``sttd_stop_frame``) with halves completed and stored by the stop
+       block.
+   * - ``CTRL.STTD`` written while running (sttd)
+     - not applicable
+     - ``apb``, STTD set while running leaves pairwise entries combined
+       alone. Partly, its use from the next start is not checked.
+   * - Pairwise entry changed in mid-pair (sttd)
+     - not applicable
+     - ``sttd_pairs`` (case ``sttd_commit``), entry 3 changed to code 45
+       in mid-pair, with two drops counted in that block.
+   * - **An access cut by a reset**
+     -
+     -
+   * - A write cut by ``presetn`` is done fully or not at all
+     - ``resets``, presetn in each clk cycle of a ``THRESHOLD`` write,
+       and the word reads old or new, never mixed.
+     - ``resets`` as in base.
+   * - An access cut by ``rst_n`` ends with ``apb_slverr`` unless it ends
+       by the second pclk edge after the fall, and a cut write leaves the
+       reset value
+     - ``resets``, rst_n in each clk cycle of a write and of a read,
+       ``THRESHOLD`` read after each.
+     - ``resets`` as in base.
+   * - A read cut by ``presetn`` is abandoned
+     - ``resets``, presetn in each clk cycle of a read, and the next read
+       served with its own word.
+     - ``resets`` as in base.
+   * - An access phase held through ``presetn`` is carried out again
+     - ``resets``, held ``COMMIT`` and ``OVERRUN_COUNT`` writes each land
+       twice, and a held read completes with the right word.
+     - ``resets`` as in base, and ``apb`` with ``PAIR_DROP_COUNT``.
+       Partly, no read is held.
+   * - **Register written twice**
+     -
+     -
+   * - ``OVERRUN_COUNT``
+     - ``resets``, the held clear loses block 2's discard (0, bit clear),
+       and the dropped twin keeps it (1, bit set).
+     - ``resets`` as in base.
+   * - ``PAIR_DROP_COUNT`` (sttd)
+     - not applicable
+     - ``apb``, the held clear across block 1's boundary of
+       ``sttd_list`` loses its 7 drops, and the dropped twin keeps them.
+   * - ``COMMIT``
+     - ``resets``, the list is applied at blocks 1 and 2 and the energy
+       sums restart. Partly, the scheduler's block count restart is not
+       checked.
+     - ``resets`` as in base, with a drop count of 0. Partly, the list
+       holds no pairwise entry, so no stored half is at risk.
 
 Netlist runs
 ------------
