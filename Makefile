@@ -257,7 +257,7 @@ check-final: $(SHIPPED)/$(DESIGN_TOP).def
 # The whole run of one revision: every stage to the stream of release 1.1, the ECO on it, sign-off of the
 # block that ships at every corner and mode, then the project's own checks. SIGNOFF_FLAGS=--record renews
 # its figures in runs/signoff.csv.
-signoff-revision: shipped $(SHIPPED_DESIGN)
+signoff-revision: final shipped $(SHIPPED_DESIGN)
 	@status=0; \
 	signoff run $(SHIPPED_CONFIG) $(SHIPPED_VARS) --out build/signoff/$(REVISION) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(BUILD)/signoff.log || status=1; \
