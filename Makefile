@@ -282,9 +282,8 @@ signoff-long:
 	@status=0; \
 	for revision in $(REVISIONS); do \
 	    $(MAKE) --no-print-directory shipped-design REVISION=$$revision || exit 1; \
-	    design=$(if $(ECO),-d build/eco/$(ECO)/$(DESIGN_TOP)_$$revision.json); \
-	    tb/run_bench.sh -R $$revision $$design -s simulator || status=1; \
-	    tb/run_bench.sh -R $$revision $$design -s verilator -r || status=1; \
+	    tb/run_bench.sh -R $$revision $(if $(ECO),-d build/eco/$(ECO)/$(DESIGN_TOP)_$$revision.json) -s simulator || status=1; \
+	    tb/run_bench.sh -R $$revision $(if $(ECO),-d build/eco/$(ECO)/$(DESIGN_TOP)_$$revision.json) -s verilator -r || status=1; \
 	done; \
 	ECO=$(ECO) scripts/rerun_mutants.sh || status=1; \
 	exit $$status
