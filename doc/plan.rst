@@ -335,7 +335,7 @@ A moved finger opens no period. The energy identity holds block by block
 wherever the fingers sit, so the sums stay valid across a move, and a
 searcher that moves a finger more often than a period lasts would otherwise
 keep every period from closing and the list from following the downlink.
-The estimator still restarts a moved finger (see Channel estimate).
+The estimator still restarts a moved finger (see Channel estimator).
 
 ``WINDOW``, ``RULE`` and ``THRESHOLD`` are sampled at the first block of each
 period and hold for the whole period, so T is compared with the sum of the

@@ -270,8 +270,10 @@ Bench runs
 
 The sign-off allows twelve runs a design description, so some runs take
 several cases, with a core reset between them. The times below are the
-processor seconds of each run in the sign-off's bench check of run
-TIMES_RUN, against its limit of 40 s in all.
+processor seconds of each run in the sign-off's bench check of the release
+runs ``signoff-13`` and ``sttd-7``, which counted 12.3 s in all for ``base``
+and 36.1 s for ``sttd``, against the limit of 40 s. The machine also ran CI
+then. ``tb/run_bench.sh`` on an idle machine took 9.6 s and 31.5 s.
 
 Base revision
 ~~~~~~~~~~~~~
@@ -288,65 +290,66 @@ Base revision
      - ``workload``
      - Standard downlink on three paths, windows of 2, automatic selection.
        Gives the design's block time and dropped symbols.
-     - 0.43
+     - 0.61
    * - ``backpressure``
      - ``backpressure``
      - Fixed list, ready low for 300 cycles in mid stages, so the stall
        holds the FHT.
-     - 0.40
+     - 0.54
    * - ``whole_tree``
      - ``whole_tree``, ``pairing_off``
      - Every SF 4 code, then 14 SF 16 codes after a commit, ready high.
        A fixed list whose entries carry ``PAIR``, ``PHASE`` and ``OFFSET``,
        which the base revision reads as 0 and ignores.
-     - 0.52
+     - 0.48
    * - ``worst_list``
      - ``worst_list``
      - The legal list with the longest stall (1,092 symbols a block).
-     - 0.20
+     - 0.36
    * - ``delays``
      - ``delays``
      - Fingers at delays 0 and 255 on paths in antiphase, moves between
        blocks and in a boundary cycle.
-     - 0.49
+     - 0.86
    * - ``energy``
      - ``energy_w1``, ``energy_w5``
      - All 1,020 energy words after periods of 1 and of 5 blocks, sibling
        SF 16 codes toggling the stall, clamped outputs.
-     - 1.11
+     - 0.91
    * - ``scheduler``
      - ``scheduler``, ``evidence_w1``, ``evidence_w2``, ``evidence_w3``,
-       ``evidence_random``
+       ``evidence_random``, ``evidence_moves``
      - Evidence periods: settings written inside a period wait for the next,
        S-CCPCH at SF 256 code 3 picked after 4, 2 and 2 windows of 1, 2 and
-       3 blocks from a start, and random data at SF 128 and SF 256 over
-       three periods with no wrong pick.
-     - 2.00
+       3 blocks from a start, random data at SF 128 and SF 256 over three
+       periods with no wrong pick, and finger 2 moved for every third block
+       while periods still close and SF 128 code 50 is listed from block 8.
+     - 4.55
    * - ``stop_pending``
      - ``stop_pending``
      - A stop while the second period's list is pending, and a restart on a
        frame strobe that must keep the first list and its tags.
-     - 0.56
+     - 0.52
    * - ``overrun``
      - ``overrun``
      - Ready held low for a block period from early in block 2, so that
        block 2 is unfinished at the next boundary whatever the combiner's
        speed, and the next block is discarded and counted.
-     - 0.33
+     - 0.61
    * - ``frame``
      - ``frame``, ``frame_meet``
      - Slot strobes from slot 13, a missing slot strobe, RUN cleared and set
        in one block, restart on re-timed frame strobes. RUN cleared and set
        again with a re-timed frame strobe after it in the stop block, which
        starts nothing.
-     - 1.59
+     - 1.19
    * - ``apb``
      - none
      - Every register's reset value, access type and mask, unmapped
        addresses, back-to-back accesses, commits, delays, the code load
        time, ``BLOCK_CYCLES`` after two blocks. A ``COMMIT`` write swept
        across a boundary in steps of at most a clk period.
-     - 0.59
+     - 1.01
    * - ``resets``
      - none
      - Each reset alone in mid-traffic and at its minimum length, both
@@ -358,14 +361,7 @@ Base revision
        unless it ends by the second pclk edge after the fall (see Accesses
        cut by rst_n), presetn in each clk cycle of a read, and a read held
        through presetn.
-     - 0.75
-
-The ``apb`` and ``resets`` times of both revisions are the Verilator
-processor times of ``tb/run_bench.sh`` on the RTL with the shipped ECO
-patch, not the sign-off's. Before the tests of cut accesses and of the
-commit sweep they were 0.37 s and 0.76 s in ``base`` and 1.90 s and 0.92 s
-in ``sttd``. ``resets`` fails there and stops without its time line, so
-its time is the processor time of the same run measured around the bench.
+     - 0.69
 
 Diversity revision
 ~~~~~~~~~~~~~~~~~~
@@ -388,7 +384,7 @@ register map.
      - Two SF 512 codes, an SF 256 code of odd phase, SF 128 and SF 32 codes
        pairwise, one code alone and P-CCPCH pairwise over ten blocks. Gives
        the revision's block time and dropped symbols.
-     - 0.67
+     - 1.43
    * - ``sttd_pairs``
      - ``sttd_clean``, ``sttd_pccpch``, ``sttd_commit``, ``sttd_list``
      - Decoding without noise with antenna 2 the stronger, an SF 512 code at
@@ -397,49 +393,49 @@ register map.
        mid-pair, and two entries that a commit refuses. An SF 256 or SF 512
        entry in every list position, pairwise at every ``OFFSET`` and phase
        and alone, moved one entry down by a commit.
-     - 2.76
+     - 3.06
    * - ``sttd_frame``
      - ``sttd_frame``
      - P-CCPCH and an SF 512 code from slot 0 through slot 14 into the next
        frame, 76 blocks.
-     - 5.15
+     - 6.80
    * - ``sttd_discard``
      - ``sttd_discard``, ``sttd_stop``, ``sttd_stop_frame``
      - A block discarded between the halves of pairs, and a stop and
        restart with halves stored. RUN cleared and set again in slot 14
        block 4, before the frame strobe in that block.
-     - 6.58
+     - 6.15
    * - ``sttd_worst``
      - ``sttd_worst``, ``worst_list``, ``sttd_pairing``
      - The list with the most combiner work, within 6,000 cycles, and the
        base list with the longest stall. The pairing fields of
        ``pairing_off`` with ``CTRL.STTD`` set, where a commit refuses some.
-     - 1.00
+     - 1.42
    * - ``sttd_reset``
      - ``sttd_reset``, ``sttd_copy_reset``
      - ``presetn`` alone between pair halves, which must complete,
        ``rst_n`` alone with four halves stored, which must give no symbol
        of them, and the restart after it. ``rst_n`` while the pair store
        copies 15 halves after stage 1.
-     - 1.54
+     - 1.34
    * - ``traffic``
      - ``workload``, ``backpressure``, ``whole_tree``, ``overrun``,
        ``pairing_off``
      - As in the base runs of these names. ``pairing_off`` must give the
        base symbols, with the pairing fields read as written.
-     - 2.84
+     - 2.17
    * - ``periods``
      - ``delays``, ``energy_w1``, ``energy_w5``, ``stop_pending``
      - As in the base runs of these names.
-     - 2.94
+     - 2.61
    * - ``scheduler``
      - as in ``base``
      - As in the base run.
-     - 2.97
+     - 4.08
    * - ``frame``
      - ``frame``, ``frame_meet``
      - As in the base run.
-     - 1.72
+     - 1.76
    * - ``apb``
      - none
      - The base checks with the ``sttd`` map, ``PAIR_DROP_COUNT`` and its
@@ -451,11 +447,11 @@ register map.
        drops in steps of at most a clk period, and written twice through
        presetn across it. The ``COMMIT`` sweep of the base run, whose
        step must match the clear's.
-     - 2.53
+     - 4.05
    * - ``resets``
      - none
      - As in the base run, with the ``sttd`` registers.
-     - 1.15
+     - 1.19
 
 The sign-off took ``sttd_workload``'s block time, 4,651 cycles, as the
 revision's figure, and 0 dropped symbols. Its blocks end with the last
@@ -1313,10 +1309,11 @@ netlist and on the ECO's routed netlist, with the bench of this document
 Not run
 -------
 
-The simulator's runs from an unknown start were run on the RTL, not on
-the netlists, and only for the runs that a new test changed. The mutant
-reruns of the first draw ran in Verilator only. These outcomes of the
-interface have no test yet:
+The simulator's runs from an unknown start and Verilator's from a random
+start ran on the RTL that ships (``make signoff``), not on the netlists,
+which the sign-off's netlist check runs from random starts instead. The
+mutant reruns of the first draw ran in Verilator only. These outcomes of
+the interface have no test yet:
 
 * a check from the ports that the first ``PAIR_DROP_COUNT`` clear that takes
   a boundary's drops landed in the boundary cycle and not in the cycle
@@ -1328,10 +1325,8 @@ interface have no test yet:
 * the symbols of the block after a swept commit, which the sweep does not
   stream far enough to see, only ``ACTIVE2`` and ``COMMIT``,
 * an ``ENERGY_DATA`` read issued during a block's energy update, which
-  must wait for the banks and return the period's sum so far.
+  must wait for the banks and return the period's sum so far,
+* a scheduler result and a pending commit at one boundary.
 
-After these tests all twelve runs of each revision were run once in
-Verilator on the RTL with the ECO patch. The other ten passed in both, and
-``resets`` failed as described above. The simulator's runs, the random
-starts, the netlist runs and the sign-off's own bench check were not run
-again.
+The table in Resets and requests that meet lists the rows that the bench
+checks only in part.
