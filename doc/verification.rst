@@ -746,8 +746,10 @@ revision's draw.
 First draw's survivors on the final bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two survivors of the first draw were made again on copies of the final
-``sttd`` RTL and run against the whole ``sttd`` bench in Verilator. The
+The two survivors of the first draw were made again on copies of the
+``sttd`` RTL that ships (with the ECO patch) and run against the whole
+``sttd`` bench in Verilator. ``make signoff`` runs them, and the table
+gives the run in the clean clone of ``ab400e2``. The
 draw's record names the place but not the polarity, nor for the tap match
 the bit or the side of the compare, so every variant was run:
 
@@ -779,11 +781,11 @@ passed all twelve runs, and every mutant was caught:
      - Runs that fail
      - First message
    * - Pending bit 6 stuck at 0
-     - ``sttd_pairs``
+     - ``sttd_pairs``, ``sttd_reset``
      - ``symbol 33 of block 2: tag 10 I -8089 Q 6267, expected tag 6 I
        6402 Q 8502`` (case ``sttd_list``)
    * - Pending bit 6 stuck at 1, and inverted
-     - all but ``resets``
+     - all twelve
      - ``PAIR_DROP_COUNT after block 0: 3, expected 1``
        (``sttd_workload``). The base cases and ``apb`` see a drop count or
        ``STATUS.PAIR_DROP`` that must be 0.
@@ -791,7 +793,7 @@ passed all twelve runs, and every mutant was caught:
      - ``sttd_pairs``, ``sttd_worst``
      - ``PAIR_DROP_COUNT after block 1: 13, expected 14`` (``sttd_list``)
    * - Entry stage bit 0 stuck at 1
-     - ``sttd_pairs``, ``traffic``
+     - ``sttd_pairs``, ``sttd_reset``, ``traffic``
      - ``symbol 104 of block 5: tag 12 I 399 Q -367, expected tag 15 I
        4189 Q 3833`` (``sttd_list``)
    * - Entry stage bit 1 stuck at 0
@@ -844,9 +846,8 @@ passed all twelve runs, and every mutant was caught:
      - ``symbol 518 of block 0: tag 13 I 0 Q 0, expected tag 12 I 0 Q 0``
        (``worst_list``)
 
-Note that six of them are caught by one run each. Pending bit 6 stuck at 0
-and stage bit 3 stuck at 0 on either side fail only ``sttd_pairs``, first in
-``sttd_list``. The entry's stage bit 1 stuck at 0 fails only ``sttd_worst``
+Note that five of them are caught by one run each. Stage bit 3 stuck at 0
+on either side fails only ``sttd_pairs``, first in ``sttd_list``. The entry's stage bit 1 stuck at 0 fails only ``sttd_worst``
 (``worst_list``), and the entry's stage bit 2 stuck at 0 and the tap's stage
 bit 0 stuck at 1 fail only ``traffic`` (``whole_tree``). Only the mutants
 above were run, and no new draw was made.

@@ -402,7 +402,7 @@ the L.
      - 756,661
      - :doc:`eco-period-moves`
    * - signoff-12
-     - whole run with ``--record`` of the base ECO configuration, final bench but the collision tests, PASS; own checks PASS
+     - whole run with ``--record`` of the base ECO configuration, before the tests of cut accesses and the commit sweep, PASS; own checks PASS
      - +0.606
      - 0
      - +0.057
@@ -421,3 +421,43 @@ the L.
      - 47,613
      - 756,661
      - :doc:`eco-period-moves`
+   * - signoff-13
+     - ``make signoff`` with the release bars in a clean clone of ``b4aa732``, base, PASS (31 passed); the long bench runs took the release 1.1 RTL by a Makefile fault and failed
+     - +0.606
+     - 0
+     - +0.057
+     - none (ECO's changed nets)
+     - 0
+     - 38,683
+     - 595,501
+     - :doc:`release-1.2`
+   * - sttd-7
+     - the same run's diversity revision, PASS (31 passed), then the pin comparison, PASS
+     - +0.202
+     - 0
+     - +0.034
+     - none (ECO's changed nets)
+     - 0
+     - 47,613
+     - 756,661
+     - :doc:`release-1.2`
+   * - signoff-14
+     - ``make signoff`` with the release bars in a clean clone of ``ab400e2``, base, PASS (31 passed); own checks, pins and long runs PASS
+     - +0.606
+     - 0
+     - +0.057
+     - none (ECO's changed nets)
+     - 0
+     - 38,683
+     - 595,501
+     - :doc:`release-1.2`
+   * - sttd-8
+     - the same run's diversity revision, PASS (31 passed)
+     - +0.202
+     - 0
+     - +0.034
+     - none (ECO's changed nets)
+     - 0
+     - 47,613
+     - 756,661
+     - :doc:`release-1.2`
