@@ -29,7 +29,7 @@ equiv: $(BUILD)/place.done tools/equiv.yaml tools/strip_ports.py
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(REFERENCE) --top $(DESIGN_TOP) -G $(DESIGN_PARAMETERS) $(addprefix -D ,$(DESIGN_DEFINES)) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
-	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL)
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(FLOW_RTL)
 	python3 tools/strip_ports.py $(BUILD)/place.v $(EQUIV_DIR)/in/net.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBERTY)))|' -e 's|@TOP@|$(DESIGN_TOP)|' \
