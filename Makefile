@@ -4,9 +4,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 REVISION ?= base
-REVISIONS ?= base sttd
+REVISIONS ?= base sttd base4
 THREADS ?= 8
-FINGERS ?= 3
 SIGNOFF_FLAGS ?=
 DESIGN := designs/ovsf_rake_$(REVISION).json
 BUILD := build/flow/$(REVISION)
@@ -17,6 +16,7 @@ DESIGN_TOP := $(call design_field,top)
 DESIGN_MACROS := $(call design_field,macros)
 DESIGN_DEFINES := $(call design_field,defines)
 RTL := $(call design_field,files)
+FINGERS ?= $(if $(filter OVSF_RAKE_FOUR_FINGERS,$(DESIGN_DEFINES)),4,3)
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/cells.tcl flow/views.tcl tools/layout_hooks.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/outline.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
@@ -27,20 +27,27 @@ ROUTE_SCRIPTS := $(FLOW_COMMON) flow/route.tcl flow/report.tcl $(CONSTRAINTS)
 FINAL := $(BUILD)/final
 
 # The functional ECO that ships on the release 1.1 layouts, as a patch of the RTL in eco/ (ECO= for none).
-# SHIPPED is the routed block that ships: the ECO's, or the release's without one.
+# A derivative has no layout of release 1.1: its whole flow starts from the patched copy of the RTL.
+# SHIPPED is the routed block that ships: the derivative's own, the ECO's, or the release's without one.
 ECO ?= period_moves
+DERIVATIVES := base4
+DERIVATIVE := $(if $(ECO),$(filter $(REVISION),$(DERIVATIVES)))
 ECO_DIR := build/eco/$(ECO)
 ECO_BUILD := $(ECO_DIR)/$(REVISION)
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_DESIGN := $(ECO_DIR)/$(DESIGN_TOP)_$(REVISION).json
 ECO_RTL := $(addprefix $(ECO_DIR)/src/,$(RTL))
-SHIPPED := $(if $(ECO),$(ECO_FINAL),$(FINAL))
+FLOW_RTL := $(if $(DERIVATIVE),$(ECO_RTL),$(RTL))
+FLOW_RTL_DONE := $(if $(DERIVATIVE),$(ECO_DIR)/src.done)
+FLOW_DESIGN := $(if $(DERIVATIVE),$(ECO_DESIGN),$(DESIGN))
+SHIPPED := $(if $(DERIVATIVE),$(FINAL),$(if $(ECO),$(ECO_FINAL),$(FINAL)))
 SHIPPED_DESIGN := $(if $(ECO),$(ECO_DESIGN),$(DESIGN))
-SHIPPED_CONFIG := $(if $(ECO),signoff/$(DESIGN_TOP)_eco_$(REVISION).toml,signoff/$(DESIGN_TOP).toml)
+SHIPPED_CONFIG := $(if $(DERIVATIVE),signoff/$(DESIGN_TOP)_$(REVISION).toml,$(if $(ECO),signoff/$(DESIGN_TOP)_eco_$(REVISION).toml,signoff/$(DESIGN_TOP).toml))
 SHIPPED_VARS := $(if $(ECO),-D eco=$(ECO),-D revision=$(REVISION))
-SHIPPED_DB := $(if $(ECO),$(ECO_BUILD)/eco.odb,$(BUILD)/route.odb)
-SHIPPED_DONE := $(if $(ECO),$(ECO_BUILD)/eco.done,$(BUILD)/route.done)
-SHIPPED_SYNTH := $(if $(ECO),$(ECO_BUILD)/synth/$(DESIGN_TOP).v,$(SYNTH_NETLIST))
+SHIPPED_DB := $(if $(DERIVATIVE),$(BUILD)/route.odb,$(if $(ECO),$(ECO_BUILD)/eco.odb,$(BUILD)/route.odb))
+SHIPPED_DONE := $(if $(DERIVATIVE),$(BUILD)/route.done,$(if $(ECO),$(ECO_BUILD)/eco.done,$(BUILD)/route.done))
+SHIPPED_SYNTH := $(if $(DERIVATIVE),$(SYNTH_NETLIST),$(if $(ECO),$(ECO_BUILD)/synth/$(DESIGN_TOP).v,$(SYNTH_NETLIST)))
+shipped_dir = $(if $(filter $(1),$(DERIVATIVES)),build/flow/$(1),$(if $(ECO),build/eco/$(ECO)/$(1),build/flow/$(1)))
 
 # The revision's defines reach every step that reads the RTL
 export DESIGN_TOP DESIGN_MACROS DESIGN_DEFINES THREADS
@@ -75,12 +82,12 @@ define update_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-$(BUILD)/synth.key: FORCE
-	$(call update_key,$(DESIGN) $(RTL) $(CONSTRAINTS) tools/synth.tcl flow/cells.tcl flow/views.tcl,FINGERS=$(FINGERS) DEFINES=$(DESIGN_DEFINES))
+$(BUILD)/synth.key: $(FLOW_RTL_DONE) FORCE
+	$(call update_key,$(DESIGN) $(FLOW_RTL) $(CONSTRAINTS) tools/synth.tcl flow/cells.tcl flow/views.tcl,FINGERS=$(FINGERS) DEFINES=$(DESIGN_DEFINES))
 
 $(BUILD)/synth.done: $(BUILD)/synth.key
 	@mkdir -p $(SYNTH_DIR)
-	@printf '%s\n' $(RTL) > $(DESIGN_SOURCES)
+	@printf '%s\n' $(FLOW_RTL) > $(DESIGN_SOURCES)
 	$(SYNTHESIZE) 2>&1 | tee $(BUILD)/synth.log
 	@touch $@
 
@@ -197,7 +204,7 @@ $(ECO_BUILD)/eco.png: $(ECO_BUILD)/eco.done flow/image.tcl
 eco: $(ECO_DESIGN) $(ECO_FINAL)/$(DESIGN_TOP).gds $(ECO_FINAL)/$(DESIGN_TOP).def $(ECO_FINAL)/$(DESIGN_TOP).v $(ECO_BUILD)/eco.png
 
 # The routed block that ships, with its design description
-shipped: $(if $(ECO),eco,final)
+shipped: $(if $(DERIVATIVE),final,$(if $(ECO),eco,final))
 
 # Pictures of the saved stages
 $(BUILD)/%.png: $(BUILD)/%.done flow/image.tcl
@@ -218,8 +225,8 @@ $(BUILD)/congestion.png: $(BUILD)/route.done scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(BUILD)/route.def $@ 2>&1 | tee $(BUILD)/congestion.log
 
 # Constraints and taps of the placed block, as sign-off reads them
-early: $(BUILD)/place.done
-	signoff run signoff/$(DESIGN_TOP).toml -D revision=$(REVISION) --early $(BUILD)/place.def --out build/signoff/early-$(REVISION)
+early: $(BUILD)/place.done $(FLOW_DESIGN)
+	signoff run $(if $(DERIVATIVE),$(SHIPPED_CONFIG) $(SHIPPED_VARS),signoff/$(DESIGN_TOP).toml -D revision=$(REVISION)) --early $(BUILD)/place.def --out build/signoff/early-$(REVISION)
 
 check-floorplan: $(BUILD)/place.done
 	CHECK_DEF=$(BUILD)/place.def CHECK_LEF=$(BUILD)/place.lef $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
@@ -261,7 +268,7 @@ signoff-revision: final shipped $(SHIPPED_DESIGN)
 	@status=0; \
 	signoff run $(SHIPPED_CONFIG) $(SHIPPED_VARS) --out build/signoff/$(REVISION) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(BUILD)/signoff.log || status=1; \
-	$(MAKE) -k --no-print-directory check-final check-clocks check-layers check-scan $(if $(ECO),eco-equiv) || status=1; \
+	$(MAKE) -k --no-print-directory check-final check-clocks check-layers check-scan $(if $(DERIVATIVE),,$(if $(ECO),eco-equiv)) || status=1; \
 	$(MAKE) --no-print-directory check-reset RESET_DESIGN=$(SHIPPED_DESIGN) \
 	    RESET_NETLISTS="$(SHIPPED_SYNTH) $(SHIPPED)/$(DESIGN_TOP).v" || status=1; \
 	exit $$status
@@ -282,8 +289,8 @@ signoff-long:
 	@status=0; \
 	for revision in $(REVISIONS); do \
 	    $(MAKE) --no-print-directory shipped-design REVISION=$$revision || exit 1; \
-	    tb/run_bench.sh -R $$revision $(if $(ECO),-d build/eco/$(ECO)/$(DESIGN_TOP)_$$revision.json) -s simulator || status=1; \
-	    tb/run_bench.sh -R $$revision $(if $(ECO),-d build/eco/$(ECO)/$(DESIGN_TOP)_$$revision.json) -s verilator -r || status=1; \
+	    tb/run_bench.sh -R $$revision $(if $(ECO),-d build/eco/$(ECO)/ovsf_rake_$$revision.json) -s simulator || status=1; \
+	    tb/run_bench.sh -R $$revision $(if $(ECO),-d build/eco/$(ECO)/ovsf_rake_$$revision.json) -s verilator -r || status=1; \
 	done; \
 	ECO=$(ECO) scripts/rerun_mutants.sh || status=1; \
 	exit $$status
@@ -291,7 +298,7 @@ signoff-long:
 shipped-design: $(SHIPPED_DESIGN)
 
 # Every revision has the base revision's pins; a copy with srch_slot moved must be refused
-PIN_LAYOUTS := $(foreach revision,$(REVISIONS),$(if $(ECO),build/eco/$(ECO)/$(revision),build/flow/$(revision))/final/$(DESIGN_TOP).def)
+PIN_LAYOUTS := $(foreach revision,$(REVISIONS),$(call shipped_dir,$(revision))/final/$(DESIGN_TOP).def)
 PIN_BASE := $(firstword $(PIN_LAYOUTS))
 
 # Cells that the layout adds after synthesis, by class and step, for every revision. A ledger with
@@ -369,15 +376,15 @@ check-scan: $(SHIPPED)/$(DESIGN_TOP).v
 
 # Reset from an unknown state, on the RTL and on the synthesized netlist
 RESET_NETLISTS ?= $(SYNTH_NETLIST) $(BUILD)/place.v
-RESET_DESIGN ?= $(DESIGN)
+RESET_DESIGN ?= $(FLOW_DESIGN)
 
-check-reset: $(BUILD)/place.done
+check-reset: $(BUILD)/place.done $(FLOW_DESIGN)
 	DESIGN=$(RESET_DESIGN) scripts/check_reset.sh $(RESET_NETLISTS) -o $(SCAN_CHECK)/reset
 
 # Hand-off views of the routed block. Each timing model is written in a session of its own at one corner,
 # since a session with several corners gives every model the slow corner's clock-to-output.
 .PHONY: views views-revision
-VIEWS := $(if $(ECO),$(ECO_BUILD),$(BUILD))/views
+VIEWS := $(if $(DERIVATIVE),$(BUILD),$(if $(ECO),$(ECO_BUILD),$(BUILD)))/views
 VIEWS_SCRATCH := build/views/$(REVISION)
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

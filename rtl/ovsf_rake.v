@@ -1,7 +1,11 @@
 // OVSF despreader and rake combiner
 
 module ovsf_rake #(
+`ifdef OVSF_RAKE_FOUR_FINGERS
+    parameter FINGERS = 4
+`else
     parameter FINGERS = 3
+`endif
 ) (
     input  wire        clk,
     input  wire        rst_n,
