@@ -18,7 +18,9 @@ must agree on bit for bit.
 
 Two revisions build from one tree. ``base`` is described here. ``sttd`` adds
 space-time transmit diversity decoding and is described in the section on the
-diversity revision.
+diversity revision. ``base4`` is the base revision with four fingers, built
+from the same tree, and is described in the section on the four-finger
+derivative.
 
 Sizes and terms
 ---------------
@@ -30,7 +32,7 @@ Chip                   32 cycles of ``clk``, two samples
 Block                  512 chips, 1,024 samples, 16,384 cycles
 Slot                   5 blocks, 2,560 chips
 Frame                  15 slots, 38,400 chips
-Fingers                ``FINGERS`` (2 to 4), set to 3
+Fingers                ``FINGERS`` (2 to 4), set to 3, or to 4 in ``base4``
 Window                 1 to 5 processed blocks
 Evidence period        whole windows, counted up to 16 blocks
 Block budget           6,000 cycles from the aligned boundary
@@ -40,10 +42,11 @@ The parameter ``FINGERS`` sets the number of fingers, FHT lanes, squarers and
 channel estimates. Memories keep their size whatever its value. A finger field
 above ``FINGERS - 1`` is written as zero and read as zero.
 
-``FINGERS`` is 3. Synthesis gave 37,200 cells at 4 fingers, 34,221 at 3 and
-31,124 at 2 (run records in ``runs/``). At 2 fingers the working banks W1 and
-W3 carry no finger and would be removed, so 3 is the setting nearest the
-planned 31,000 cells that keeps all nine SRAMs in use.
+The revisions ``base`` and ``sttd`` set ``FINGERS`` to 3. Synthesis gave
+37,200 cells at 4 fingers, 34,221 at 3 and 31,124 at 2 (run records in
+``runs/``). At 2 fingers the working banks W1 and W3 carry no finger and
+would be removed, so 3 is the setting nearest the planned 31,000 cells that
+keeps all nine SRAMs in use. The derivative ``base4`` sets ``FINGERS`` to 4.
 
 Units
 -----
@@ -461,9 +464,9 @@ fingers:
 * y = sum over f of conj(w_f) S_f, exact (35-bit).
 * The output is each part of y >>> ``COMB_SHIFT`` (floor), clamped to 16 bits.
 
-Two multipliers take two cycles a symbol with four fingers. With the whole
-tree active at one SF the combiner is slower than the taps, and the stall
-holds the FHT for about 512 cycles of a block.
+Two multipliers take two cycles a symbol with three fingers or four. With
+the whole tree active at one SF the combiner is slower than the taps, and
+the stall holds the FHT for about 512 cycles of a block.
 
 Symbols leave in tap order. The output queue holds 8 symbols and presents
 them on ``sym_valid``, ``sym_tag``, ``sym_i`` and ``sym_q``.
@@ -496,9 +499,10 @@ block to 6,000 cycles and reports ``block_cycles``, the largest block time
 of the run. The workload run's figure is the design's. Every case run also
 reports ``dropped_symbols``.
 
-The bench measured these block times in Verilator on the RTL that added
-``BLOCK_CYCLES``. The stage-9 and energy times repeat in every block of one
-list, and the workload's symbol time moves by a cycle with its random ready.
+The bench measured these block times in Verilator, at three fingers, on the
+RTL that added ``BLOCK_CYCLES``. The stage-9 and energy times repeat in every
+block of one list, and the workload's symbol time moves by a cycle with its
+random ready.
 
 ==============================  ===========  ======  =======  ==========
 Run and list                    Stage 9      Energy  Symbols  Block time
@@ -574,7 +578,8 @@ The north-east notch, kept for the path searcher, takes 0.3 of the width and
 blockage on every layer. Utilization is the area of standard cells and
 SRAMs, without fill, over the L's core area. The outline was sized from the
 netlist frozen for the first sign-off, at 51%, and has been fixed since:
-every later build of both revisions uses the die and notch below.
+every later build of both revisions and of ``base4`` uses the die and notch
+below.
 
 =============================  =====================================
 Figure                         Value
@@ -608,7 +613,7 @@ flops, the clock tree, buffering and hold cells). The floorplan check of the
 routed block holds the 60% bound on the routed cells, and it is the check
 that counts. At release 1.1 the routed blocks take 54.6% (``base``) and
 59.8% (``sttd``) of the L, which leaves about 168,000 and 7,000 um2 of cell
-area below the bound.
+area below the bound. The routed ``base4`` block takes 56.6%.
 
 The strips block Metal1 to Metal4, and Metal5 runs east to west over them,
 so north-south traffic passes only through the gaps and around the strips'
@@ -635,6 +640,132 @@ the SRAMs are clocked at least 0.8 ns earlier than the registers. That
 advance is sized from the SRAM data-in hold at the measured clock slew
 (1.009 ns at 0.116 ns at the slow corner). Delay cells stay out of the
 20 um pin rows in front of the SRAMs.
+
+Four-finger derivative
+----------------------
+
+``base4`` is the base revision with ``FINGERS`` set to 4, the count that this
+document plans and that the memories, the ports (``srch_finger`` is 2 bits),
+the register fields and the cycle budget are sized for. Its RTL is that of
+release 1.2, the release 1.1 RTL with the ECO ``period_moves`` (run record
+titled ECO period_moves), which the flow applies to a copy of the tree as it
+does for the ECO's blocks. The define ``OVSF_RAKE_FOUR_FINGERS`` sets
+``FINGERS`` to 4 in ``ovsf_rake``, and without it the parameter stays 3.
+``base4`` keeps the base revision's outline, pins and locked limits, and
+``ID`` reads 0x4F56_5204. You build it with ``make REVISION=base4``. The
+diversity revision is not built with four fingers.
+
+========================  ===========  ===========  ===========================
+Figure                    ``base``     ``base4``    Run
+========================  ===========  ===========  ===========================
+Cells, synthesized        34,407       37,497       ``base4-synth-1``
+Cell area, synthesized    492,278 um2  541,092 um2  ``base4-synth-1``
+Utilization, synthesized  51.2%        52.8%        ``base4-synth-1``
+Cells, after clock tree                42,433       ``base4-flow-1``
+Cell area, routed         595,501 um2  658,489 um2  release 1.2, ``base4-flow-1``
+Utilization, routed       54.6%        56.6%        release 1.2, ``base4-flow-1``
+========================  ===========  ===========  ===========================
+
+The fourth finger adds 3,090 cells (9.0%) and 48,814 um2 (9.9%) to the
+synthesized netlist, and the layout adds 21.7% to its cell area, within the
+range that Floorplan gives. The routed block leaves 105,151 um2 of cell
+area below the 60% bound. In the layout flow's own timing, setup slack is
++0.476 ns and hold slack +0.048 ns, and the route has no DRC or antenna
+violation. The die, core and notch are those of ``base``, and the west leg
+of 1,668.5 um holds the 1,659.0 um that the capture strips need.
+
+The per-finger logic is generated for each finger, and the words that the
+fingers share (capture and working words, taps, weights, delays) are four
+fingers wide and padded with zeros at three. At four fingers the padding
+becomes live:
+
+=================  ====================================  ===========================================
+Unit               Added by the fourth finger            Zero or ignored at three, live at four
+=================  ====================================  ===========================================
+Fingers            ``rake_finger`` 3                     Capture bits [63:48], updates for finger 3
+Delay line         none, delays padded to 32 bits        Fourth read of each chip, at delay d_3
+FHT                Lane 3, on lane 2's clock gate        W1 and W3 bits [63:32], tap bits [127:96]
+Energy update      A squarer and its 24-bit register     Fourth term of the tap energy
+Estimator          Estimate, last delay and valid flag   Fourth step of each pilot's finger sequence
+Combiner           32 bits of weight and of each of      Second multiplier of the second pass, which
+                   the four queue places                 multiplies zero by zero at three
+Register file      none, delays padded to 32 bits        ``DELAY3``
+=================  ====================================  ===========================================
+
+The working banks then hold one finger in each half of every word:
+
+====  ====  ===================  ===================
+Bank  Pair  Bits [31:0]          Bits [63:32]
+====  ====  ===================  ===================
+W0    A     finger 0             finger 1
+W1    A     finger 2             finger 3
+W2    B     finger 0             finger 1
+W3    B     finger 2             finger 3
+====  ====  ===================  ===================
+
+Note that the delay line finds its last finger as ``FINGERS[1:0] - 1`` in two
+bits, which gives 3 at four fingers only by wrapping from 0. Its four reads
+of a chip come in cycles 4 to 7 after ``fe_valid``, so they end before the
+next sample's write in cycle 9 at the closest spacing of 8 cycles, and the
+capture write comes in cycle 10, within the 16 cycles that Sample timeline
+allows.
+
+The base combiner makes (``FINGERS`` + 1) / 2 passes with its two complex
+multipliers, two at three fingers and at four, so a symbol still takes two
+cycles. The lanes run in lockstep and the squarers in parallel, so no other
+step of the block time depends on the finger count either. The worst list
+is the one in Cycle budget, and the reference model run at four fingers on
+it gives the same 1,092 symbols a block. A stage stalls by the combiner's
+work beyond its 512 cycles:
+
+=======  ==================  =======  ===============  =====
+Stage    Entries             Symbols  Combiner cycles  Stall
+=======  ==================  =======  ===============  =====
+2        every SF 4 code     512      1,024            512
+3        every SF 8 code     512      1,024            512
+4        two SF 16 codes     64       128              0
+8        CPICH, P-CCPCH      4        8                0
+Total                        1,092    2,184            1,024
+=======  ==================  =======  ===============  =====
+
+The block then takes 4,608 + 54 + 1,024 + 100 = 5,786 cycles against 6,000.
+That is the total of the table in Cycle budget, which was written for the
+planned four fingers and is quoted again for the base revision's worst list
+under Combiner throughput. It holds at three fingers too, because the base
+combiner takes two cycles a symbol at both counts, and it is a bound from
+the rules, not a measurement. A search over every way of placing the 14 free
+entries on stages 2 to 9 finds no stall above 1,024. The bench measured
+5,667 cycles for this list at three fingers, and ``base4`` has no bench
+measurement yet. The testbench fixes ``FINGERS`` at 3 for its ``ID`` and
+``DELAY3`` checks, and the cases come from the model at its default of three
+fingers, so the bench runs need four-finger cases before their results mean
+anything for ``base4``.
+
+The floorplan leaves room for the fourth finger's logic. The lane channel is
+0.40 of the 622.6 um left after the strips, 249.0 um high across the west
+leg, and lane 3 belongs in it beside lane 2, between the facing pins of W1
+and W3. The fourth squarer joins the energy update in the finger band in
+front of the energy strips, and the estimator's added state goes with the
+estimator under the notch.
+
+The floorplan, placement and clock scripts find the SRAMs by instance name,
+the tie cells by the nets on constant SRAM pins, the scan flops by cell
+type and the clock loads from the clock net, so none of them counts
+fingers, and ``base4-flow-1`` ran with no script changed. The counts that
+do appear in them, the three rows of wide SRAMs in the macro placement and
+the seven ``clk`` scan chains, come from the SRAMs and the ports. The SRAM
+data pins that were tied low at three fingers (W1 and W3 bits [63:32],
+capture bits [63:48]) are driven at four, and the tie sharing finds fewer
+constant pins.
+
+``sttd`` with four fingers is not built, because it would not fit the L.
+The routed cell area grows from ``base`` to ``base4`` by 658,489 / 595,501 =
+1.106 (62,988 um2). The same growth takes the routed ``sttd`` cell area of
+756,661 um2 to about 836,700 um2, and (836,700 + 1,088,181) / 3,086,369 is
+62.4% of the L. Adding the 62,988 um2 alone gives 61.8%, but the diversity
+combiner and estimator grow with every finger as well, so about 62% is the
+better figure. The floorplan check's 60% bound leaves 763,640 um2 for cells,
+only about 7,000 um2 more than ``sttd`` takes at three fingers.
 
 Diversity revision
 ------------------
