@@ -591,3 +591,104 @@ the ``sttd`` RTL, and the test column gives the runs on that RTL since.
      - Bench case ``sttd_workload`` printed ``pair drop count 3 given, and
        after each block`` and ``FIGURE dropped_symbols 0`` and passed, in
        ``sttd-4`` and ``sttd-6``.
+
+Review of the four-finger derivative
+------------------------------------
+
+The plan's section on the four-finger derivative (``base4``) was reviewed
+separately from its design, against the rest of the plan, the interface, the
+RTL at ``FINGERS`` of 4 and the reference model. Every place in the RTL that
+depends on ``FINGERS`` was read at four fingers. The model was run at four
+fingers on every base case. The twelve base runs were then made in Verilator
+on a scratch copy of the tree, with the ECO ``period_moves`` applied, the
+cases generated at four fingers and the bench's ``FINGERS`` set to 4. Only
+faults that a case shows are listed, and no fault of the RTL was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F4-1
+     - The ``base4`` bench reads the cases of ``tests/cases``, which the case
+       generator writes at the model's default of three fingers, with no way
+       to ask for four. The bench also fixes ``FINGERS`` at 3 for its ``ID``
+       and ``DELAY3`` checks. At four fingers 140 of the 144 symbols of the
+       workload case differ from the committed ones, the first being symbol
+       4 (block 1, tag 0), I 25092 and Q 22374 at three fingers against I
+       25140 and Q 23453 at four. Written in place, four-finger cases would
+       break the base bench and the model check that compares the committed
+       cases. Two of the generator's own checks fail at four fingers as
+       well. The delays case expects fingers 0 to 2 restarted at block 0
+       and gets 0 to 3, and the frame case finds block 6 restarting fingers
+       0 to 3.
+     - medium
+     - The case generator takes the finger count (``--fingers``), passes it
+       to the model and writes four-finger cases to a folder of their own.
+       Its restart checks take the finger count. The bench reads its case
+       folder from the design description or a plusarg, and the design
+       description of ``base4`` names the new folder. In
+       ``tb/ovsf_rake_tb.sv`` line 84 ``FINGERS`` becomes 4 under
+       ``OVSF_RAKE_FOUR_FINGERS``. The plan now says that the cases need a
+       folder of their own.
+     - Open. The twelve ``base4`` runs on the new folder cover it. On the
+       scratch copy all twelve passed, with ``block_cycles`` of 4,651 in
+       ``workload``, 5,159 in ``whole_tree`` and 5,667 in ``worst_list``,
+       the three-finger figures, and ``dropped_symbols`` 0.
+   * - F4-2
+     - The node energies sum every finger, so a ``THRESHOLD`` set for three
+       fingers gives other picks at four, and the plan's section did not say
+       so. In the scheduler case the fourth finger sits on the path at 130
+       half chips, and the first period's word of SF 32 code 7 grows from
+       340,716 to 367,573. That is above the raised T of 360,000 written
+       inside the period, so the raised T no longer changes the first
+       period's picks, and the case no longer shows that T waits for the
+       next period. The generator stops with ``the raised threshold picks
+       as the first one does``.
+     - medium
+     - The plan now says that T is set for the sums of four fingers. The
+       scheduler case raises T to 13 times the block threshold (390,000).
+       This drops the code from the first period's picks at both finger
+       counts (340,716 and 367,573) and keeps it in the second (414,945 and
+       452,707), so one case serves both.
+     - Open. Run ``scheduler`` of ``base4`` on the four-finger cases, with
+       the generator's check passing. Model check of the raised T at both
+       finger counts.
+
+Minor points:
+
+* The plan's ``base`` column gives 34,407 cells, which is the synthesis
+  report's count, beside 492,278 um2, which is the floorplan's reading of the
+  netlist (34,398 cells, run record titled Area recovery for release 1.1). The added 3,090
+  cells and 48,814 um2 are right only if the ``base4`` figures come from the
+  same two counts. Take both columns from one count.
+* Runs ``base4-synth-1`` and ``base4-flow-1`` have no row in the table of
+  runs and no record, so the figures of ``base4`` (37,497 cells, 658,489 um2,
+  setup slack +0.476 ns and hold slack +0.048 ns) can't be traced. Record
+  both runs.
+* The delay line finds its last finger as ``FINGERS[1:0] - 2'd1``
+  (``rtl/delay_line.v`` line 61), which is right from 2 to 4 fingers but
+  gives 3 at four only by wrapping. ``localparam [1:0] LAST_FINGER =
+  FINGERS - 1`` says the same plainly, as the estimator does.
+* The plan's derived block time of 5,786 cycles stays a bound. The scratch
+  run's 5,667 cycles is no result of the repository's own bench, which still
+  has no ``base4`` measurement.
+
+Cases that showed no fault: the worst list's block time (1,092 symbols a
+block in the model at four fingers, two combiner passes at three and at
+four, and no step of the block that grows with the fourth finger), the
+delay line's four reads in cycles 4 to 7 and its capture write in cycle 10
+at the closest sample spacing of 8 cycles, the fields, enables and read
+paths of W1 and W3 for fingers 2 and 3, the capture bits [63:48], ``DELAY3``
+and ``ID`` (0x4F56_5204), the estimator's fourth step, and the stall on lane
+3, which takes lane 2's clock gate. At four fingers a tap's energy is at most
+33,032,192, below 2^25, and a node word gains at most 66,064,384 a block
+(SF 256 at full scale), so 20 blocks stay below 1,321,300,000 and never
+saturate. The combiner's sum of eight products stays below 2^33. No port
+depends on ``FINGERS``, so the 172 pins are those of ``base``. The
+floorplan figures (56.6% of the L after routing, 105,151 um2 left below 60%,
+about 62% for ``sttd`` at four fingers) follow from the figures given.

@@ -739,7 +739,17 @@ entries on stages 2 to 9 finds no stall above 1,024. The bench measured
 measurement yet. The testbench fixes ``FINGERS`` at 3 for its ``ID`` and
 ``DELAY3`` checks, and the cases come from the model at its default of three
 fingers, so the bench runs need four-finger cases before their results mean
-anything for ``base4``.
+anything for ``base4``. Those cases differ from the base cases in almost every
+symbol, so they need a folder of their own, and the testbench must take the
+finger count from the define.
+
+The node energies sum every finger, so ``base4`` gives larger words than
+``base`` for the same downlink, and a ``THRESHOLD`` set for three fingers does
+not carry over. The fourth finger adds the power of its path to every node,
+or about the received noise power when it sits on no path. Set T for the sums
+of four fingers. In the scheduler case, for example, the fourth finger on the
+path at 130 half chips raises the first period's word of SF 32 code 7 from
+340,716 to 367,573.
 
 The floorplan leaves room for the fourth finger's logic. The lane channel is
 0.40 of the 622.6 um left after the strips, 249.0 um high across the west
