@@ -663,9 +663,9 @@ Minor points:
 
 * The plan's ``base`` column gives 34,407 cells, which is the synthesis
   report's count, beside 492,278 um2, which is the floorplan's reading of the
-  netlist (34,398 cells, run record titled Area recovery for release 1.1). The added 3,090
-  cells and 48,814 um2 are right only if the ``base4`` figures come from the
-  same two counts. Take both columns from one count.
+  netlist (34,398 cells, run record titled Area recovery for release 1.1).
+  The added 3,090 cells and 48,814 um2 are right only if the ``base4``
+  figures come from the same two counts. Take both columns from one count.
 * Runs ``base4-synth-1`` and ``base4-flow-1`` have no row in the table of
   runs and no record, so the figures of ``base4`` (37,497 cells, 658,489 um2,
   setup slack +0.476 ns and hold slack +0.048 ns) can't be traced. Record
