@@ -261,9 +261,9 @@ check-layers: $(SHIPPED)/$(DESIGN_TOP).gds
 check-final: $(SHIPPED)/$(DESIGN_TOP).def
 	CHECK_DEF=$< CHECK_LEF=$(BUILD)/place.lef $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_final.log
 
-# The whole run of one revision: every stage to the stream of release 1.1, the ECO on it, sign-off of the
-# block that ships at every corner and mode, then the project's own checks. SIGNOFF_FLAGS=--record renews
-# its figures in runs/signoff.csv.
+# The whole run of one revision: every stage to the stream of release 1.1 and the ECO on it, or a
+# derivative's own flow, sign-off of the block that ships at every corner and mode, then the project's own
+# checks. SIGNOFF_FLAGS=--record renews its figures in runs/signoff.csv.
 signoff-revision: final shipped $(SHIPPED_DESIGN)
 	@status=0; \
 	signoff run $(SHIPPED_CONFIG) $(SHIPPED_VARS) --out build/signoff/$(REVISION) $(SIGNOFF_FLAGS) 2>&1 \
@@ -273,7 +273,7 @@ signoff-revision: final shipped $(SHIPPED_DESIGN)
 	    RESET_NETLISTS="$(SHIPPED_SYNTH) $(SHIPPED)/$(DESIGN_TOP).v" || status=1; \
 	exit $$status
 
-# Both revisions, one after the other, then the comparison of their pins and the runs too long for CI
+# Every revision, one after the other, then the comparison of their pins and the runs too long for CI
 signoff:
 	@status=0; \
 	for revision in $(REVISIONS); do \
