@@ -43,8 +43,9 @@ NESTED_NODE = (6, 8)
 SCHEDULER_WINDOW = 5
 FIRST_PERIOD = dl.period_blocks(1)
 
-# Threshold of the second period, which would drop SF 32 code 7 from the first period's picks
-RAISED_THRESHOLD = 12 * dl.STANDARD_BLOCK_THRESHOLD
+# Threshold of the second period, which would drop SF 32 code 7 from the first period's picks. The node energy
+# sums the fingers, so four fingers need a higher one.
+RAISED_THRESHOLD = {3: 12 * dl.STANDARD_BLOCK_THRESHOLD, 4: 13 * dl.STANDARD_BLOCK_THRESHOLD}
 
 # Samples from the stop to the first re-timed frame strobe, and from the restart to the second
 FRAME_IDLE = 800
@@ -83,6 +84,7 @@ class Case:
     early_writes: list = None
     sttd_lists: bool = False
     reset_window: tuple = None
+    fingers: int = rake.FINGERS
 
 
 class Script:
@@ -248,7 +250,7 @@ def case_energy_w5():
                 energy=True)
 
 
-def case_scheduler():
+def case_scheduler(fingers=rake.FINGERS):
     blocks = FIRST_PERIOD + SCHEDULER_WINDOW
     channels = dl.standard_channels(SCHEDULER_DATA)
     channels.append(dl.Channel(dl.NESTED, 1 << NESTED_NODE[0], NESTED_NODE[1], 14.0))
@@ -261,9 +263,9 @@ def case_scheduler():
     script.setup(592, STANDARD_CTRL | rake.CTRL_AUTO, window=1, threshold=FIRST_PERIOD * dl.STANDARD_BLOCK_THRESHOLD,
                  comb_shift=9)
     script.write(block_start(2) + 100, rake.WINDOW, SCHEDULER_WINDOW)
-    script.write(block_start(3) + 500, rake.THRESHOLD, RAISED_THRESHOLD)
+    script.write(block_start(3) + 500, rake.THRESHOLD, RAISED_THRESHOLD[fingers])
     return Case("scheduler", "Standard downlink with SF 256 and nested SF 64 channels, windows of 1, then of 5.",
-                stream, initial_delays(dl.STANDARD_DELAYS), script.writes, active=True)
+                stream, initial_delays(dl.STANDARD_DELAYS), script.writes, active=True, fingers=fingers)
 
 
 def evidence_windows(window, evidence=8):
@@ -441,11 +443,12 @@ def node_splits(window, stage, code):
     return (smaller << window.split_shift) >= node_energy(window, stage, code) or pairs < window.evidence
 
 
-def check_scheduler(result):
+def check_scheduler(case, result):
     # The window length and threshold written in the first period wait for the second
     periods = [(window.length, window.blocks, window.last_block, window.threshold) for window in result.windows]
     expected_periods = [(1, FIRST_PERIOD, FIRST_PERIOD - 1, FIRST_PERIOD * dl.STANDARD_BLOCK_THRESHOLD),
-                        (SCHEDULER_WINDOW, SCHEDULER_WINDOW, FIRST_PERIOD + SCHEDULER_WINDOW - 1, RAISED_THRESHOLD)]
+                        (SCHEDULER_WINDOW, SCHEDULER_WINDOW, FIRST_PERIOD + SCHEDULER_WINDOW - 1,
+                         RAISED_THRESHOLD[case.fingers])]
     if periods != expected_periods:
         raise AssertionError(f"periods {periods}")
     for window in result.windows:
@@ -484,7 +487,7 @@ def check_frame(case, result):
 
     # The block after the restart is cut short, and chips written while stopped would fill the rest
     stopped, cut, after = result.blocks[5], result.blocks[6], result.blocks[7]
-    if cut.restarted != list(range(rake.FINGERS)) or cut.bank != result.blocks[4].bank:
+    if cut.restarted != list(range(case.fingers)) or cut.bank != result.blocks[4].bank:
         raise AssertionError(f"block 6 restarted {cut.restarted} in bank {cut.bank}")
 
     def chips(first, end):
@@ -523,8 +526,8 @@ def check_evidence_random(case, result):
         raise AssertionError(f"{len(result.windows)} periods")
 
     # Judged on the energies of its last block alone, some period picks a random-data channel's child
-    kept = rake.Rake(keep_stages=True).run(case.stream.samples, case.stream.strobes, case.delay_updates,
-                                           case.writes)
+    kept = rake.Rake(fingers=case.fingers, keep_stages=True).run(case.stream.samples, case.stream.strobes,
+                                                                 case.delay_updates, case.writes)
     wrong = 0
     for window in kept.windows:
         words = rake.block_energy(kept.blocks[window.last_block].stages)
@@ -580,7 +583,7 @@ def check_case(case, result):
     if case.name == "workload":
         check_picks(result, dl.STANDARD_DATA)
     if case.name == "scheduler":
-        check_scheduler(result)
+        check_scheduler(case, result)
     if case.name == "worst_list":
         sizes = [len(block.symbols) for block in result.blocks]
         if sizes != [1092] * 3:
@@ -603,7 +606,7 @@ def check_case(case, result):
         check_stop_pending(result)
     if case.name == "delays":
         restarts = [(block.index, block.restarted) for block in result.blocks if block.restarted]
-        if restarts != [(0, [0, 1, 2]), (2, [2]), (4, [1]), (6, [2]), (7, [0])]:
+        if restarts != [(0, list(range(case.fingers))), (2, [2]), (4, [1]), (6, [2]), (7, [0])]:
             raise AssertionError(f"restarts {restarts}")
 
 
@@ -873,13 +876,13 @@ class NotedRake(rake.Rake):
 def run_model(case):
     """The model's result for a case and, for a case with a core reset, its
     result for the part before the reset with the early writes."""
-    model = NotedRake(revision=case.revision)
+    model = NotedRake(fingers=case.fingers, revision=case.revision)
     result = model.run(case.stream.samples, case.stream.strobes, case.delay_updates, case.writes, case.discards)
     result.starts = model.starts
     if case.early_writes is None:
         return result, None
     end = min(sample for sample, kind in case.resets if kind == RESET_CORE)
-    model = NotedRake(revision=case.revision)
+    model = NotedRake(fingers=case.fingers, revision=case.revision)
     early = model.run(case.stream.samples[:end], case.stream.strobes[:end],
                       [update for update in case.delay_updates if update[0] < end], case.early_writes)
     early.starts = model.starts
@@ -1219,15 +1222,15 @@ def check_stream_case(case, result, early):
     if case.name == "frame_meet":
         runs = [[]]
         for block in result.blocks:
-            if block.restarted == list(range(rake.FINGERS)) and runs[-1]:
+            if block.restarted == list(range(case.fingers)) and runs[-1]:
                 runs.append([])
             runs[-1].append(block)
         check_meet(case, runs)
         if len(runs[1]) != 3:
             raise AssertionError(f"{len(runs[1])} blocks after the restart")
     if case.name == "pairing_off":
-        sttd = NotedRake(revision="sttd").run(case.stream.samples, case.stream.strobes, case.delay_updates,
-                                              case.writes)
+        sttd = NotedRake(fingers=case.fingers, revision="sttd").run(case.stream.samples, case.stream.strobes,
+                                                                    case.delay_updates, case.writes)
         base_lists = [block.entries[2:2 + len(PAIRING_LIST)] for block in result.blocks]
         sttd_lists = [block.entries[2:2 + len(PAIRING_LIST)] for block in sttd.blocks]
         same = [(s.block, s.tag, s.i, s.q) for s in sttd.symbols] == [(s.block, s.tag, s.i, s.q)
@@ -1351,14 +1354,32 @@ def summarize(result):
             f"{len(result.discarded)} discarded, {result.pair_drop_count} pairs dropped")
 
 
+# The four-finger derivative runs the base cases, each in a folder of its own
+REVISIONS = rake.REVISIONS + ("base4",)
+FOUR_FINGERS = 4
+BASE4_PREFIX = "base4_"
+
+
+def revision_cases(revision):
+    """Case makers of a revision by folder name, and the fingers that its
+    cases run at."""
+    if revision == "sttd":
+        return CASES_STTD, rake.FINGERS
+    if revision == "base4":
+        cases = {BASE4_PREFIX + name: make for name, make in CASES.items()}
+        cases[BASE4_PREFIX + "scheduler"] = lambda: case_scheduler(FOUR_FINGERS)
+        return cases, FOUR_FINGERS
+    return CASES, rake.FINGERS
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Generate the test cases from the reference model.")
-    parser.add_argument("--revision", choices=rake.REVISIONS, default="base", help="revision whose cases to write")
+    parser.add_argument("--revision", choices=REVISIONS, default="base", help="revision whose cases to write")
     parser.add_argument("--out", type=Path, help="folder to write the case folders into")
     parser.add_argument("cases", nargs="*", help="cases to generate, all by default")
     arguments = parser.parse_args(argv)
 
-    cases = CASES if arguments.revision == "base" else CASES_STTD
+    cases, fingers = revision_cases(arguments.revision)
     if arguments.out is None:
         arguments.out = CASES_DIR
     names = arguments.cases or list(cases)
@@ -1368,6 +1389,9 @@ def main(argv=None):
     for name in names:
         print(f"make_cases: {name}", flush=True)
         case = cases[name]()
+        if fingers != rake.FINGERS:
+            case.fingers = fingers
+            case.summary += f" {fingers} fingers."
         result, early = run_model(case)
         if case.revision == "sttd":
             check_sttd_case(case, result, early)

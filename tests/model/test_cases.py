@@ -18,10 +18,13 @@ ENDS = {"apb.hex": "f" * 17, "expected.hex": "0" * 12, "boundaries.hex": "ffffff
 
 
 class GeneratedCasesTest(unittest.TestCase):
+    revision = "base"
+
     def test_cases_are_current(self):
+        cases, _ = make_cases.revision_cases(self.revision)
         with tempfile.TemporaryDirectory() as folder:
-            make_cases.main(["--out", folder])
-            for name in make_cases.CASES:
+            make_cases.main(["--revision", self.revision, "--out", folder])
+            for name in cases:
                 fresh = Path(folder) / name
                 kept = CASES / name
                 self.assertTrue(kept.is_dir(), f"{name} is not generated")
@@ -33,7 +36,8 @@ class GeneratedCasesTest(unittest.TestCase):
 
     def test_case_format(self):
         total = 0
-        for name in make_cases.CASES:
+        cases, _ = make_cases.revision_cases(self.revision)
+        for name in cases:
             folder = CASES / name
             for file_name in REQUIRED:
                 self.assertTrue((folder / file_name).is_file(), f"{name}/{file_name}")
@@ -64,6 +68,10 @@ class GeneratedCasesTest(unittest.TestCase):
             print(f"cases: {name}: {len(lines['samples.hex'])} samples, {len(kinds)} symbols", flush=True)
         print(f"cases: {total} bytes of hex files", flush=True)
         self.assertLess(total, 10_000_000)
+
+
+class GeneratedFourFingerCasesTest(GeneratedCasesTest):
+    revision = "base4"
 
 
 if __name__ == "__main__":

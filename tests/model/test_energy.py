@@ -66,16 +66,18 @@ class EnergyIdentityTest(unittest.TestCase):
 
 
 class EnergyPeriodTest(unittest.TestCase):
+    fingers = rake.FINGERS
+
     def test_words_restart_at_the_first_block_of_each_period(self):
         stream = dl.make_stream(48, dl.standard_channels(dl.STANDARD_DATA), dl.STANDARD_PATHS, 3.0,
                                 100 + 255 + 1024 * 14 + 200, 100, seed=23)
         writes = [(0, rake.CODE, 48), (0, rake.WINDOW, 3), (0, rake.CTRL, rake.CTRL_RUN)]
-        result = rake.Rake(keep_stages=True).run(stream.samples, stream.strobes,
-                                                 [(1, f, d) for f, d in enumerate(dl.STANDARD_DELAYS)], writes)
+        result = rake.Rake(fingers=self.fingers, keep_stages=True).run(
+            stream.samples, stream.strobes, [(1, f, d) for f, d in enumerate(dl.STANDARD_DELAYS)], writes)
         self.assertEqual(len(result.blocks), 14)
         # With N = 8 a period is two windows of 3 blocks
         self.assertEqual([w.last_block for w in result.windows], [5, 11])
-        print("energy: windows of 3 blocks in periods of 6 over 14 blocks", flush=True)
+        print(f"energy: {self.fingers} fingers, windows of 3 blocks in periods of 6 over 14 blocks", flush=True)
 
         expected = None
         for block in result.blocks:
@@ -86,6 +88,10 @@ class EnergyPeriodTest(unittest.TestCase):
             if block.index % 6 == 5:
                 np.testing.assert_array_equal(result.windows[block.index // 6].words, expected)
         np.testing.assert_array_equal(result.energy, expected)
+
+
+class EnergyPeriodFourFingerTest(EnergyPeriodTest):
+    fingers = 4
 
 
 if __name__ == "__main__":

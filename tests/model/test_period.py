@@ -46,7 +46,7 @@ def setup(window, threshold, evidence=EVIDENCE, ctrl=CTRL_AUTO, extra=()):
     return writes + list(extra) + [(0, rake.CTRL, ctrl)]
 
 
-def run(stream, writes, updates=UPDATES, fingers=rake.FINGERS):
+def run(fingers, stream, writes, updates=UPDATES):
     return rake.Rake(fingers=fingers, keep_stages=True).run(stream.samples, stream.strobes, updates, writes)
 
 
@@ -62,15 +62,17 @@ def list_of(block):
 
 
 class PeriodRuleTest(unittest.TestCase):
+    fingers = rake.FINGERS
+
     def test_scheduler_runs_when_a_period_closes(self):
         blocks = 20
         stream = downlink(dl.STANDARD_DATA, blocks, seed=601)
         for window in range(1, 6):
             threshold = period_blocks(window) * dl.STANDARD_BLOCK_THRESHOLD
-            result = run(stream, setup(window, threshold))
+            result = run(self.fingers, stream, setup(window, threshold))
             size = period_blocks(window)
             last_blocks = [w.last_block for w in result.windows]
-            print(f"period: W {window}, N {EVIDENCE}: scheduler after blocks {last_blocks}, "
+            print(f"period: {self.fingers} fingers, W {window}, N {EVIDENCE}: scheduler after blocks {last_blocks}, "
                   f"{result.window_count} windows", flush=True)
             self.assertEqual(len(result.blocks), blocks)
             self.assertEqual(last_blocks, list(range(size - 1, blocks, size)))
@@ -87,16 +89,16 @@ class PeriodRuleTest(unittest.TestCase):
 
     def test_periods_of_one_window_without_evidence(self):
         stream = downlink(dl.STANDARD_DATA, 6, seed=602)
-        result = run(stream, setup(2, 2 * dl.STANDARD_BLOCK_THRESHOLD, evidence=4))
+        result = run(self.fingers, stream, setup(2, 2 * dl.STANDARD_BLOCK_THRESHOLD, evidence=4))
         self.assertEqual([w.last_block for w in result.windows], [1, 3, 5])
-        result = run(stream, setup(1, dl.STANDARD_BLOCK_THRESHOLD, evidence=0))
+        result = run(self.fingers, stream, setup(1, dl.STANDARD_BLOCK_THRESHOLD, evidence=0))
         self.assertEqual([w.last_block for w in result.windows], list(range(6)))
         self.assertEqual([w.blocks for w in result.windows], [1] * 6)
 
     def test_count_saturates_at_16_blocks(self):
         blocks = 22
         stream = downlink([(32, 7, 17.0)], blocks, seed=603)
-        result = run(stream, setup(5, 16 * dl.STANDARD_BLOCK_THRESHOLD, evidence=31))
+        result = run(self.fingers, stream, setup(5, 16 * dl.STANDARD_BLOCK_THRESHOLD, evidence=31))
         # 2 x 15 blocks falls short of 31, so the period runs to the end of the fourth window
         self.assertEqual([w.last_block for w in result.windows], [19])
         self.assertEqual(result.windows[0].blocks, 16)
@@ -112,8 +114,8 @@ class PeriodRuleTest(unittest.TestCase):
         writes = setup(1, threshold) + [(block_start(2) + 300, rake.WINDOW, 3),
                                         (block_start(2) + 400, rake.RULE, 0x206),
                                         (block_start(2) + 500, rake.THRESHOLD, later)]
-        result = run(stream, writes)
-        print(f"period: settings written in block 2, scheduler after blocks "
+        result = run(self.fingers, stream, writes)
+        print(f"period: {self.fingers} fingers, settings written in block 2, scheduler after blocks "
               f"{[w.last_block for w in result.windows]}", flush=True)
         self.assertEqual([w.last_block for w in result.windows], [3, 6, 9, 12, 15])
         self.assertEqual([(w.length, w.blocks, w.evidence, w.threshold) for w in result.windows],
@@ -121,17 +123,19 @@ class PeriodRuleTest(unittest.TestCase):
 
 
 class SecondaryChannelTest(unittest.TestCase):
+    fingers = rake.FINGERS
+
     def test_sf256_code_3_is_found_with_short_windows(self):
         data = dl.STANDARD_DATA + [SCCPCH]
         for window in (1, 2, 3):
             limit = windows_per_period(window)
             blocks = window * limit * 3
             stream = downlink(data, blocks, seed=610 + window)
-            result = run(stream, setup(window, period_blocks(window) * dl.STANDARD_BLOCK_THRESHOLD))
+            result = run(self.fingers, stream, setup(window, period_blocks(window) * dl.STANDARD_BLOCK_THRESHOLD))
             picked = [(8, 3) in w.selected for w in result.windows]
             first = result.windows[picked.index(True)] if any(picked) else None
             windows_taken = None if first is None else (first.last_block + 1) // window
-            print(f"period: W {window}: SF 256 code 3 picked after {windows_taken} windows, "
+            print(f"period: {self.fingers} fingers, W {window}: SF 256 code 3 picked after {windows_taken} windows, "
                   f"bound {limit}", flush=True)
             self.assertIsNotNone(first)
             self.assertLessEqual(windows_taken, limit)
@@ -139,23 +143,26 @@ class SecondaryChannelTest(unittest.TestCase):
 
 
 class RandomDataTest(unittest.TestCase):
+    fingers = rake.FINGERS
+
     def test_no_wrong_picks_with_short_windows(self):
         periods = 100
         channels = [(256, 100, 12.0), (128, 21, 12.0)]
         for window in (1, 2, 3):
             size = period_blocks(window)
             stream = downlink(channels, size * periods, seed=620 + window)
-            result = run(stream, setup(window, size * dl.STANDARD_BLOCK_THRESHOLD))
+            result = run(self.fingers, stream, setup(window, size * dl.STANDARD_BLOCK_THRESHOLD))
             expected = sorted(dl.expected_pick(sf, code, size) for sf, code, _ in channels)
             wrong = sum(sorted(w.selected) != expected for w in result.windows)
-            print(f"period: random data, W {window}: {wrong} of {len(result.windows)} periods wrong over "
-                  f"{result.window_count} windows", flush=True)
+            print(f"period: {self.fingers} fingers, random data, W {window}: {wrong} of {len(result.windows)} "
+                  f"periods wrong over {result.window_count} windows", flush=True)
             self.assertEqual(wrong, 0)
             self.assertEqual(len(result.windows), periods)
             self.assertEqual(result.window_count, periods * windows_per_period(window))
 
 
 class ClearingEventTest(unittest.TestCase):
+    fingers = rake.FINGERS
     window = 2
     threshold = 4 * dl.STANDARD_BLOCK_THRESHOLD
 
@@ -177,8 +184,8 @@ class ClearingEventTest(unittest.TestCase):
         writes = setup(self.window, self.threshold, ctrl=CTRL_AUTO & ~rake.CTRL_AUTO)
         writes += [(block_start(5) + 300, rake.SHADOW_BASE + 8, rake.entry_word(5, 7)),
                    (block_start(5) + 400, rake.COMMIT, 1)]
-        result = run(stream, writes)
-        print(f"period: commit applied at block 5, scheduler after blocks "
+        result = run(self.fingers, stream, writes)
+        print(f"period: {self.fingers} fingers, commit applied at block 5, scheduler after blocks "
               f"{[w.last_block for w in result.windows]}", flush=True)
         self.assertEqual(list_of(result.blocks[5]), [(5, 7)])
         self.check_restart(result, 5, blocks)
@@ -187,15 +194,15 @@ class ClearingEventTest(unittest.TestCase):
         writes = setup(self.window, self.threshold)
         writes += [(block_start(5) + 300, rake.SHADOW_BASE + 8, rake.entry_word(5, 7)),
                    (block_start(5) + 400, rake.COMMIT, 1)]
-        result = run(stream, writes)
+        result = run(self.fingers, stream, writes)
         self.check_restart(result, blocks, blocks)
 
     def test_moved_finger_keeps_the_period(self):
         blocks = 12
         stream = downlink(dl.STANDARD_DATA, blocks, seed=631)
         updates = sorted(UPDATES + [(block_start(6) + 200, 2, 48)])
-        result = run(stream, setup(self.window, self.threshold), updates)
-        print(f"period: finger moved for block 6, scheduler after blocks "
+        result = run(self.fingers, stream, setup(self.window, self.threshold), updates)
+        print(f"period: {self.fingers} fingers, finger moved for block 6, scheduler after blocks "
               f"{[w.last_block for w in result.windows]}", flush=True)
 
         # The estimator restarts the finger, and the period runs on
@@ -214,9 +221,9 @@ class ClearingEventTest(unittest.TestCase):
         updates = list(UPDATES)
         for count, block in enumerate(range(3, blocks, 3)):
             updates.append((block_start(block) + 300, 2, dl.STANDARD_DELAYS[2] + (count + 1) % 2))
-        result = run(stream, setup(1, 4 * dl.STANDARD_BLOCK_THRESHOLD), sorted(updates))
+        result = run(self.fingers, stream, setup(1, 4 * dl.STANDARD_BLOCK_THRESHOLD), sorted(updates))
         listed = [block.index for block in result.blocks if (7, 50) in list_of(block)]
-        print(f"period: finger 2 moved for blocks 4, 7 and 10, scheduler after blocks "
+        print(f"period: {self.fingers} fingers, finger 2 moved for blocks 4, 7 and 10, scheduler after blocks "
               f"{[w.last_block for w in result.windows]}, SF 128 code 50 listed in blocks {listed}", flush=True)
         self.assertEqual([b.index for b in result.blocks if b.restarted], [0, 4, 7, 10])
         self.assertEqual([w.last_block for w in result.windows], [3, 7, 11])
@@ -238,9 +245,9 @@ class ClearingEventTest(unittest.TestCase):
         writes = setup(1, dl.STANDARD_BLOCK_THRESHOLD, evidence=2)
         writes += [(block_start(5) + 700, rake.CTRL, CTRL_AUTO & ~rake.CTRL_RUN),
                    (block_start(20) + 300, rake.CTRL, CTRL_AUTO)]
-        result = run(stream, writes)
+        result = run(self.fingers, stream, writes)
         lists = [list_of(block) for block in result.blocks]
-        print(f"period: stop in block 5, lists {lists}", flush=True)
+        print(f"period: {self.fingers} fingers, stop in block 5, lists {lists}", flush=True)
         self.assertEqual(len(result.blocks), 11)
         self.assertEqual([b.boundary for b in result.blocks[6:]], [block_start(b, second_frame) for b in range(1, 6)])
 
@@ -258,10 +265,28 @@ class ClearingEventTest(unittest.TestCase):
         writes = setup(2, 2 * dl.STANDARD_BLOCK_THRESHOLD, evidence=4)
         writes += [(block_start(5) + 700, rake.CTRL, CTRL_AUTO & ~rake.CTRL_RUN),
                    (block_start(20) + 300, rake.CTRL, CTRL_AUTO)]
-        result = run(stream, writes)
+        result = run(self.fingers, stream, writes)
         self.assertEqual([b.index for b in result.blocks if b.period_first], [0, 2, 4, 5, 6, 8, 10])
         self.assertEqual([w.last_block for w in result.windows], [1, 3, 7, 9])
         self.assertEqual(list_of(result.blocks[6]), list_of(result.blocks[5]))
+
+
+# The same rules at four fingers, where the node energy sums one more finger
+
+class PeriodRuleFourFingerTest(PeriodRuleTest):
+    fingers = 4
+
+
+class SecondaryChannelFourFingerTest(SecondaryChannelTest):
+    fingers = 4
+
+
+class RandomDataFourFingerTest(RandomDataTest):
+    fingers = 4
+
+
+class ClearingEventFourFingerTest(ClearingEventTest):
+    fingers = 4
 
 
 if __name__ == "__main__":

@@ -33,7 +33,7 @@ def fill_subtree(energies, stage, code, value):
         energies[(level, code >> (stage - level))] = value >> (stage - level)
 
 
-def run_periods(data, window, evidence, seed, periods=PERIODS):
+def run_periods(data, window, evidence, seed, periods=PERIODS, fingers=rake.FINGERS):
     """Scheduler picks of every evidence period of a standard downlink, with
     the threshold set for the period's blocks."""
     blocks = dl.period_blocks(window, evidence) * periods
@@ -45,7 +45,7 @@ def run_periods(data, window, evidence, seed, periods=PERIODS):
               (0, rake.RULE, 0x200 | evidence),
               (0, rake.CTRL, rake.CTRL_RUN | rake.CTRL_AUTO | rake.CTRL_CPICH_EN | rake.CTRL_PCCPCH_EN)]
     updates = [(1, finger, delay) for finger, delay in enumerate(dl.STANDARD_DELAYS)]
-    result = rake.run(stream.samples, stream.strobes, updates, writes)
+    result = rake.run(stream.samples, stream.strobes, updates, writes, fingers=fingers)
     return result.windows[:periods]
 
 
@@ -132,15 +132,17 @@ class RuleTest(unittest.TestCase):
 
 
 class StandardDownlinkTest(unittest.TestCase):
+    fingers = rake.FINGERS
+
     def test_no_wrong_picks_over_100_periods(self):
         for window in (1, 5):
-            periods = run_periods(dl.STANDARD_DATA, window, 8, seed=301)
+            periods = run_periods(dl.STANDARD_DATA, window, 8, seed=301, fingers=self.fingers)
             self.assertEqual(len(periods), PERIODS)
             blocks = dl.period_blocks(window)
             expected = sorted(dl.expected_pick(sf, code, blocks) for sf, code, _ in dl.STANDARD_DATA)
             wrong = sum(sorted(p.selected) != expected for p in periods)
-            print(f"scheduler: standard downlink, windows of {window}, periods of {blocks} blocks: "
-                  f"{wrong} of {PERIODS} periods wrong, expected {expected}", flush=True)
+            print(f"scheduler: {self.fingers} fingers, standard downlink, windows of {window}, periods of "
+                  f"{blocks} blocks: {wrong} of {PERIODS} periods wrong, expected {expected}", flush=True)
             self.assertEqual(wrong, 0)
 
     def test_evidence_gate_over_100_periods(self):
@@ -148,16 +150,20 @@ class StandardDownlinkTest(unittest.TestCase):
         counts = {}
         for window in (1, 5):
             for evidence in (0, 8):
-                periods = run_periods(channels, window, evidence, seed=302)
+                periods = run_periods(channels, window, evidence, seed=302, fingers=self.fingers)
                 for channel in channels:
                     counts[(window, evidence, channel[0])] = wrong_periods(periods, channel, evidence)
-                    print(f"scheduler: W {window}, N {evidence}, SF {channel[0]}: "
+                    print(f"scheduler: {self.fingers} fingers, W {window}, N {evidence}, SF {channel[0]}: "
                           f"{counts[(window, evidence, channel[0])]} of {PERIODS} periods wrong", flush=True)
         for (window, evidence, sf), wrong in counts.items():
             if evidence == 8:
                 self.assertEqual(wrong, 0, (window, sf))
         self.assertGreater(counts[(1, 0, 256)], 20)
         self.assertGreater(counts[(1, 0, 128)], 0)
+
+
+class StandardDownlinkFourFingerTest(StandardDownlinkTest):
+    fingers = 4
 
 
 if __name__ == "__main__":
