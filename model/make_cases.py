@@ -200,7 +200,12 @@ def case_worst_list():
                 stream, initial_delays(dl.STANDARD_DELAYS), script.writes, ready=[(0, READY_ALWAYS)])
 
 
-def case_delays():
+# Moves of finger 3 where it exists, onto the path at 255 for block 3 and back to 0 with the boundary sample
+# of block 7, so for block 8. Three fingers ignore them.
+FINGER3_MOVES = [(block_start(2) + 700, 3, 255), (block_start(7), 3, 0)]
+
+
+def case_delays(fingers=rake.FINGERS):
     blocks = 9
     channels = dl.standard_channels([(32, 9, 10.0), (256, 9, 8.0)], pilot=8.0, broadcast=6.0)
     paths = [dl.Path(0, 1.0), dl.Path(255, -1.0)]
@@ -215,10 +220,12 @@ def case_delays():
         (block_start(5), 2, 255),
         (block_start(6) + 400, 0, 255),
     ]
+    if fingers > 3:
+        updates += FINGER3_MOVES
     script = Script()
     script.setup(8176, STANDARD_CTRL, comb_shift=9, entries=[(5, 9), (8, 9)], commit=True)
     return Case("delays", "Fingers at delays 0 and 255 on paths in antiphase, then moved between blocks.",
-                stream, sorted(updates), script.writes, overrun=True)
+                stream, sorted(updates), script.writes, overrun=True, fingers=fingers)
 
 
 def two_path_stream(channels, blocks, seed, code):
@@ -606,7 +613,10 @@ def check_case(case, result):
         check_stop_pending(result)
     if case.name == "delays":
         restarts = [(block.index, block.restarted) for block in result.blocks if block.restarted]
-        if restarts != [(0, list(range(case.fingers))), (2, [2]), (4, [1]), (6, [2]), (7, [0])]:
+        expected = [(0, list(range(case.fingers))), (2, [2]), (4, [1]), (6, [2]), (7, [0])]
+        if case.fingers > 3:
+            expected = sorted(expected + [(3, [3]), (8, [3])])
+        if restarts != expected:
             raise AssertionError(f"restarts {restarts}")
 
 
@@ -1368,6 +1378,7 @@ def revision_cases(revision):
     if revision == "base4":
         cases = {BASE4_PREFIX + name: make for name, make in CASES.items()}
         cases[BASE4_PREFIX + "scheduler"] = lambda: case_scheduler(FOUR_FINGERS)
+        cases[BASE4_PREFIX + "delays"] = lambda: case_delays(FOUR_FINGERS)
         return cases, FOUR_FINGERS
     return CASES, rake.FINGERS
 
