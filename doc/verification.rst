@@ -17,7 +17,10 @@ The bench learns the revision from the define ``OVSF_RAKE_STTD``, which
 ``designs/ovsf_rake_sttd.json`` sets for the RTL and the bench. It then
 expects the ``sttd`` ID, the wider ``CTRL`` and entry masks,
 ``PAIR_DROP_COUNT`` at 0x0C8 and ``STATUS.PAIR_DROP``. A diversity case run
-on the base revision fails at once.
+on the base revision fails at once. It takes ``FINGERS`` from the define
+``OVSF_RAKE_FOUR_FINGERS``, which ``designs/ovsf_rake_base4.json`` sets, and
+with it reads the cases of the four-finger derivative (see Four-finger
+derivative).
 
 The sign-off runs the bench in Verilator on the RTL and on the netlists,
 with the runs that the revision's design description lists. You run them
@@ -25,6 +28,7 @@ yourself with::
 
     tb/run_bench.sh -s verilator            # every base run in Verilator
     tb/run_bench.sh -R sttd -s verilator    # every sttd run, the RTL built as sttd
+    tb/run_bench.sh -R base4 -d build/eco/period_moves/ovsf_rake_base4.json -s verilator
     tb/run_bench.sh -s simulator RUN...     # some runs in the simulator, four states
     tb/run_bench.sh -r                      # also from a random start state
     make bench REVISION=sttd                # the sign-off's bench, coverage and mutants
@@ -1292,6 +1296,147 @@ since in Verilator.
      - ``resets`` as in base, with a drop count of 0. Partly, the list
        holds no pairwise entry, so no stored half is at risk.
 
+Four-finger derivative
+----------------------
+
+``base4`` is the base revision with ``FINGERS`` set to 4 by the define
+``OVSF_RAKE_FOUR_FINGERS``, built from the RTL with the ECO patch
+``period_moves``. Its design description lists the twelve base runs under
+the same names. With the define the bench expects ``ID`` to read
+0x4F56_5204, reads ``DELAY3`` as 44 after finger 3's update in ``apb``
+(three fingers read 0), and loads each case from the folder named
+``base4_`` followed by the base case's name. The model writes all 18 of
+them at four fingers with::
+
+    python3 model/make_cases.py --revision base4
+
+and ``make model-check`` fails if a committed file differs from the
+generator's output. The cases send the stimulus of the base cases, whose
+searcher already gives finger 3 a delay (130, the weakest standard path),
+with two exceptions:
+
+* ``base4_scheduler`` raises the threshold of its second period to 13
+  blocks' worth instead of 12. The node energy sums four fingers, so 12
+  would no longer drop SF 32 code 7 from the first period's picks, which
+  is what the case checks.
+* ``base4_delays`` also moves finger 3 onto the path at 255 for block 3
+  and back to 0 with the boundary sample of block 7. This restarts the
+  finger that three fingers lack, once from an ordinary update and once
+  from one in a boundary cycle.
+
+The model's period, scheduler and energy checks in ``tests/model`` run at
+three and at four fingers, and give the same outcomes at both.
+
+You run the derivative with::
+
+    make shipped-design REVISION=base4      # the patched RTL and its design description
+    tb/run_bench.sh -R base4 -d build/eco/period_moves/ovsf_rake_base4.json -s verilator
+    make bench REVISION=base4               # the sign-off's bench, coverage and mutants
+
+All twelve runs passed in Verilator (logs in
+``build/tb/ovsf_rake_base4-period_moves/logs``), in the simulator from an
+unknown start, in Verilator from a random start (``-r``), and in the
+sign-off's bench check in ``build/signoff/bench-base4``. The base and
+``sttd`` runs passed with the same bench, and their cases regenerate byte
+for byte. The bench built with the define but pointed at the three-finger
+folders failed ``workload`` at the first block with weights, which shows
+that the four-finger cases are the ones being compared::
+
+    ERROR [workload] cycle 43049: symbol 4 of block 1: tag 0 I 25140 Q 23453, expected tag 0 I 25092 Q 22374
+
+The block times equal those of ``base``, because the combiner takes two
+cycles a symbol at three fingers and at four. Every block of every timed
+run ends with its last energy write:
+
+==================  ========  ======  =======  ==========
+Run                 Stage 9   Energy  Symbols  Block time
+==================  ========  ======  =======  ==========
+``workload``        4,646     4,651   3,886    4,651
+``whole_tree``      5,154     5,159   1,553    5,159
+``worst_list``      5,662     5,667   4,901    5,667
+==================  ========  ======  =======  ==========
+
+The sign-off took the workload's 4,651 cycles and 0 dropped symbols as the
+figures of ``base4``, and 5,667 as ``bench_max_block_cycles``. The worst
+list holds every block 333 cycles inside the budget of 6,000.
+
+The processor seconds of the twelve runs of each revision were measured
+one run at a time on the Verilator models of ``build/tb``, on a machine
+shared with other work:
+
+==========  ==================  ==========  ==========
+Revision    Longest run         Its time    All twelve
+==========  ==================  ==========  ==========
+``base``    ``scheduler``       3.2 s       11.6 s
+``sttd``    ``sttd_discard``    6.1 s       31.1 s
+``base4``   ``scheduler``       2.8 s       9.0 s
+==========  ==================  ==========  ==========
+
+The sign-off's bench check of ``base4`` counted 14.5 s in the run below,
+against the limit of 40 s.
+
+In the same sign-off run, coverage and mutants gave:
+
+=================================  =========================================  ===========
+Figure                             ``base4``                                  Bar
+=================================  =========================================  ===========
+Lines                              99.5% (1,101 of 1,106)                     90%
+Branches                           97.7% (499 of 511)                         90%
+Mutants drawn over all modules     25 of 30 (1 more proved equivalent)        26 of 30
+Mutants in control logic           19 of 20 (1 proved equivalent, 1 set       14 of 20
+                                   aside)
+=================================  =========================================  ===========
+
+The uncovered lines and branches are those of ``base`` (see Coverage), and
+the control draw's one survivor is B's saturation, mutant 97 as in
+``base``. The check over all modules fails. None of its five survivors
+changes a port or a register that software reads, so no test can catch
+them, and the bench was left as it is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mutant
+     - Change
+     - Why no port or register changes
+   * - 5
+     - Finger 2's ``restart`` inverted in every estimator clock cycle that
+       is not a block start, and set instead of cleared by its update
+     - The estimator's clock runs six cycles a pilot at four fingers (the
+       pilot, four select cycles and the last update), and finger 2's
+       update comes after four of them, so it sees the true flag. The flag
+       then ends each pilot at 0, as it should. At three fingers it
+       would end each pilot at 1 and restart the estimate at every pilot.
+       A copy with the same change on finger 3, whose update comes after
+       an odd count, failed ``workload`` with ``symbol 4 of block 1: tag 0
+       I 25282 Q 22871, expected tag 0 I 25140 Q 23453``.
+   * - 15
+     - W0's read enable stuck at 1 at the SRAM pin
+     - As mutant 14 of ``base`` (see Mutants).
+   * - 20
+     - In ``stage_after == 9``, bit 3 of ``stage_after`` stuck at 1
+     - As mutant 20 of ``base``.
+   * - 25
+     - ``estimate_valid[2]`` inverted where an unmoved finger holds it at a
+       block start
+     - As mutant 23 of ``base``, on finger 2.
+   * - 27
+     - ``cap_bank`` of the delay line inverted at its output, including
+       the path that holds it
+     - The register then toggles in every cycle of the delay line's clock
+       between a chip's start and its capture write. At four fingers that
+       is an even number of cycles, so the write reaches the right bank.
+       A copy with the same change on ``base`` wrote the capture bank that
+       stage 1 was reading, and failed ``workload`` on the assertion
+       ``sram_512x64: read enabled with a write`` of ``u_capture0_ram``.
+
+Mutants 5 and 27 change the outputs at three fingers and become
+equivalent at four only by the parity of a cycle count. The sign-off's
+proof of each stopped after 8 frames from zeros (``Reached limit on the
+number of timeframes``), so they stay survivors. The bar of 26 of 30 is
+therefore missed by the draw and not by a case, and this is left open.
+
 Netlist runs
 ------------
 
@@ -1313,8 +1458,9 @@ Not run
 The simulator's runs from an unknown start and Verilator's from a random
 start ran on the RTL that ships (``make signoff``), not on the netlists,
 which the sign-off's netlist check runs from random starts instead. The
-mutant reruns of the first draw ran in Verilator only. These outcomes of
-the interface have no test yet:
+mutant reruns of the first draw ran in Verilator only. ``base4`` has had
+no netlist runs, and its sign-off ran the lock, design, bench, coverage
+and mutant checks only. These outcomes of the interface have no test yet:
 
 * a check from the ports that the first ``PAIR_DROP_COUNT`` clear that takes
   a boundary's drops landed in the boundary cycle and not in the cycle
