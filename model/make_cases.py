@@ -864,6 +864,8 @@ class NotedRake(rake.Rake):
         block.drop_count = self.result.pair_drop_count
         block.copied = self.copied
         block.stored = sum(self.stored)
+        block.words = self.words.copy()
+        block.commit_pending = self.commit_pending
 
     def _combine_pairs(self, *arguments):
         self.copied = sum(self.pending)
@@ -1270,6 +1272,128 @@ CASES_STTD.update({"sttd_stop_frame": case_sttd_stop_frame, "sttd_pairing": case
                    "sttd_copy_reset": case_sttd_copy_reset})
 
 
+# Energy reads while the banks are busy. Windows of 1 block and N of 29 close the first period after 15
+# blocks, so the scheduler runs only after block 14, the last block but one, and the bench reads across the
+# updates of the others.
+WAIT_BLOCKS = 16
+WAIT_WINDOW = 1
+WAIT_EVIDENCE = 29
+WAIT_CLOSE = 14
+ENERGY_PROBES = (0, rake.NODES - 1)
+
+
+def case_energy_wait():
+    channels = [dl.Channel(dl.PILOT, 256, 0, 7.0), dl.Channel(dl.DATA, 16, 10, 12.0),
+                dl.Channel(dl.DATA, 64, 33, 9.0)]
+    script = Script()
+    script.setup(300, rake.CTRL_RUN | rake.CTRL_CPICH_EN, window=WAIT_WINDOW, comb_shift=7,
+                 entries=[(4, 10), (6, 33)], commit=True)
+    script.write(0, rake.RULE, 0x200 | WAIT_EVIDENCE)
+    return Case("energy_wait", f"SF 16 and SF 64 codes over {WAIT_BLOCKS} blocks, a period closing after block "
+                f"{WAIT_CLOSE}, with the words of nodes 0 and 1019 after each block.",
+                two_path_stream(channels, WAIT_BLOCKS, 120, 300), initial_delays([20, 90, 21, 200]), script.writes,
+                ready=[(0, READY_ALWAYS)])
+
+
+def check_energy_wait(result):
+    closes = [window.last_block for window in result.windows]
+    if len(result.blocks) != WAIT_BLOCKS or closes != [WAIT_CLOSE]:
+        raise AssertionError(f"{len(result.blocks)} blocks, periods close after blocks {closes}")
+
+    # Each block must change both probe words, so that a read shows which side of the update it saw
+    before = np.zeros(rake.NODES, dtype=np.int64)
+    for block in result.blocks:
+        for node in ENERGY_PROBES:
+            if block.words[node] == before[node]:
+                raise AssertionError(f"block {block.index} leaves node {node} at {int(before[node])}")
+        before = block.words
+
+
+# A scheduler result and a pending commit at one boundary. Windows of 1 with N of 4 close a period every second
+# block. The commit of block 1 meets the first result with AUTO clear, and that of block 3 the second with AUTO
+# set. Each loser is taken at the next boundary after AUTO is turned over, and the commit taken at block 5 opens
+# a period, so the third result comes at block 7 and not at block 6.
+MEET_BLOCKS = 8
+MEET_WRITE = 300
+MEET_SECOND = (128, 90, 12.8)
+MEET_SHADOW = [[(7, 100), (8, 201)], [(6, 40), (8, 202), (8, 203)]]
+MEET_LISTS = ["shadow 1", "scheduler 1", "scheduler 2", "shadow 2", "shadow 2", "scheduler 3"]
+MEET_PENDING = [0, 0, 0, 0, 1, 0, 0, 0]
+
+
+def case_commit_meet():
+    switch = 2 * rake.BLOCK_CHIPS
+    data = [dl.Channel(dl.DATA, sf, code, amplitude) for sf, code, amplitude in dl.STANDARD_DATA]
+    data.append(dl.Channel(dl.DATA, *MEET_SECOND, start_chip=switch))
+    stream = dl.make_stream(592, dl.standard_channels([]) + data, dl.STANDARD_PATHS, dl.STANDARD_NOISE,
+                            stream_length(MEET_BLOCKS), FIRST_STROBE, seed=121)
+    script = Script()
+    script.setup(592, STANDARD_CTRL, window=1, threshold=dl.period_blocks(1, 4) * dl.STANDARD_BLOCK_THRESHOLD,
+                 comb_shift=9, entries=standard_entries(), commit=True)
+    script.write(0, rake.RULE, 0x204)
+
+    # Write a new shadow list and COMMIT while the last block of a period is processed, then turn AUTO over
+    # in the next block. Block b is processed from the boundary that ends its capture.
+    def shadow_commit(block, entries):
+        index = block_start(block + 1) + MEET_WRITE
+        for entry in range(2, LIST_ENTRIES):
+            word = rake.entry_word(*entries[entry - 2]) if entry - 2 < len(entries) else 0
+            script.write(index, rake.SHADOW_BASE + 4 * entry, word)
+            index += WRITE_SPACING
+        script.write(index, rake.COMMIT, 1)
+
+    shadow_commit(1, MEET_SHADOW[0])
+    script.write(block_start(3) + MEET_WRITE, rake.CTRL, STANDARD_CTRL | rake.CTRL_AUTO)
+    shadow_commit(3, MEET_SHADOW[1])
+    script.write(block_start(5) + MEET_WRITE, rake.CTRL, STANDARD_CTRL)
+    script.write(block_start(6) + MEET_WRITE, rake.CTRL, STANDARD_CTRL | rake.CTRL_AUTO)
+    return Case("commit_meet", "Standard downlink, periods of 2 blocks, a commit pending when a scheduler result "
+                "is taken with AUTO clear and with AUTO set, each loser taken after AUTO turns over.",
+                stream, initial_delays(dl.STANDARD_DELAYS), script.writes, ready=[(0, READY_ALWAYS)])
+
+
+def check_commit_meet(result):
+    closes = [window.last_block for window in result.windows]
+    if closes != [1, 3, 6]:
+        raise AssertionError(f"periods close after blocks {closes}")
+    picks = [sorted(window.selected) for window in result.windows]
+    shadows = [sorted(entries) for entries in MEET_SHADOW]
+    named = {"shadow 1": shadows[0], "shadow 2": shadows[1], "scheduler 1": picks[0], "scheduler 2": picks[1],
+             "scheduler 3": picks[2]}
+    lists = [sorted(list_of(block)) for block in result.blocks[2:]]
+    if lists != [named[name] for name in MEET_LISTS]:
+        raise AssertionError(f"lists of blocks 2 to {MEET_BLOCKS - 1}: {lists}")
+
+    # Every change of list must show at the ports
+    for block in range(1, MEET_BLOCKS - 1):
+        before, after = sorted(list_of(result.blocks[block])), sorted(list_of(result.blocks[block + 1]))
+        if block in (1, 2, 3, 4, 6) and before == after:
+            raise AssertionError(f"blocks {block} and {block + 1} use the same list {after}")
+    if [int(block.commit_pending) for block in result.blocks] != MEET_PENDING:
+        raise AssertionError(f"COMMIT pending after the boundaries {[b.commit_pending for b in result.blocks]}")
+
+    # Without the period that the commit of block 5 opens, the second period would close after block 5
+    if not result.blocks[5].period_first or result.blocks[6].period_first:
+        raise AssertionError("block 5 does not open the period that block 6 continues")
+
+
+BLOCK_VIEW_CASES = {"energy_wait": check_energy_wait, "commit_meet": check_commit_meet}
+COMMIT_VIEW_CASES = {"commit_meet"}
+CASES.update({"energy_wait": case_energy_wait, "commit_meet": case_commit_meet})
+
+
+def write_block_views(case, result, folder):
+    """The probe words after each block and COMMIT after each boundary, for
+    the cases that the bench reads once a block."""
+    if case.name not in BLOCK_VIEW_CASES:
+        return
+    BLOCK_VIEW_CASES[case.name](result)
+    write_lines(folder / "energyblocks.hex", [f"{node:03x}{int(block.words[node]):08x}" for block in result.blocks
+                                              for node in ENERGY_PROBES])
+    if case.name in COMMIT_VIEW_CASES:
+        write_lines(folder / "commits.hex", [f"{int(block.commit_pending):01x}" for block in result.blocks])
+
+
 # Files
 
 def write_lines(path, lines):
@@ -1375,6 +1499,7 @@ def main(argv=None):
             check_case(case, result)
         check_stream_case(case, result, early)
         write_case(case, result, arguments.out / name, early)
+        write_block_views(case, result, arguments.out / name)
         print(f"make_cases: {name}: {len(case.stream.samples)} samples, {summarize(result)}", flush=True)
     print(f"make_cases: wrote {len(names)} cases to {arguments.out}")
     return 0
