@@ -265,6 +265,88 @@ Revision    Applied at block 0, set up up to      Applied at block 1, set up fro
 In ``sttd`` the pair drop clears left the drops counted up to -13.867 ns
 and took them from -6.185 ns.
 
+Energy reads while the banks are busy
+-------------------------------------
+
+The case ``energy_wait`` (run ``energy`` in ``base``, ``periods`` in
+``sttd``) streams 16 blocks with a fixed list and ready always high, in one
+evidence period that closes after block 14, so the scheduler runs only
+after that block. The model gives the words of nodes 0 and 1019 after every
+block (``energyblocks.hex``). Node 0 takes the first tap of an update and
+node 1019 the last, so a read that sees either node before its write
+returns the sums of the blocks before. Each block also reads both words
+after its update, 720 samples after its boundary.
+
+Before block 0 the bench times four ``ENERGY_DATA`` reads with the banks
+idle (162.5 ns each). It then sets up one read in each block at a chosen
+time against the ``fe_valid`` of the boundary sample, and a second read in
+the same block where the first was answered at once:
+
+* Start sweep, node 0, six blocks, from 4,256 ns back in steps of at most a
+  clk period. A read answered as fast as an idle read must return the
+  sums up to the block before, and every read set up later than one that
+  waited must wait too.
+* End sweep, node 1019, nine reads, from up to 25 ns after the last energy
+  write of the block (from ``BLOCK_CYCLES``) back in the same steps. The
+  first must be set up after that write and the last must be held longer
+  than an idle read.
+* One read in the scheduler's run, set up 640 cycles after the last energy
+  write of block 14, and one in the middle of the update of block 15.
+
+A read that returns the block's own sums must end after its last energy
+write and at most one idle read after the later of its setup and the
+write. In the scheduler's run it must end 1,250 to 1,310 cycles after the
+write, plus one idle read. No read may wait more than 7,000 cycles.
+
+The step of the start sweep has the same two sides as the commit sweep's:
+the ports show that the reads land in every cycle around the first tap and
+around the last energy write, but not which read landed in either cycle.
+Both revisions gave:
+
+==========  =================================  =========================  =======================
+Revision    Start sweep, old sums up to        New sums from              End sweep, set up
+==========  =================================  =========================  =======================
+``base``    4,220.119 ns                       4,228.111 ns               -43.7 to 20.3 ns
+``sttd``    4,218.809 ns                       4,226.801 ns               -45.0 to 19.0 ns
+==========  =================================  =========================  =======================
+
+The end sweep is given against the last energy write, at cycle 4,651 in
+every block (37,849.8 ns). Reads set up from 28 ns before it took an idle
+read's time (162.5 ns), and those set up 36 ns or more before it took
+187.5 ns, all with the block's sums. The held start reads and the read in
+the middle of block 15 ended 16 to 19 cycles after the last energy write,
+and the read in the scheduler's run 1,298 cycles after it in both
+revisions. The longest wait was 4,149 cycles, a start read held through the
+update.
+
+Scheduler result meeting a commit
+---------------------------------
+
+The case ``commit_meet`` (run ``scheduler``, both revisions) streams the
+standard downlink for 8 blocks, with a channel at SF 128 code 90 from
+block 2, windows of 1 block and N of 4, so a period closes after every
+second block. Its writes land 300 samples after a boundary:
+
+==========  ================================================  ==============================
+Block       Writes                                            List of the next block
+==========  ================================================  ==============================
+1           Shadow list 1 and ``COMMIT``, AUTO clear          Shadow list 1, result 1 kept
+2           AUTO set                                          Result 1
+3           Shadow list 2 and ``COMMIT``                      Result 2, commit kept
+4           AUTO clear                                        Shadow list 2, opening a period
+5           AUTO set                                          Shadow list 2, no result pending
+6           none                                              Result 3, after blocks 5 and 6
+==========  ================================================  ==============================
+
+The bench reads ``COMMIT`` 40 samples after each boundary, which must read
+1 after block 4's boundary only (``commits.hex``), and the words of nodes 0
+and 1019 after each block, so the period that the commit of block 5 opens
+shows in the energy sums too. The lists of every block and every symbol
+are checked as in every case run. Without that period, the second period
+would close after block 5 and its result would change the list at block 6.
+The generator refuses the case unless every change of list in the table
+shows at the ports.
+
 Bench runs
 ----------
 
@@ -274,6 +356,14 @@ processor seconds of each run in the sign-off's bench check of the release
 runs ``signoff-13`` and ``sttd-7``, which counted 12.3 s in all for ``base``
 and 36.1 s for ``sttd``, against the limit of 40 s. The machine also ran CI
 then. ``tb/run_bench.sh`` on an idle machine took 9.6 s and 31.5 s.
+
+The cases ``energy_wait`` and ``commit_meet`` were added after those runs.
+Timed in Verilator as processor seconds, one run after another, with the
+bench before them beside it on the same machine, ``energy`` went from 0.73
+to 1.54 s and ``scheduler`` from 2.77 to 3.21 s in ``base`` (9.53 to 10.40 s
+for all twelve runs), and ``periods`` from 2.37 to 3.37 s and ``scheduler``
+from 3.81 to 4.31 s in ``sttd`` (30.05 to 31.65 s). The sign-off's bench
+check was not run again with them.
 
 Base revision
 ~~~~~~~~~~~~~
@@ -312,18 +402,21 @@ Base revision
        blocks and in a boundary cycle.
      - 0.86
    * - ``energy``
-     - ``energy_w1``, ``energy_w5``
+     - ``energy_w1``, ``energy_w5``, ``energy_wait``
      - All 1,020 energy words after periods of 1 and of 5 blocks, sibling
-       SF 16 codes toggling the stall, clamped outputs.
+       SF 16 codes toggling the stall, clamped outputs. ``ENERGY_DATA``
+       reads across the start and the end of an update and in the
+       scheduler's run.
      - 0.91
    * - ``scheduler``
      - ``scheduler``, ``evidence_w1``, ``evidence_w2``, ``evidence_w3``,
-       ``evidence_random``, ``evidence_moves``
+       ``evidence_random``, ``evidence_moves``, ``commit_meet``
      - Evidence periods: settings written inside a period wait for the next,
        S-CCPCH at SF 256 code 3 picked after 4, 2 and 2 windows of 1, 2 and
        3 blocks from a start, random data at SF 128 and SF 256 over three
        periods with no wrong pick, and finger 2 moved for every third block
        while periods still close and SF 128 code 50 is listed from block 8.
+       A scheduler result meeting a pending commit with AUTO clear and set.
      - 4.55
    * - ``stop_pending``
      - ``stop_pending``
@@ -425,7 +518,8 @@ register map.
        base symbols, with the pairing fields read as written.
      - 2.17
    * - ``periods``
-     - ``delays``, ``energy_w1``, ``energy_w5``, ``stop_pending``
+     - ``delays``, ``energy_w1``, ``energy_w5``, ``stop_pending``,
+       ``energy_wait``
      - As in the base runs of these names.
      - 2.61
    * - ``scheduler``
@@ -1065,6 +1159,41 @@ fault, both outside the repository.
        first that waited``, then ``commits applied up to -5.161 ns and
        waiting from 2.501 ns, but pair drop clears left the drops up to
        -13.867 ns and took them from -6.185 ns``
+   * - Energy reads while the banks are busy (``energy``, ``base``)
+     - RTL that answers a read arriving during an update at once, with the
+       word of the last read
+     - ``start read of node 0 in block 0 set up 4236.103 ns after the
+       boundary sample: 0x00004e12, expected 0x00000e23 after the update
+       or 0x00000000 before it``
+   * - Energy reads while the banks are busy (``energy``, ``base``)
+     - RTL whose port read ignores the update
+     - ``sram_512x32: read enabled with a write``, the SRAM model's
+       assertion, in case ``energy_wait``
+   * - Scheduler result meeting a commit (``scheduler``, ``base``)
+     - RTL that takes a pending commit whatever ``CTRL.AUTO`` says
+     - ``COMMIT after the boundary of block 4: 0, expected 1``, then the
+       symbols of block 4
+   * - Scheduler result meeting a commit (``scheduler``, ``base``)
+     - RTL that drops the scheduler result when a commit is taken
+     - ``symbol 74 of block 3: tag 2 I 3271 Q -136, expected tag 2 I 7417
+       Q 5330``
+   * - Scheduler result meeting a commit (``scheduler``, ``base``)
+     - RTL whose commit opens no evidence period
+     - ``energy of node 0 after block 5: 0x0000c78a, expected
+       0x0000606f``, then the symbols of block 6
+
+You make these copies and run them with::
+
+    scripts/fault_copies.sh                  # every fault, base revision
+    scripts/fault_copies.sh auto_ignored     # one of them
+    REVISION=sttd scripts/fault_copies.sh    # on the sttd revision
+
+Each copy, its diff and its log are in ``build/fault-copies``, and the script
+fails unless every copy fails its run. A copy that also answers a read
+arriving in the first cycle of an update passed, because it moves the start
+sweep's step by one read, as a later first tap would (see Not run). So did
+one whose read waits for the scheduler's last bank read instead of its end,
+which comes within the 30 cycles that the test allows the scheduler's run.
 
 The two bench copies for ``presetn`` also fail the ``rst_n`` checks first,
 as the released RTL does. The copy that moves the abandoned read's
@@ -1119,7 +1248,8 @@ checks it in each revision. A row marked open has no test, and a row marked
 partly says what its test leaves out. The runs are those of the design
 descriptions, which the sign-off ran in ``signoff-12`` and ``sttd-6``, with
 the additions of Accesses cut by a reset and Commit at a block boundary run
-since in Verilator.
+since in Verilator, and Energy reads while the banks are busy and Scheduler
+result meeting a commit, run in Verilator only.
 
 .. list-table::
    :header-rows: 1
@@ -1173,9 +1303,11 @@ since in Verilator.
      - ``traffic`` (case ``overrun``), and ``sttd_discard`` with block 2
        discarded between pair halves.
    * - A read of ``ENERGY_DATA`` waits until the energy banks are idle
-     - open: every ``ENERGY_DATA`` read comes while the banks are idle,
-       so the wait and its length are never exercised.
-     - open: as in base.
+     - ``energy`` (case ``energy_wait``), reads swept across the first
+       cycle and the last of an update, one in its middle and one in the
+       scheduler's run, each with the model's sums and its wait. Partly,
+       the ports can't tell which read landed in the first or last cycle.
+     - ``periods`` (case ``energy_wait``) as in base.
    * - ``COMMIT`` written in a boundary cycle
      - ``apb``, a ``COMMIT`` swept across a boundary in steps of at most a
        clk period, with exactly one step from applied to pending. Partly,
@@ -1187,9 +1319,11 @@ since in Verilator.
        and block 0's symbols follow the new word.
      - ``apb`` as in base.
    * - Scheduler result and pending commit at one boundary
-     - open: no run has a commit pending when a period's result is
-       ready, with ``CTRL.AUTO`` set or clear.
-     - open: as in base.
+     - ``scheduler`` (case ``commit_meet``), AUTO clear takes the shadow
+       list and AUTO set the result, each loser taken after AUTO turns
+       over, ``COMMIT``, ``ACTIVE`` and the symbols against the model, and
+       the period that the commit opens.
+     - ``scheduler`` (case ``commit_meet``) as in base.
    * - ``CTRL.RUN`` cleared with a scheduler result pending
      - ``stop_pending``, the second period's list is dropped and the
        restart keeps the first. Partly, no scheduler run is in work at
@@ -1325,9 +1459,9 @@ the interface have no test yet:
   ties to the pair drop clears' step (see Commit at a block boundary),
 * the symbols of the block after a swept commit, which the sweep does not
   stream far enough to see, only ``ACTIVE2`` and ``COMMIT``,
-* an ``ENERGY_DATA`` read issued during a block's energy update, which
-  must wait for the banks and return the period's sum so far,
-* a scheduler result and a pending commit at one boundary.
+* an ``ENERGY_DATA`` read that lands in the first cycle of an update or in
+  its last, as distinct from the cycles around them (see Energy reads while
+  the banks are busy).
 
 The table in Resets and requests that meet lists the rows that the bench
 checks only in part.
