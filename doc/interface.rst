@@ -161,11 +161,13 @@ Field rules:
   reset to 0x0008_0000 and 0x0008_0001. The combiner takes those enables at
   each boundary at which the FHT takes a block. ``SHADOW0`` and ``SHADOW1``
   are stored but not used. ``ACTIVE2`` to ``ACTIVE15`` reset to 0.
-* A read of ``ENERGY_DATA`` waits until the energy banks are idle (between
-  the energy update of a block and the next block, and not while the
-  scheduler runs), so it can take up to about 7,000 cycles: a block's
-  energy update ends by cycle 5,666 with the longest-stall list, and the
-  scheduler then runs for about 1,280 cycles. The node index
+* A read of ``ENERGY_DATA`` waits until the energy banks are idle. They
+  are busy from a block's first stage-2 tap to its last energy write, and
+  then while the scheduler runs. A read that reaches the core before the
+  first tap is answered at once with the sums of the blocks before it. A
+  read can take up to about 7,000 cycles: a block's energy update ends by
+  cycle 5,666 with the longest-stall list, and the scheduler then runs for
+  about 1,280 cycles. The node index
   is n = 2^k - 4 + c for code c at stage k. An index of 1,020 or more reads 0.
   The words hold the sums of the current evidence period so far. Those of a
   closed period stay readable until the first energy update of the next
@@ -220,8 +222,12 @@ Case                                                     Outcome
 ``COMMIT`` written in a boundary cycle                   Applied at the following boundary
 Shadow entry written while a commit is pending           The commit takes the shadow list as it is at the boundary
 Scheduler result and pending commit at one boundary      ``CTRL.AUTO`` decides: set takes the scheduler's entries,
-                                                         clear takes the shadow list. The other is kept for later.
-                                                         A commit taken opens a new evidence period
+                                                         clear takes the shadow list. The other is kept. A kept
+                                                         commit stays pending, and ``COMMIT`` reads 1, until a
+                                                         boundary at which AUTO is clear. A kept result is taken
+                                                         at the first boundary with AUTO set, unless a newer
+                                                         result replaces it. A commit taken opens a new evidence
+                                                         period, and a result taken opens none
 ``CTRL.RUN`` cleared with a scheduler result pending     The result is dropped, and so is that of a run in work.
                                                          No scheduler run starts until the next start, so the
                                                          blocks after the restart keep the list in use before
