@@ -60,7 +60,7 @@ export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: eco shipped shipped-design signoff-long pictures model-check bench tools-check all synth floorplan place cts groute route final early check-floorplan check-clocks check-layers \
+.PHONY: eco shipped shipped-design signoff-long survivor-diff pictures model-check bench tools-check all synth floorplan place cts groute route final early check-floorplan check-clocks check-layers \
     check-final check-pins area signoff signoff-revision equiv ci ci-revision clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -284,7 +284,8 @@ signoff:
 	exit $$status
 
 # The bench of the RTL that ships in the simulator from an unknown start and in Verilator from a random
-# start, and the pair store and tap match mutants of the first sttd draw against the whole sttd bench
+# start, the pair store and tap match mutants of the first sttd draw against the whole sttd bench, and
+# the differential runs of the base4 survivors
 signoff-long:
 	@status=0; \
 	for revision in $(REVISIONS); do \
@@ -293,7 +294,13 @@ signoff-long:
 	    tb/run_bench.sh -R $$revision $(if $(ECO),-d build/eco/$(ECO)/ovsf_rake_$$revision.json) -s verilator -r || status=1; \
 	done; \
 	ECO=$(ECO) scripts/rerun_mutants.sh || status=1; \
+	$(MAKE) --no-print-directory survivor-diff || status=1; \
 	exit $$status
+
+# The five survivors of the base4 mutant check and three copies that must differ, each run against the
+# unchanged RTL at the ports on the same random stimulus
+survivor-diff:
+	ECO=$(ECO) scripts/survivor_diff.sh
 
 shipped-design: $(SHIPPED_DESIGN)
 

@@ -266,7 +266,7 @@ first_difference() {
 import sys
 
 def checks(path):
-    return [line.split()[2:4] for line in open(path) if line.startswith("DIFF check ")]
+    return [line.split()[2:4] for line in open(path) if line.startswith(("DIFF check ", "DIFF END "))]
 
 previous = 0
 for (cycle, ours), (_, theirs) in zip(checks(sys.argv[1]), checks(sys.argv[2])):
