@@ -1571,6 +1571,73 @@ proof of each stopped after 8 frames from zeros (``Reached limit on the
 number of timeframes``), so they stay survivors. The bar of 26 of 30 is
 therefore missed by the draw and not by a case, and this is left open.
 
+Differential runs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reasoning in the table above is not a check, so ``make survivor-diff``
+(also part of ``make signoff``) runs each of the five survivors against
+the unchanged RTL at the ports. The script ``scripts/survivor_diff.sh``
+takes the RTL that ships, makes each survivor again as a text edit of a
+copy, and builds every copy in Verilator with the port bench
+``tb/differential_tb.sv``. The RTL's own assertions are left out, as in
+the sign-off's mutant runs, so that only the ports are judged.
+
+The port bench drives long seeded random stimulus that keeps the rules of
+the document titled Interface. Samples come 8 to 16 cycles apart and now
+and then up to 40, with slot strobes every 5,120 samples, frame strobes
+every 15 slots, missed strobes, and frame strobes moved to the timing of
+another downlink. Delay updates reach all four fingers at random cycles,
+some of them in quick pairs. The APB master writes ``CTRL`` (``RUN``,
+``AUTO`` and both enables), ``CODE`` while ``RUN`` is clear, the shadow
+list, ``COMMIT``, ``WINDOW``, ``THRESHOLD``, ``RULE``, ``COMB_SHIFT``,
+``OVERRUN_COUNT`` and ``ENERGY_INDEX``, reads every register and
+unmapped addresses, and writes read-only ones. ``sym_ready`` is held high,
+random or low for stretches of up to 20,000 cycles, and ``rst_n`` and
+``presetn`` are pulsed alone or together at random times. ``scan_en`` is
+held at 0, and ``test_mode`` is 0 from the first clock edge on. In every
+``clk`` cycle the bench hashes the value of every output port, and it
+prints the hash every 16,384 cycles. Where two runs part, the script runs
+that stretch again cycle by cycle and names the first cycle and the ports
+that differ.
+
+Each copy runs 8 seeds of 4,000,000 cycles, 32,000,000 cycles in all.
+Over the eight seeds the unchanged ``base4`` copy took 2,515,762
+samples, 2,225 delay updates and 39,858 APB accesses (7,709 of them
+refused), started processing 55 times, saw 16 core and 173 APB resets,
+and gave 526,504 symbols. A
+run that does not reach its last cycle, an APB access that never ends, or
+an unchanged copy with too few symbols fails the check, and so does a
+survivor that differs. The results were:
+
+=========  ==========================================================
+Mutant     Result
+=========  ==========================================================
+5          No difference at any output in 32,000,000 cycles, 8 seeds
+15         No difference at any output in 32,000,000 cycles, 8 seeds
+20         No difference at any output in 32,000,000 cycles, 8 seeds
+25         No difference at any output in 32,000,000 cycles, 8 seeds
+27         No difference at any output in 32,000,000 cycles, 8 seeds
+=========  ==========================================================
+
+Three copies that are not equivalent run alongside, and the check fails if
+any of them shows no difference. Each differed on the first seed:
+
+=================================  ===================================================
+Copy                               First difference, seed 1
+=================================  ===================================================
+Mutant 5's change on finger 3      Cycle 52,783, ``sym_q`` 0x0000 instead of 0x0001
+Mutant 5's change on ``base``      Cycle 52,783, ``sym_i`` 0xFFFF instead of 0xFFFE
+Mutant 27's change on ``base``     Cycle 52,767, ``sym_i`` 0x0001 instead of 0xFFFE
+                                   and ``sym_q`` 0xFFFE instead of 0x0000
+=================================  ===================================================
+
+The whole script took 211 s on 4 cores, the ten builds
+included. This is random simulation and not a proof. It shows that the
+survivors leave every output unchanged over this stimulus, which reaches
+delay updates on every finger, stalls, run restarts and resets, but it
+can't rule out a sequence that the stimulus never draws. It does not
+change the sign-off's figure, which stays at 25 of 30.
+
 Netlist runs
 ------------
 
