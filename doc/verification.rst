@@ -1590,7 +1590,7 @@ another downlink. Delay updates reach all four fingers at random cycles,
 some of them in quick pairs. The APB master writes ``CTRL`` (``RUN``,
 ``AUTO`` and both enables), ``CODE`` while ``RUN`` is clear, the shadow
 list, ``COMMIT``, ``WINDOW``, ``THRESHOLD``, ``RULE``, ``COMB_SHIFT``,
-``OVERRUN_COUNT`` and ``ENERGY_INDEX``, reads every register and
+``OVERRUN_COUNT`` and ``ENERGY_INDEX``, reads registers and
 unmapped addresses, and writes read-only ones. ``sym_ready`` is held high,
 random or low for stretches of up to 20,000 cycles, and ``rst_n`` and
 ``presetn`` are pulsed alone or together at random times. ``scan_en`` is
