@@ -46,7 +46,7 @@ SHIPPED_CONFIG := $(if $(DERIVATIVE),signoff/$(DESIGN_TOP)_$(REVISION).toml,$(if
 SHIPPED_VARS := $(if $(ECO),-D eco=$(ECO),-D revision=$(REVISION))
 SHIPPED_DB := $(if $(DERIVATIVE),$(BUILD)/route.odb,$(if $(ECO),$(ECO_BUILD)/eco.odb,$(BUILD)/route.odb))
 SHIPPED_DONE := $(if $(DERIVATIVE),$(BUILD)/route.done,$(if $(ECO),$(ECO_BUILD)/eco.done,$(BUILD)/route.done))
-SHIPPED_SYNTH := $(if $(DERIVATIVE),$(SYNTH_NETLIST),$(if $(ECO),$(ECO_BUILD)/synth/$(DESIGN_TOP).v,$(SYNTH_NETLIST)))
+SHIPPED_SYNTH := $(if $(DERIVATIVE),$(BUILD)/synth/$(DESIGN_TOP).v,$(if $(ECO),$(ECO_BUILD)/synth/$(DESIGN_TOP).v,$(BUILD)/synth/$(DESIGN_TOP).v))
 shipped_dir = $(if $(filter $(1),$(DERIVATIVES)),build/flow/$(1),$(if $(ECO),build/eco/$(ECO)/$(1),build/flow/$(1)))
 
 # The revision's defines reach every step that reads the RTL

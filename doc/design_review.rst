@@ -627,18 +627,18 @@ faults that a case shows are listed, and no fault of the RTL was found.
        and gets 0 to 3, and the frame case finds block 6 restarting fingers
        0 to 3.
      - medium
-     - The case generator takes the finger count (``--fingers``), passes it
-       to the model and writes four-finger cases to a folder of their own.
-       Its restart checks take the finger count. The bench reads its case
-       folder from the design description or a plusarg, and the design
-       description of ``base4`` names the new folder. In
-       ``tb/ovsf_rake_tb.sv`` line 84 ``FINGERS`` becomes 4 under
-       ``OVSF_RAKE_FOUR_FINGERS``. The plan now says that the cases need a
-       folder of their own.
-     - Open. The twelve ``base4`` runs on the new folder cover it. On the
-       scratch copy all twelve passed, with ``block_cycles`` of 4,651 in
-       ``workload``, 5,159 in ``whole_tree`` and 5,667 in ``worst_list``,
-       the three-finger figures, and ``dropped_symbols`` 0.
+     - The case generator writes every base case at four fingers with
+       ``--revision base4``, into folders named ``base4_`` and the case, and
+       its restart checks take the finger count. Under
+       ``OVSF_RAKE_FOUR_FINGERS`` the bench sets ``FINGERS`` to 4 and reads
+       the ``base4_`` folders. The plan says that the cases need folders of
+       their own.
+     - Closed. All twelve ``base4`` runs pass on the four-finger cases in
+       run ``base4-2``, on the RTL and at gate level, with block times of
+       4,651 cycles in ``workload``, 5,159 in ``whole_tree`` and 5,667 in
+       ``worst_list``, and no dropped symbol. The same bench fails
+       ``workload`` on the three-finger cases (verification notes, section
+       on the four-finger derivative).
    * - F4-2
      - The node energies sum every finger, so a ``THRESHOLD`` set for three
        fingers gives other picks at four, and the plan's section did not say
@@ -651,13 +651,15 @@ faults that a case shows are listed, and no fault of the RTL was found.
        as the first one does``.
      - medium
      - The plan now says that T is set for the sums of four fingers. The
-       scheduler case raises T to 13 times the block threshold (390,000).
-       This drops the code from the first period's picks at both finger
-       counts (340,716 and 367,573) and keeps it in the second (414,945 and
-       452,707), so one case serves both.
-     - Open. Run ``scheduler`` of ``base4`` on the four-finger cases, with
-       the generator's check passing. Model check of the raised T at both
-       finger counts.
+       four-finger scheduler case raises T to 13 times the block threshold
+       (390,000), which drops the code from the first period's picks
+       (367,573) and keeps it in the second (452,707). The three-finger
+       case keeps 12 times, so its committed files stay as they were.
+     - Closed. The generator raises T to 13 times the block threshold for
+       ``base4_scheduler`` only, so the three-finger case is unchanged, and
+       its check passes at both finger counts. Run ``scheduler`` of
+       ``base4`` passes in ``base4-2``, and the model's scheduler and
+       period checks run at four fingers (``make model-check``).
 
 Minor points:
 

@@ -461,3 +461,43 @@ the L.
      - 47,613
      - 756,661
      - :doc:`release-1.2`
+   * - base4-synth-1
+     - synthesis of ``base4``, the patched RTL at four fingers
+     - estimate met
+     - 0
+     - not run
+     - not run
+     - not run
+     - 37,497
+     - 541,092
+     - :doc:`base4-closure`
+   * - base4-flow-1
+     - ``base4`` through every stage to the stream, scripts unchanged (detailed route, flow's own timing)
+     - +0.476
+     - 0
+     - +0.048
+     - none (6 edges over the adjusted capacity, with free tracks)
+     - 0
+     - 42,433
+     - 658,489
+     - :doc:`base4-closure`
+   * - base4-1
+     - sign-off of ``base4-flow-1``, FAIL: layout, timing and decks pass (22 passed), the bench still at three fingers
+     - +0.749
+     - 0
+     - +0.044
+     - none
+     - 0
+     - 42,433
+     - 658,489
+     - :doc:`base4-closure`
+   * - base4-2
+     - whole sign-off of the same layout with ``--record`` after the bench at four fingers, OPEN (28 passed, mutants 25 of 30 on the pending list); own checks and pins PASS
+     - +0.749
+     - 0
+     - +0.044
+     - none
+     - 0
+     - 42,433
+     - 658,489
+     - :doc:`base4-closure`

@@ -14,6 +14,21 @@ ovsf_rake-base,setup_slack_ns,0.605762
 ovsf_rake-base,synth_cells,34398
 ovsf_rake-base,timed_endpoints,21414
 ovsf_rake-base,wire_length_um,2.33885e+06
+ovsf_rake-base4,bench_block_cycles,4651
+ovsf_rake-base4,bench_dropped_symbols,0
+ovsf_rake-base4,cell_area_um2,658489
+ovsf_rake-base4,core_area_um2,3.4982e+06
+ovsf_rake-base4,die_area_um2,3.58069e+06
+ovsf_rake-base4,excepted_endpoints,3200
+ovsf_rake-base4,exceptions,12
+ovsf_rake-base4,hold_slack_ns,0.044482
+ovsf_rake-base4,max_delays_ns,73.138
+ovsf_rake-base4,period_ns,8.138
+ovsf_rake-base4,power_mw,17.9714
+ovsf_rake-base4,setup_slack_ns,0.749329
+ovsf_rake-base4,synth_cells,37488
+ovsf_rake-base4,timed_endpoints,23738
+ovsf_rake-base4,wire_length_um,2.66585e+06
 ovsf_rake-sttd,bench_block_cycles,4651
 ovsf_rake-sttd,bench_dropped_symbols,0
 ovsf_rake-sttd,cell_area_um2,756637
