@@ -1470,7 +1470,8 @@ You run the derivative with::
 All twelve runs passed in Verilator (logs in
 ``build/tb/ovsf_rake_base4-period_moves/logs``), in the simulator from an
 unknown start, in Verilator from a random start (``-r``), and in the
-sign-off's bench check in ``build/signoff/bench-base4``. The base and
+sign-off's bench check (run ``bench-base4-1``, and again in the whole
+sign-off ``base4-2``). The base and
 ``sttd`` runs passed with the same bench, and their cases regenerate byte
 for byte. The bench built with the define but pointed at the three-finger
 folders failed ``workload`` at the first block with weights, which shows

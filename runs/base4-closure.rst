@@ -83,6 +83,49 @@ stalls the FHT side. It meets by 45 ps at the fast corner, between the
 base revision's 57 ps and the ``sttd`` revision's 34 ps, so no fix was
 made.
 
+Run ``base4-2``
+---------------
+
+After the bench learned four fingers (finding F4-1) and the two new
+interface tests were added, the whole sign-off of the same layout ran again
+with ``--record``, through ``make signoff-revision REVISION=base4``. Every
+check passed but the mutants::
+
+    OPEN  mutants      1 of 2 items passed, 420 s
+    SIGNOFF OPEN ovsf_rake-base4 (not signed off): 28 passed; open: mutants; not
+    applicable: frozen, rebuilt, levels, faults, record
+
+The mutant check over all modules caught 25 of 30 against 26. The five
+survivors are equivalent at the ports at four fingers, and the check's
+bounded proof leaves them undecided. The row stands in ``signoff/pending``
+as a tool item, and the verification notes (section on the four-finger
+derivative) give each survivor's reason and the differential runs that
+stand in. The project's own checks passed on the routed block: the
+floorplan check (56.6% of the L against 60%), the clock and SRAM hold
+report at both corners, the empty TopMetal2, scan shift through every chain
+and the four-state reset of the RTL and both netlists. The pins equal those
+of ``base``.
+
+Beside the base revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================================  ==========================  ==========================
+Figure                                ``base`` (``signoff-12``)   ``base4`` (``base4-2``)
+====================================  ==========================  ==========================
+Synthesized cells (sign-off's count)  34,444                      37,488
+Routed cells                          38,683                      42,433
+Cell area, routed (um2)               595,501                     658,489
+Utilization over the L, routed        54.6%                       56.6%
+Setup slack (ns)                      +0.606                      +0.749
+Hold slack (ns)                       +0.057                      +0.044
+Block time, workload (cycles)         4,651                       4,651
+Block time, worst list (cycles)       5,667                       5,667
+Power, workload (mW)                  16.1                        18.0
+Static IR drop                        0.051%                      0.072%
+Wire length (m)                       2.34                        2.67
+DRC, LVS                              clean                       clean
+====================================  ==========================  ==========================
+
 No fix was needed
 ~~~~~~~~~~~~~~~~~
 

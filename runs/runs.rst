@@ -491,6 +491,16 @@ the L.
      - 42,433
      - 658,489
      - :doc:`base4-closure`
+   * - bench-base4-1
+     - the sign-off's lock, design, bench, coverage and mutant checks of ``base4`` at four fingers, FAIL on mutants (25 of 30 against 26)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`base4-closure`
    * - base4-2
      - whole sign-off of the same layout with ``--record`` after the bench at four fingers, OPEN (28 passed, mutants 25 of 30 on the pending list); own checks and pins PASS
      - +0.749
