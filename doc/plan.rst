@@ -735,13 +735,11 @@ under Combiner throughput. It holds at three fingers too, because the base
 combiner takes two cycles a symbol at both counts, and it is a bound from
 the rules, not a measurement. A search over every way of placing the 14 free
 entries on stages 2 to 9 finds no stall above 1,024. The bench measured
-5,667 cycles for this list at three fingers, and ``base4`` has no bench
-measurement yet. The testbench fixes ``FINGERS`` at 3 for its ``ID`` and
-``DELAY3`` checks, and the cases come from the model at its default of three
-fingers, so the bench runs need four-finger cases before their results mean
-anything for ``base4``. Those cases differ from the base cases in almost every
-symbol, so they need a folder of their own, and the testbench must take the
-finger count from the define.
+5,667 cycles for this list at three fingers and again at four (run
+``base4-2``), within the bound. The
+four-finger cases differ from the base cases in almost every symbol, so
+they have folders of their own (``tests/cases/base4_*``), and the testbench
+takes the finger count from the define.
 
 The node energies sum every finger, so ``base4`` gives larger words than
 ``base`` for the same downlink, and a ``THRESHOLD`` set for three fingers does
@@ -753,10 +751,10 @@ path at 130 half chips raises the first period's word of SF 32 code 7 from
 
 The floorplan leaves room for the fourth finger's logic. The lane channel is
 0.40 of the 622.6 um left after the strips, 249.0 um high across the west
-leg, and lane 3 belongs in it beside lane 2, between the facing pins of W1
-and W3. The fourth squarer joins the energy update in the finger band in
-front of the energy strips, and the estimator's added state goes with the
-estimator under the notch.
+leg. In ``base4-flow-1`` the four lanes line up along it from west to east,
+and lane 3 takes its east end beside the east leg, next to the pins of W1
+and W3. The estimator and the combiner, with the fourth finger's state,
+stay in the east leg below the notch.
 
 The floorplan, placement and clock scripts find the SRAMs by instance name,
 the tie cells by the nets on constant SRAM pins, the scan flops by cell
