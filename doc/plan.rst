@@ -16,7 +16,7 @@ are specified in the document titled Interface. This document fixes every
 datapath, timeline and rule that the reference model (``model/``) and the RTL
 must agree on bit for bit.
 
-Two revisions build from one tree. ``base`` is described here. ``sttd`` adds
+Two revisions and a derivative build from one tree. ``base`` is described here. ``sttd`` adds
 space-time transmit diversity decoding and is described in the section on the
 diversity revision. ``base4`` is the base revision with four fingers, built
 from the same tree, and is described in the section on the four-finger

@@ -2,7 +2,7 @@ Verification
 ============
 
 The testbench ``ovsf_rake_tb`` (``tb/ovsf_rake_tb.sv``) checks ``ovsf_rake``
-at its ports and registers only, in both revisions. It drives samples,
+at its ports and registers only, in every revision. It drives samples,
 strobes and delay updates at one sample every 16 cycles, answers the symbol
 port with a ready that is always high, random or held low, and reaches the
 registers through an APB master. Every combined symbol is compared, in
