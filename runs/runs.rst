@@ -511,3 +511,33 @@ the L.
      - 42,433
      - 658,489
      - :doc:`base4-closure`
+   * - signoff-15
+     - ``make signoff`` with the release bars in a clean clone of ``851ad40``, base, PASS (31 passed); own checks, pins and long runs PASS
+     - +0.606
+     - 0
+     - +0.057
+     - none (ECO's changed nets)
+     - 0
+     - 38,683
+     - 595,501
+     - :doc:`release-1.3`
+   * - sttd-9
+     - the same run's diversity revision, PASS (31 passed)
+     - +0.202
+     - 0
+     - +0.034
+     - none (ECO's changed nets)
+     - 0
+     - 47,613
+     - 756,661
+     - :doc:`release-1.3`
+   * - base4-3
+     - the same run's ``base4``, FAIL on the mutants' pending row alone (29 passed); own checks and pins PASS
+     - +0.749
+     - 0
+     - +0.044
+     - none
+     - 0
+     - 42,433
+     - 658,489
+     - :doc:`release-1.3`
