@@ -361,7 +361,7 @@ clean-flow:
 
 FORCE:
 
-# Counter limits of the register file, proved on both revisions. formal-fault removes a saturation in
+# Counter limits of the register file, proved on every revision. formal-fault removes a saturation in
 # a copy of the register file, which every proof must refuse.
 .PHONY: formal formal-fault
 

@@ -668,8 +668,9 @@ Counter limits
 No bench run can take ``OVERRUN_COUNT`` or ``PAIR_DROP_COUNT`` to 65,535, so
 their limits are proved on ``reg_file`` alone with SymbiYosys, by
 k-induction of depth 4. The wrapper ``formal/counters.sv`` instantiates
-``reg_file`` with ``FINGERS`` 3 and takes ``STTD`` from the define
-``OVSF_RAKE_STTD``, as the top does. Every input of ``reg_file`` is free in
+``reg_file`` and takes ``STTD`` from the define ``OVSF_RAKE_STTD`` and
+``FINGERS`` (3, or 4 for ``base4``) from ``OVSF_RAKE_FOUR_FINGERS``, as the
+top does. Every input of ``reg_file`` is free in
 every cycle, ``pair_drops`` included at its full width of 6 bits (0 to 63
 drops in a cycle). Only two assumptions are made: the first cycle is in
 reset, and no request comes while an energy read is pending, which the
@@ -677,7 +678,7 @@ bridge ensures and ``reg_file`` asserts.
 
 You run both proofs and their covers with::
 
-    make formal          # base and sttd, into build/formal
+    make formal          # base, sttd and base4, into build/formal
     make formal-fault    # the same proofs on copies without the saturation
 
 The proofs read the RTL as it is, with the bench's model of the clock gate
@@ -720,32 +721,39 @@ Six covers show that the assumptions leave these cases reachable: a count of
 3 read back, a clear in a cycle with an increment and a count above 0, and
 a ``STATUS`` read with the bit set, for both counts. The proofs gave:
 
-==============  ===========================================  =======
-Task            Result                                       Seconds
-==============  ===========================================  =======
-``base``        PASS, base case and induction                1
-``sttd``        PASS, base case and induction                1
-``base_cover``  3 of 3 covers reached, by step 5             1
-``sttd_cover``  6 of 6 covers reached, by step 5             2
-==============  ===========================================  =======
+===============  ===========================================  =======
+Task             Result                                       Seconds
+===============  ===========================================  =======
+``base``         PASS, base case and induction                1
+``sttd``         PASS, base case and induction                1
+``base4``        PASS, base case and induction                1
+``base_cover``   3 of 3 covers reached, by step 5             1
+``sttd_cover``   6 of 6 covers reached, by step 5             2
+``base4_cover``  3 of 3 covers reached, by step 5             1
+===============  ===========================================  =======
 
 ``make formal`` took 4.5 s of wall-clock time. It fails unless each task
 ends with ``DONE (PASS, rc=0)``, so an undecided proof, a missing tool or a
 time-out of 600 s fails it.
+
+The ``base4`` tasks were added with the derivative and gave the figures in
+their rows in a run of their own (5.8 s for all six tasks).
 
 ``make formal-fault`` writes two copies of ``reg_file.v`` into
 ``build/formal/fault``. In ``overrun_wraps.v`` the test
 ``overrun_count != 16'hFFFF`` is replaced by ``1'b1``, and in
 ``drops_wrap.v`` the drop count takes ``drops_sum[15:0]`` instead of the
 saturated sum. Every proof must end without a pass and with a failed
-assertion. It took 3.3 s, and each proof failed in its induction step:
+assertion. It took 3.3 s (4 s with the ``base4`` proof), and each proof
+failed in its induction step:
 
 =====================  ======================  ============================  ==============================
 Proof                  Copy                    Failed lines of counters.sv   Last step of the trace
 =====================  ======================  ============================  ==============================
-``base``               ``overrun_wraps.v``     173, 188, 189, 192            0xFFFF + 1 gives 0x0000
-``sttd``               ``overrun_wraps.v``     173, 188, 189, 192            0xFFFF + 1 gives 0x0000
-``sttd``               ``drops_wrap.v``        174, 196, 197                 0xFFCD + 0x33 gives 0x0000
+``base``               ``overrun_wraps.v``     179, 194, 195, 198            0xFFFF + 1 gives 0x0000
+``sttd``               ``overrun_wraps.v``     179, 194, 195, 198            0xFFFF + 1 gives 0x0000
+``base4``              ``overrun_wraps.v``     179, 194, 195, 198            0xFFFF + 1 gives 0x0000
+``sttd``               ``drops_wrap.v``        180, 202, 203                 0xFFCD + 0x33 gives 0x0000
 =====================  ======================  ============================  ==============================
 
 The lines are the sticky bit against its count, the count not below the old
@@ -754,7 +762,7 @@ log ends with lines such as::
 
     summary: engine_0 (smtbmc yices) returned pass for basecase
     summary: engine_0 (smtbmc yices) returned FAIL for induction
-    summary:   failed assertion counters._witness_.check_619 at counters.sv:188.13-188.58
+    summary:   failed assertion counters._witness_.check_619 at counters.sv:194.13-194.58
     DONE (UNKNOWN, rc=4)
 
 SymbiYosys calls this result UNKNOWN, because the base case of 4 cycles

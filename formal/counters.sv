@@ -1,6 +1,12 @@
 // Counter limits of the register file
 
-module counters (
+module counters #(
+`ifdef OVSF_RAKE_FOUR_FINGERS
+    parameter FINGERS = 4
+`else
+    parameter FINGERS = 3
+`endif
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -20,7 +26,7 @@ module counters (
     input  wire [3:0]  slot_num,
     input  wire [2:0]  block_num,
     input  wire        overrun,
-    input  wire [23:0] finger_delay,
+    input  wire [8*FINGERS-1:0] finger_delay,
     input  wire        energy_rd_ack,
     input  wire [31:0] energy_rd_data,
     input  wire        process_start,
@@ -39,7 +45,7 @@ module counters (
     wire        energy_rd_req;
 
     reg_file #(
-        .FINGERS (3),
+        .FINGERS (FINGERS),
         .STTD    (STTD)
     ) dut (
         .clk             (clk),

@@ -85,4 +85,6 @@ Not signed off
 ``base4`` is not signed off. Its only failing item is the mutant check,
 which stands in ``signoff/pending`` with a reason that begins with 'tool:',
 and the differential runs stand in for it. They are random simulation, not
-a proof. The counter proofs of ``make formal`` were not run on ``base4``.
+a proof. The counter proofs of ``make formal`` were extended to ``base4``
+after this run, and pass on it (the verification notes, section on the
+counter limits).
