@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 REVISION ?= base
-REVISIONS ?= base sttd base4
+REVISIONS ?= base sttd base4 sttd4
 THREADS ?= 8
 SIGNOFF_FLAGS ?=
 DESIGN := designs/ovsf_rake_$(REVISION).json
@@ -30,7 +30,7 @@ FINAL := $(BUILD)/final
 # A derivative has no layout of release 1.1: its whole flow starts from the patched copy of the RTL.
 # SHIPPED is the routed block that ships: the derivative's own, the ECO's, or the release's without one.
 ECO ?= period_moves
-DERIVATIVES := base4
+DERIVATIVES := base4 sttd4
 DERIVATIVE := $(if $(ECO),$(filter $(REVISION),$(DERIVATIVES)))
 ECO_DIR := build/eco/$(ECO)
 ECO_BUILD := $(ECO_DIR)/$(REVISION)
