@@ -653,7 +653,7 @@ does for the ECO's blocks. The define ``OVSF_RAKE_FOUR_FINGERS`` sets
 ``FINGERS`` to 4 in ``ovsf_rake``, and without it the parameter stays 3.
 ``base4`` keeps the base revision's outline, pins and locked limits, and
 ``ID`` reads 0x4F56_5204. You build it with ``make REVISION=base4``. The
-diversity revision is not built with four fingers.
+diversity revision at four fingers, ``sttd4``, has a section of its own below.
 
 ========================  ===========  ===========  ===========================
 Figure                    ``base``     ``base4``    Run
@@ -766,14 +766,126 @@ data pins that were tied low at three fingers (W1 and W3 bits [63:32],
 capture bits [63:48]) are driven at four, and the tie sharing finds fewer
 constant pins.
 
-``sttd`` with four fingers is not built, because it would not fit the L.
-The routed cell area grows from ``base`` to ``base4`` by 658,489 / 595,501 =
-1.106 (62,988 um2). The same growth takes the routed ``sttd`` cell area of
-756,661 um2 to about 836,700 um2, and (836,700 + 1,088,181) / 3,086,369 is
-62.4% of the L. Adding the 62,988 um2 alone gives 61.8%, but the diversity
-combiner and estimator grow with every finger as well, so about 62% is the
-better figure. The floorplan check's 60% bound leaves 763,640 um2 for cells,
-only about 7,000 um2 more than ``sttd`` takes at three fingers.
+Diversity derivative at four fingers
+------------------------------------
+
+``sttd4`` is the diversity revision with ``FINGERS`` set to 4. Its RTL is
+that of release 1.2 with both defines, ``OVSF_RAKE_STTD`` and
+``OVSF_RAKE_FOUR_FINGERS``, built from the patched copy as ``base4`` is.
+``ID`` reads 0x4F56_5214. It keeps the base revision's die, notch, pins and
+locked limits, and you build it with ``make REVISION=sttd4``.
+
+The fourth finger makes live, besides what it makes live in ``base4``:
+
+=================  =============================================================
+Unit               Added at four fingers in the diversity path
+=================  =============================================================
+Estimator          The fourth finger's second estimate (``estimate2``), its
+                   first-pilot hold and its 32 bits of ``weight2``
+Pair combiner      A fourth complex multiplier in the three-multiply form, with
+                   its three product registers, operand sums and weight sums
+Combiner queue     32 more bits in each of the three first and second symbol
+                   places, the heads and the operand registers
+Pair store         No change, since a stored half holds the terms c1 and c2
+                   after the sum over the fingers (one 64-bit word an entry)
+=================  =============================================================
+
+The pair store and its copy, the drop count and the symbol queue to the
+port keep their widths.
+
+Worst-list block time
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``sttd`` combiner has one complex multiplier a finger, and every pass
+covers all fingers. At four fingers it therefore still takes one cycle for a
+symbol combined alone and four for a pair item, and the counts of Combiner
+throughput do not change. The list with the most work (pairwise codes on
+every entry of stages 2 and 3, the two free entries on SF 16 codes combined
+alone) stalls by 1,088 cycles, so a block takes 4,608 + 54 + 100 + 1,088 =
+5,850 cycles, within the 6,000 of the cycle budget. The sweep and the lanes
+are the same as in ``base4``, so no other step depends on the finger count.
+The bench measures the worst list and the pair lists at four fingers and
+fails any block over 6,000 cycles.
+
+Size
+~~~~
+
+Synthesis of ``sttd4`` (run ``sttd4-synth-1``) gives the netlist below,
+beside the netlists of the same patched RTL:
+
+========================  ===========  ===========  ===========
+Figure                    ``base4``    ``sttd``     ``sttd4``
+========================  ===========  ===========  ===========
+Cells, synthesized        37,497       42,057       49,657
+Registers                 4,890        5,681        6,555
+Cell area, synthesized    540,850 um2  617,921 um2  725,592 um2
+Utilization, synthesized  52.8%        55.3%        58.8%
+========================  ===========  ===========  ===========
+
+The fourth finger adds 3,090 cells to the base revision and 7,600 (18.1%)
+to the diversity revision, because its multiplier, second estimate and
+queue bits come on top of the base revision's fourth finger. Of the 874
+added registers, 390 are in the pair combiner, 203 in the estimator, 192
+in FHT lane 3, 56 in the energy update and 33 in finger 3. The synthesized
+cell area grows by 17.8% over the release 1.1 ``sttd`` netlist (615,744
+um2), and the layout of ``sttd`` added 22.9% to that. At the same growth the
+routed ``sttd4`` block holds about 891,500 um2 of cells, 64.1% of the L.
+
+Routability
+~~~~~~~~~~~
+
+The cells can use the L without the SRAM strips, their 10 um halos and the
+notch, 1,844,798 um2 in all. The regions below are taken from the strips'
+places (``scripts/region_density.py``):
+
+* lane channel, between pair A and pair B, west of the strips' east end
+* finger band, between the energy row and the capture strips
+* bend, east of the energy strips, from pair B up to the capture strips and
+  east to the notch
+* east leg, below the notch and east of the strips
+* edges, the gaps between strips and along the core's edges
+
+The placed density of a region is its cell area over its usable area. The
+figures of ``sttd`` and ``base4`` come from their placed layouts of
+releases 1.1 and 1.3. For ``sttd4``, the script grows the placed ``sttd``
+cell area by the synthesized growth (129,620 um2) and shares the growth out
+by where the 874 added registers sit: in ``sttd`` for those it already has,
+in ``base4`` for the fourth finger's lane and finger, and by their
+module's spread in ``sttd`` for the rest.
+
+==============  ==========  ======  =======  ===========  ==========
+Region          Usable um2  sttd    base4    Added share  sttd4, est.
+==============  ==========  ======  =======  ===========  ==========
+Lane channel    375,331     0.457   0.417    39.3%        0.592
+Finger band     413,010     0.483   0.292    26.5%        0.567
+Bend            286,426     0.445   0.526    28.0%        0.572
+East leg        639,984     0.350   0.321    6.1%         0.362
+Edges           130,047     0.033   0.018    0.1%         0.033
+All             1,844,798   0.394   0.344                 0.464
+==============  ==========  ======  =======  ===========  ==========
+
+The densest region that routed in ``sttd`` with no overflow is the finger
+band at 0.483. In ``base4`` the bend routed at 0.526. Every 100 um window
+of both stays at 0.65 or less, since the placer's target density is 0.60.
+The estimate puts the lane channel, finger band and bend of ``sttd4`` at
+0.57 to 0.59, above any region that has routed here, while the east leg
+stays at 0.36. The added logic follows its connections: the fourth lane
+into the lane channel, the multiplier and the second estimates toward the
+bend and the finger band, where ``sttd`` placed the pair combiner and the
+estimator. Closure must therefore move logic into the east leg, for
+example with a lower placement density, and relieve the bend's buses.
+
+The bound of the floorplan check for ``sttd4`` follows from the densest
+``sttd`` region. If every region but the edges holds cells at 0.483, the
+usable L takes 0.483 x 1,714,751 + 4,253 = 832,500 um2 of placed cells.
+Routing, the clock tree and hold repair grew the placed cell area of
+``sttd`` by 4.1%, so the routed block would hold 867,700 um2 of cells. With
+the SRAMs that is (867,700 + 1,088,181) / 3,086,369 = 63.4% of the L, the
+bound that the floorplan check holds ``sttd4`` to. The 60% bound of the
+shipped blocks stays as it is. The estimate of 64.1% lies above the bound,
+so ``sttd4`` meets it only with about 24,000 um2 less cell area than the
+growth of ``sttd`` gives, or it stands as a listed miss of the floorplan
+check.
 
 Diversity revision
 ------------------

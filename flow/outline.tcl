@@ -66,7 +66,7 @@ proc outline_size {} {
             [dict get $outline west_leg] $floor_west_leg_least]
     }
     if {$utilization > $floor_utilization_most} {
-        flow_fail [format "the netlist takes %.1f%% of the L, more than the %.0f%% that the outline holds" \
+        flow_fail [format "the netlist takes %.1f%% of the L, more than the %.1f%% that the outline holds" \
             [expr {100.0 * $utilization}] [expr {100.0 * $floor_utilization_most}]]
     }
     return $outline

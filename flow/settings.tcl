@@ -9,6 +9,12 @@ set floor_margin 9.6
 set floor_west_leg_least 1659.0
 set floor_utilization_most 0.60
 
+# The diversity derivative at four fingers has the bound that the plan derives from the densest routed region
+if {[info exists ::env(DESIGN_DEFINES)] && "OVSF_RAKE_STTD" in $::env(DESIGN_DEFINES)
+        && "OVSF_RAKE_FOUR_FINGERS" in $::env(DESIGN_DEFINES)} {
+    set floor_utilization_most 0.634
+}
+
 # Macro strips
 set strip_edge_gap 30.0
 set strip_column_gap 30.0

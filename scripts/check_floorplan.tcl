@@ -6,7 +6,7 @@ source flow/views.tcl
 
 # Targets of the floorplan
 set target_die {2386.08 1500.66}
-set target_placed_utilization_most 0.60
+set target_placed_utilization_most $floor_utilization_most
 set target_aspect 1.6
 set target_aspect_tolerance 0.05
 set target_notch_width {0.28 0.30}
@@ -105,7 +105,7 @@ lassign $target_die die_width die_height
 check die [expr {abs($die_ux - $die_lx - $die_width) < 0.005 && abs($die_uy - $die_ly - $die_height) < 0.005}] \
     [format "%.2f x %.2f um, fixed at %.2f x %.2f" [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] $die_width $die_height]
 check placed_utilization [expr {$utilization <= $target_placed_utilization_most}] \
-    [format "%.1f%% of the L (%.0f um2 of cells, %.0f um2 of macros), at most %.0f%%" \
+    [format "%.1f%% of the L (%.0f um2 of cells, %.0f um2 of macros), at most %.1f%%" \
         [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $target_placed_utilization_most}]]
 
 # Nothing placed, no row and no supply wire in the notch; every routing layer blocked there
