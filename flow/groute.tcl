@@ -52,13 +52,16 @@ if {$setup_slack < 0} {
     estimate_parasitics -global_routing
 }
 
-# The routes of the repaired nets can leave a driver under its load: repair those on the new routes
-if {[report_electrical_faults] ne ""} {
+# The routes of the repaired nets can leave a driver under its load: repair those on the new routes.
+# A buffer that this repair adds can be rerouted around congestion and fall short in turn, so the
+# repair runs again, up to three rounds.
+for {set round 1} {$round <= 3 && [report_electrical_faults] ne ""} {incr round} {
     flow_step "repair slew, load and fanout on the repaired routes"
     global_route -start_incremental
     repair_design
     detailed_placement
-    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_design2.rpt
+    set report [expr {$round == 1 ? "congestion_design2.rpt" : "congestion_design2_$round.rpt"}]
+    global_route -end_incremental -congestion_report_file $build_dir/reports/$report
     estimate_parasitics -global_routing
 }
 
