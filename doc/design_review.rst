@@ -694,3 +694,150 @@ saturate. The combiner's sum of eight products stays below 2^33. No port
 depends on ``FINGERS``, so the 172 pins are those of ``base``. The
 floorplan figures (56.6% of the L after routing, 105,151 um2 left below 60%,
 about 62% for ``sttd`` at four fingers) follow from the figures given.
+
+Review of the diversity derivative at four fingers
+--------------------------------------------------
+
+The plan's section on ``sttd4`` was reviewed against the sections it builds
+on (Four-finger derivative, Diversity revision, Combiner throughput, Pair
+store, Cycle budget and Floorplan), the RTL of the patched copy with both
+defines, the reference model and the bench. The region figures were
+recomputed with ``scripts/region_density.py`` from the placed and routed
+DEFs of ``sttd`` and ``base4``. The ``sttd4`` flow has since been run to a
+routed block with the same scripts and settings, and its placed and routed
+DEFs were read too. For the bench, the diversity cases were generated at
+four fingers into a scratch folder and the twelve ``sttd4`` runs were made
+in Verilator on the patched RTL. No fault of the RTL was found. Three
+faults are serious, and they are listed below. Each stays open until the
+lead closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S4-1
+     - The plan says that the bench measures the worst list and the pair
+       lists at four fingers, but no four-finger diversity case exists and
+       none can be made. The case generator knows the revisions ``base``,
+       ``sttd`` and ``base4``, and writes the ``sttd_`` cases at three
+       fingers only. Under ``OVSF_RAKE_FOUR_FINGERS`` the bench prefixes
+       every case with ``base4_``, so run ``sttd_worst`` of ``sttd4`` loads
+       ``tests/cases/base4_sttd_worst``, which is missing, and stops with
+       ``samples.hex missing or empty`` and ``BENCH FAIL: 5 errors in run
+       sttd_worst``. The same holds for ``sttd_workload``, ``sttd_pairs``,
+       ``sttd_frame``, ``sttd_discard`` and ``sttd_reset``, so the bench
+       check of the ``ovsf_rake-sttd4`` sign-off fails and the block time of
+       5,850 cycles is never measured. The base runs of ``sttd4`` read the
+       ``base4_`` folders and are not affected.
+     - high
+     - Give the case generator the revision ``sttd4``. It writes every
+       diversity case at four fingers into a folder named ``base4_`` and the
+       case (``base4_sttd_worst`` and so on), which is what the bench already
+       forms, and keeps the generator's checks of drops and restarts with the
+       finger count. Commit the cases and name the folders in the plan. In a
+       scratch folder made that way, every generator check passes at four
+       fingers with the three-finger drop counts (11 in ``sttd_clean``, 9 in
+       ``sttd_discard``, 1 in ``sttd_worst``).
+     - Open. The twelve ``sttd4`` bench runs, in Verilator and in the
+       simulator, with ``FIGURE block_cycles`` at most 6,000. The scratch
+       run passes all twelve, with 5,767 cycles in ``sttd_worst`` (as at
+       three fingers), 4,651 or 4,652 in the other runs and
+       ``dropped_symbols`` 0. Then the bench check of the ``sttd4``
+       sign-off.
+   * - S4-2
+     - The region estimate adds the growth to a frozen ``sttd`` placement,
+       at the places of the added registers. The placer does not keep the
+       old cells where they were. It spreads them to its target density of
+       0.60, so much of the growth lands in the east leg even though few
+       added registers go there. In the ``sttd4`` placement made since,
+       the placed densities are 0.527 (lane channel), 0.506 (finger band),
+       0.532 (bend) and 0.452 (east leg), against the plan's 0.592, 0.567,
+       0.572 and 0.362. The east leg takes 65,748 of the 127,364 um2 of
+       growth (51.6%) against the estimate's 6.1%, while only 8.4% of the
+       874 added registers sit there. So the added registers fall about
+       where the estimate puts them (45% lane channel, 31% bend), but the
+       densities do not. The conclusion that closure must move logic into
+       the east leg with a lower placement density and relieve the bend's
+       buses rests on these figures. That placement routed with no such
+       change (0 DRC violations after detailed routing).
+     - medium
+     - Drop the extrapolation and take region densities from a placement of
+       the ``sttd4`` netlist, which the flow's place stage gives in a few
+       minutes. Replace the estimate column with the placed and routed
+       ``sttd4`` figures (routed: 0.549, 0.523, 0.565 and 0.471) and remove
+       the closure prescription, since the stock placement density met it.
+     - Open. ``scripts/region_density.py`` tables of the ``sttd4`` placed
+       and routed DEFs, recorded in a run record of the ``sttd4`` flow with
+       the router's overflow and DRC count.
+   * - S4-3
+     - The bound of 63.4% is not a routability limit. A region density at
+       which a layout routed shows that this density can route, not that a
+       higher one can't. The plan takes the ``sttd`` finger band (0.483),
+       although its own text gives the ``base4`` bend routed at 0.526. With
+       the same rule on ``base4`` (routed over placed 1.036), the bound is
+       (0.526 x 1,714,751 + 2,378) x 1.036 = 937,200 um2, 65.6% of the L.
+       So the choice of reference alone decides whether the estimate of
+       64.1% passes. The ``sttd4`` block has since routed at 64.1% (890,838
+       um2 of cells) with 0 DRC and antenna violations, setup slack +0.204
+       ns and hold slack +0.035 ns, with every region above 0.483 (0.523 to
+       0.565). The floorplan check fails it: ``placed_utilization: 64.1% of
+       the L ... at most 63.4%``. The plan would then cut about 24,000 um2
+       of cells or list a miss for a block that routes. The same setting is
+       also applied to the placed DEF in CI, where the placed ``sttd4``
+       passes at 62.9% although the derivation's own placed capacity is
+       833,300 um2 (62.3%). The clock tree stage already reads 64.0%.
+     - high
+     - Base the ``sttd4`` bound on a clean route, not on a density that
+       routed elsewhere. Hold ``sttd4`` to 64.5% of the L after routing
+       (the clean route at 64.1%, with room for hold repair), and state that
+       region densities are reported for information. Give the check of the
+       placed DEF its own figure, the routed bound less the measured growth
+       of 4.1% (63.3% of the L), so that the CI gate means what the final
+       check means. Keep the 60% bound of ``base`` and ``sttd``.
+     - Open. ``make check-final REVISION=sttd4`` on the routed block, which
+       fails now at 64.1% against 63.4%, and ``make check-floorplan
+       REVISION=sttd4`` on its placed DEF, both reporting the bound that
+       applies.
+
+Minor points:
+
+* The Size table gives ``base4`` 540,850 um2 of cells, and the Four-finger
+  derivative section gives 541,092 um2 for the same netlist. Take both from
+  one count.
+* Routability says that the ``base4`` layout is of release 1.3, and the
+  Four-finger derivative section gives ``base4-flow-1`` at release 1.2.
+* The bound's arithmetic mixes rounded and unrounded figures. 0.483 x
+  1,714,751 + 4,253 = 832,478 um2, and 4.1% more is 866,600, not 867,700.
+  The script's 867,663 um2 comes from 0.4835 and 1.0413. Give those.
+* The growth of 129,620 um2 is the placed ``sttd`` area scaled by the ratio
+  of ``sttd4`` to the unpatched release 1.1 netlist (615,744 um2), while the
+  Size table's ``sttd`` column is the patched netlist (617,921 um2). Say
+  which ratio the estimate uses.
+* Combiner throughput says that the weight sums a - b and a + b are formed
+  once a block. The RTL forms them in the operand stage of every pass from
+  the selected weight (``weight_sums`` in ``pair_combiner.v``), so each
+  multiplier has two 17-bit adders ahead of it. The ``sttd4`` table counts
+  them, and the text should match.
+
+Cases that showed no fault: the pair combiner generates one three-multiply
+unit for each finger up to ``FINGERS``, and every pass covers all four, so a
+symbol combined alone takes one cycle and a pair item four. The worst list
+(every SF 4 and SF 8 code pairwise and two SF 16 codes alone) then stalls by
+512 + 576 = 1,088 cycles, and no other split of the 14 free entries gives
+more. Its block is bounded by 5,850 cycles and measured at 5,767 at four
+fingers, with 3,272 symbols matching the model. At four fingers the sum over
+the fingers is at most 4 x 2 x 32,768 x 32,512 = 8,522,825,728, below 2^34,
+so 35 bits stay exact, and each three-multiply product stays within 33 bits.
+The queue places are 128 bits for each symbol, the read pair's second symbol
+is taken from bits [255:128], and the pair store word (c1 and c2 after the
+sum over the fingers, at 496 + e) does not change. ``ID`` reads 0x4F56_5214
+and the 51 registers read back as specified in run ``apb``. The 874 added
+registers split as the plan says (390, 203, 192, 56 and 33). The synthesized
+figures (49,657 cells, 725,592 um2, 58.8% of the L) and the routed estimate
+of 891,500 um2 (64.1%) agree with the routed block's 890,838 um2. The
+``sttd`` and ``base4`` region tables are reproduced by the script.
