@@ -707,9 +707,8 @@ DEFs of ``sttd`` and ``base4``. The ``sttd4`` flow has since been run to a
 routed block with the same scripts and settings, and its placed and routed
 DEFs were read too. For the bench, the diversity cases were generated at
 four fingers into a scratch folder and the twelve ``sttd4`` runs were made
-in Verilator on the patched RTL. No fault of the RTL was found. Three
-faults are serious, and they are listed below. Each stays open until the
-lead closes it.
+in Verilator on the patched RTL. No fault of the RTL was found, and only
+the three faults below are serious. Each is open until its test passes.
 
 .. list-table::
    :header-rows: 1
@@ -784,8 +783,8 @@ lead closes it.
        So the choice of reference alone decides whether the estimate of
        64.1% passes. The ``sttd4`` block has since routed at 64.1% (890,838
        um2 of cells) with 0 DRC and antenna violations, setup slack +0.204
-       ns and hold slack +0.035 ns, with every region above 0.483 (0.523 to
-       0.565). The floorplan check fails it: ``placed_utilization: 64.1% of
+       ns and hold slack +0.035 ns, with the lane channel, finger band and
+       bend at 0.523 to 0.565, all above 0.483. The floorplan check fails it: ``placed_utilization: 64.1% of
        the L ... at most 63.4%``. The plan would then cut about 24,000 um2
        of cells or list a miss for a block that routes. The same setting is
        also applied to the placed DEF in CI, where the placed ``sttd4``
