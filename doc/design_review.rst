@@ -784,8 +784,8 @@ the three faults below are serious. Each is open until its test passes.
        64.1% passes. The ``sttd4`` block has since routed at 64.1% (890,838
        um2 of cells) with 0 DRC and antenna violations, setup slack +0.204
        ns and hold slack +0.035 ns, with the lane channel, finger band and
-       bend at 0.523 to 0.565, all above 0.483. The floorplan check fails it: ``placed_utilization: 64.1% of
-       the L ... at most 63.4%``. The plan would then cut about 24,000 um2
+       bend at 0.523 to 0.565, all above 0.483. The floorplan check fails
+       it: ``placed_utilization: 64.1% of the L ... at most 63.4%``. The plan would then cut about 24,000 um2
        of cells or list a miss for a block that routes. The same setting is
        also applied to the placed DEF in CI, where the placed ``sttd4``
        passes at 62.9% although the derivation's own placed capacity is
