@@ -1580,6 +1580,45 @@ proof of each stopped after 8 frames from zeros (``Reached limit on the
 number of timeframes``), so they stay survivors. The bar of 26 of 30 is
 therefore missed by the draw and not by a case, and this is left open.
 
+The mutant check runs two analyses on each survivor, and its logs under
+``mutants/proofs`` give what stopped each one. The first is the bounded
+proof of equivalence at the ports (``proofN.log``), under a limit of 20 s
+of processor time. The second (``spreadN.log``) asks whether all that the
+change reaches is an SRAM's pins while it is idle or reads that no output
+uses, which sets a mutant aside. It runs under a limit of 13 s. Run
+``base4-4`` repeated the mutant check alone with ``patience = 20`` in the
+configuration:
+
+=======  =====================================  =====================================
+Mutant   Bounded proof                          Set-aside analysis
+=======  =====================================  =====================================
+5        Frame limit: ``Reached limit on the    Time-out: killed at its 13 s limit
+         number of timeframes (8)``             after frame 87 (11.1 s logged)
+15       Refuted: ``Output 0 of miter ...       Time-out: killed at its 13 s limit
+         was asserted in frame 0``, since the   after frame 154 (12.3 s logged)
+         SRAM's read enable is an output of
+         the cut design
+20       Frame limit, as for 5                  Time-out: killed after frame 103
+                                                (11.4 s logged)
+25       Frame limit, as for 5                  Time-out: killed after frame 152
+                                                (11.9 s logged)
+27       Frame limit, as for 5                  Finished: ``Output 0 of miter
+                                                "spread" was asserted in frame 13``,
+                                                so the change reaches more than an
+                                                idle pin or an unused read
+=======  =====================================  =====================================
+
+A time-out stopped the set-aside analysis of mutants 5, 15, 20 and 25, so
+the check was run again with the configuration's ``patience`` key raised
+to 20. The command lines of that run still carry ``prlimit --cpu=13`` for
+the set-aside analysis and ``prlimit --cpu=20`` for the proof, and every
+analysis stopped as before, with the same verdict of 25 of 30 caught. The
+key does not reach these two limits, so the setting was not kept, and the
+row of ``signoff/pending`` names both limits. Mutant 15 is the case that
+the set-aside rule is written for (a read enable of a kit SRAM whose reads
+no output uses), and it stays a survivor only because its analysis does
+not finish within 13 s.
+
 Differential runs of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
