@@ -708,7 +708,7 @@ routed block with the same scripts and settings, and its placed and routed
 DEFs were read too. For the bench, the diversity cases were generated at
 four fingers into a scratch folder and the twelve ``sttd4`` runs were made
 in Verilator on the patched RTL. No fault of the RTL was found, and only
-the three faults below are serious. Each is open until its test passes.
+the three faults below are serious. Each was open until its test passed.
 
 .. list-table::
    :header-rows: 1
@@ -770,9 +770,14 @@ the three faults below are serious. Each is open until its test passes.
        minutes. Replace the estimate column with the placed and routed
        ``sttd4`` figures (routed: 0.549, 0.523, 0.565 and 0.471) and remove
        the closure prescription, since the stock placement density met it.
-     - Open. ``scripts/region_density.py`` tables of the ``sttd4`` placed
-       and routed DEFs, recorded in a run record of the ``sttd4`` flow with
-       the router's overflow and DRC count.
+     - Closed. The plan keeps the estimate, which was made before the
+       first layout, and adds the placed and routed ``sttd4`` densities
+       from ``scripts/region_density.py`` under Routed result, with the
+       prescription replaced by what the layout did. The run record titled
+       Diversity derivative closure at four fingers gives them with the
+       router's overflow (38 edges over the adjusted capacity, all with
+       free tracks) and 0 DRC violations (runs ``sttd4-flow-1`` and
+       ``sttd4-flow-2``).
    * - S4-3
      - The bound of 63.4% is not a routability limit. A region density at
        which a layout routed shows that this density can route, not that a
@@ -798,30 +803,41 @@ the three faults below are serious. Each is open until its test passes.
        placed DEF its own figure, the routed bound less the measured growth
        of 4.1% (63.3% of the L), so that the CI gate means what the final
        check means. Keep the 60% bound of ``base`` and ``sttd``.
-     - Open. ``make check-final REVISION=sttd4`` on the routed block, which
-       fails now at 64.1% against 63.4%, and ``make check-floorplan
-       REVISION=sttd4`` on its placed DEF, both reporting the bound that
-       applies.
+     - Not taken. A bound set from the routed block's own result would be
+       no derivation, so the bound stays at 63.4% as derived before the
+       first run, and the plan now says that it is conservative and that
+       the ``base4`` reference would have given 65.6%. ``make check-final
+       REVISION=sttd4`` fails at 64.1% against 63.4% (run ``sttd4-flow-2``),
+       and the miss is listed in the README and the run record with its
+       figure. The placed check keeps the practice of the shipped blocks,
+       where the same figure is an early warning and the routed check
+       counts, and the plan says so.
 
 Minor points:
 
 * The Size table gives ``base4`` 540,850 um2 of cells, and the Four-finger
   derivative section gives 541,092 um2 for the same netlist. Take both from
-  one count.
+  one count. The plan now says that the Size table gives the synthesis
+  report's areas and the other section the area ledger's.
 * Routability says that the ``base4`` layout is of release 1.3, and the
   Four-finger derivative section gives ``base4-flow-1`` at release 1.2.
+  Both hold: ``base4-flow-1`` laid out the RTL of release 1.2 and shipped
+  with release 1.3, and the table's release 1.2 column is that of
+  ``base``. No change.
 * The bound's arithmetic mixes rounded and unrounded figures. 0.483 x
   1,714,751 + 4,253 = 832,478 um2, and 4.1% more is 866,600, not 867,700.
-  The script's 867,663 um2 comes from 0.4835 and 1.0413. Give those.
+  The script's 867,663 um2 comes from 0.4835 and 1.0413. Give those. The
+  plan now gives 0.4835, 833,300 um2 and 4.13%.
 * The growth of 129,620 um2 is the placed ``sttd`` area scaled by the ratio
   of ``sttd4`` to the unpatched release 1.1 netlist (615,744 um2), while the
   Size table's ``sttd`` column is the patched netlist (617,921 um2). Say
-  which ratio the estimate uses.
+  which ratio the estimate uses. The plan now names the release 1.1
+  netlist.
 * Combiner throughput says that the weight sums a - b and a + b are formed
   once a block. The RTL forms them in the operand stage of every pass from
   the selected weight (``weight_sums`` in ``pair_combiner.v``), so each
   multiplier has two 17-bit adders ahead of it. The ``sttd4`` table counts
-  them, and the text should match.
+  them, and the text should match. Combiner throughput now says so.
 
 Cases that showed no fault: the pair combiner generates one three-multiply
 unit for each finger up to ``FINGERS``, and every pass covers all four, so a

@@ -822,7 +822,10 @@ Cell area, synthesized    540,850 um2  617,921 um2  725,592 um2
 Utilization, synthesized  52.8%        55.3%        58.8%
 ========================  ===========  ===========  ===========
 
-The fourth finger adds 3,090 cells to the base revision and 7,600 (18.1%)
+The areas are the synthesis report's. The area ledger counts 541,092 um2
+for the same ``base4`` netlist (Four-finger derivative), about 240 um2
+more, as it does for every netlist. The fourth finger adds 3,090 cells to
+the base revision and 7,600 (18.1%)
 to the diversity revision, because its multiplier, second estimate and
 queue bits come on top of the base revision's fourth finger. Of the 874
 added registers, 390 are in the pair combiner, 203 in the estimator, 192
@@ -848,7 +851,9 @@ places (``scripts/region_density.py``):
 The placed density of a region is its cell area over its usable area. The
 figures of ``sttd`` and ``base4`` come from their placed layouts of
 releases 1.1 and 1.3. For ``sttd4``, the script grows the placed ``sttd``
-cell area by the synthesized growth (129,620 um2) and shares the growth out
+cell area in the ratio of the synthesized cell areas (725,592 um2 against
+615,744 um2 for the release 1.1 ``sttd`` netlist that was placed), which is
+129,620 um2, and shares the growth out
 by where the 874 added registers sit: in ``sttd`` for those it already has,
 in ``base4`` for the fourth finger's lane and finger, and by their
 module's spread in ``sttd`` for the rest.
@@ -872,20 +877,54 @@ The estimate puts the lane channel, finger band and bend of ``sttd4`` at
 stays at 0.36. The added logic follows its connections: the fourth lane
 into the lane channel, the multiplier and the second estimates toward the
 bend and the finger band, where ``sttd`` placed the pair combiner and the
-estimator. Closure must therefore move logic into the east leg, for
-example with a lower placement density, and relieve the bend's buses.
+estimator. By this estimate closure would have to move logic into the
+east leg. The routed result below shows that the placer does that alone.
 
 The bound of the floorplan check for ``sttd4`` follows from the densest
-``sttd`` region. If every region but the edges holds cells at 0.483, the
-usable L takes 0.483 x 1,714,751 + 4,253 = 832,500 um2 of placed cells.
-Routing, the clock tree and hold repair grew the placed cell area of
-``sttd`` by 4.1%, so the routed block would hold 867,700 um2 of cells. With
-the SRAMs that is (867,700 + 1,088,181) / 3,086,369 = 63.4% of the L, the
-bound that the floorplan check holds ``sttd4`` to. The 60% bound of the
-shipped blocks stays as it is. The estimate of 64.1% lies above the bound,
-so ``sttd4`` meets it only with about 24,000 um2 less cell area than the
-growth of ``sttd`` gives, or it stands as a listed miss of the floorplan
-check.
+``sttd`` region. If every region but the edges holds cells at its density
+(0.4835 to four places), the usable L takes 0.4835 x 1,714,751 + 4,253 =
+833,300 um2 of placed cells. Routing, the clock tree and hold repair grew
+the placed cell area of ``sttd`` by 4.13%, so the routed block would hold
+867,700 um2 of cells. With the SRAMs that is (867,700 + 1,088,181) /
+3,086,369 = 63.4% of the L, the bound that the floorplan check holds
+``sttd4`` to. The 60% bound of the shipped blocks stays as it is. As for
+them, the floorplan stage and the check of the placed block apply the same
+figure as an early warning, and the check of the routed block is the one
+that counts. The estimate of 64.1% lies above the bound, so ``sttd4`` meets
+it only with about 24,000 um2 less cell area than the growth of ``sttd``
+gives, or it stands as a listed miss of the floorplan check.
+
+Note that a region density at which a layout routed shows that density
+can route, not that a higher one can't, so the bound is conservative.
+The ``base4`` bend (0.526) would have given 65.6% by the same rule. The
+bound was fixed from the ``sttd`` reference before the first run and is
+not moved to fit a result.
+
+Routed result
+~~~~~~~~~~~~~
+
+The first layout (runs ``sttd4-flow-1`` and ``sttd4-flow-2``, the run
+record titled Diversity derivative closure at four fingers) spread the
+growth otherwise than the estimate. The placer filled the east leg, which
+took about half of the added area, and the three regions west of the
+notch stayed below the estimate:
+
+==============  ===========  ==============  ==============
+Region          sttd4, est.  sttd4, placed   sttd4, routed
+==============  ===========  ==============  ==============
+Lane channel    0.592        0.527           0.549
+Finger band     0.567        0.506           0.523
+Bend            0.572        0.532           0.565
+East leg        0.362        0.452           0.471
+All             0.464        0.463           0.483
+==============  ===========  ==============  ==============
+
+The total matched the estimate (890,838 um2 routed, 64.1% of the L), and
+the block routed with no violation at the stock placement density, with
+every region above the ``sttd`` reference. The estimate's split by region
+was therefore wrong, and no region needed a lower density or padding.
+The floorplan check fails the block at 64.1% against its bound of 63.4%,
+and that miss stays listed (see the run record).
 
 Diversity revision
 ------------------
@@ -1211,8 +1250,8 @@ against 6,000. The base's eight real multipliers miss the budget in either
 form, even packed across items. The ``sttd`` combiner therefore has one
 complex multiplier a finger, each in the three-multiply form: t1 = a(c + d),
 t2 = d(a - b) and t3 = c(a + b) give conj(w) r = (t1 - t2) + j(t1 - t3) for
-w = a + jb and r = c + jd. The weight sums a - b and a + b are formed once a
-block, so only c + d is added ahead of the multipliers. Every pass covers all
+w = a + jb and r = c + jd. The weight sums a - b and a + b are formed from
+the selected weight in the operand stage of each pass, beside c + d. Every pass covers all
 fingers, so a symbol combined alone takes one cycle and a pair item four. The
 worst list then takes 5,850 cycles by this count, against 5,786 for the base
 revision's worst list. That list (1,092 symbols combined alone) no longer
