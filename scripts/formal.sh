@@ -56,14 +56,14 @@ print("formal:   last step " + ", ".join(f"{name} {last[name]:#x}" for name in n
 PYTHON
 }
 
-# Prove both revisions, then reach the covers
+# Prove every revision, then reach the covers
 if [ "${1:-}" != fault ]; then
     failures=0
-    for task in base sttd base4 base_cover sttd_cover base4_cover; do
+    for task in base sttd base4 sttd4 base_cover sttd_cover base4_cover sttd4_cover; do
         run_task formal/counters.sby "$task" "$OUT/$task" || failures=$((failures + 1))
     done
     if [ "$failures" -ne 0 ]; then
-        echo "formal: FAIL $failures of 6 tasks did not pass"
+        echo "formal: FAIL $failures of 8 tasks did not pass"
         exit 1
     fi
     echo "formal: PASS every revision proved, every cover reached"
@@ -78,7 +78,7 @@ sed "s/if (overrun_count != 16'hFFFF) begin/if (1'b1) begin/" rtl/reg_file.v > "
 sed "s/drops <= drops_sum\[16\] ? 16'hFFFF : drops_sum\[15:0\];/drops <= drops_sum[15:0];/" rtl/reg_file.v > "$FAULT/drops_wrap.v"
 
 refused=0
-for fault in base:overrun_wraps sttd:overrun_wraps base4:overrun_wraps sttd:drops_wrap; do
+for fault in base:overrun_wraps sttd:overrun_wraps base4:overrun_wraps sttd4:overrun_wraps sttd:drops_wrap sttd4:drops_wrap; do
     task=${fault%%:*}
     copy=${fault#*:}
     if cmp -s rtl/reg_file.v "$FAULT/$copy.v"; then
@@ -99,8 +99,8 @@ for fault in base:overrun_wraps sttd:overrun_wraps base4:overrun_wraps sttd:drop
     show_trace "$(ls "$FAULT/${task}_$copy"/engine_0/trace*.vcd | head -1)"
     refused=$((refused + 1))
 done
-if [ "$refused" -ne 4 ]; then
-    echo "formal: FAIL $((4 - refused)) of 4 faults were not refused"
+if [ "$refused" -ne 6 ]; then
+    echo "formal: FAIL $((6 - refused)) of 6 faults were not refused"
     exit 1
 fi
 echo "formal: every fault refused with a counterexample"
