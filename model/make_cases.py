@@ -636,9 +636,11 @@ STTD_NOISE = 2.5
 STTD_DATA = [(512, 301, 11.0, True, 0), (512, 44, 11.0, True, 0), (256, 13, 10.0, True, 1), (128, 5, 10.0, True, 0),
              (32, 7, 12.0, True, 0), (64, 20, 10.0, False, 0)]
 
-# The clean case adds an SF 512 code at T = 2 and moves finger 0 off the path for captured block 4
+# The clean case adds an SF 512 code at T = 2 and moves finger 0 off the path for captured block 4. Where finger 3
+# exists, it moves from the weakest path onto the clean one for block 6.
 CLEAN_DATA = STTD_DATA + [(512, 45, 11.0, True, 0, 2)]
 CLEAN_MOVE = 4
+CLEAN_MOVE_FINGER3 = 6
 
 
 def sttd_channels(data=STTD_DATA, pilot=9.0, broadcast=7.0):
@@ -687,17 +689,21 @@ def case_sttd_workload():
                      script.writes)
 
 
-def case_sttd_clean():
+def case_sttd_clean(fingers=rake.FINGERS):
     script = Script()
     script.setup(STTD_CODE, STTD_CTRL, comb_shift=10, entries=sttd_entries(CLEAN_DATA), commit=True)
     # The diversity path is the stronger, so a pilot sign taken from the wrong block would swap the antennas
     paths = [dl.Path(10, 0.6, 0.8 * np.exp(2.0j))]
     stream = sttd_stream(8, seed=202, channels=sttd_channels(CLEAN_DATA), paths=paths, noise=0.0)
-    case = sttd_case("sttd_clean", f"One path from each antenna without noise, the diversity antenna's the "
-                     f"stronger, the workload's codes and an SF 512 "
-                     f"code at a timing offset of 512 chips. Finger 0 moves off the path for captured block "
-                     f"{CLEAN_MOVE}, between the halves of pairs.", stream, script.writes)
+    summary = (f"One path from each antenna without noise, the diversity antenna's the stronger, the workload's "
+               f"codes and an SF 512 code at a timing offset of 512 chips. Finger 0 moves off the path for "
+               f"captured block {CLEAN_MOVE}, between the halves of pairs.")
+    if fingers > 3:
+        summary += f" Finger 3 moves onto the path for captured block {CLEAN_MOVE_FINGER3}."
+    case = sttd_case("sttd_clean", summary, stream, script.writes)
     case.delay_updates.append((block_start(CLEAN_MOVE - 1) + 300, 0, STTD_DELAYS[2]))
+    if fingers > 3:
+        case.delay_updates.append((block_start(CLEAN_MOVE_FINGER3 - 1) + 300, 3, paths[0].delay))
     return case
 
 
@@ -999,7 +1005,13 @@ def check_sttd_case(case, result, early=None):
         raise AssertionError(f"drops by captured block {drops}")
     if case.name == "sttd_clean":
         moved = [block.captured for block in result.blocks if block.restarted == [0]]
-        if drops != {0: 2, 1: 2, CLEAN_MOVE: 4, CLEAN_MOVE + 1: 3} or moved != [CLEAN_MOVE]:
+        expected = {0: 2, 1: 2, CLEAN_MOVE: 4, CLEAN_MOVE + 1: 3}
+        if case.fingers > 3:
+            expected.update(CLEAN_FINGER3_DROPS)
+            moved3 = [block.captured for block in result.blocks if block.restarted == [3]]
+            if moved3 != [CLEAN_MOVE_FINGER3]:
+                raise AssertionError(f"finger 3 restarted in {moved3}")
+        if drops != expected or moved != [CLEAN_MOVE]:
             raise AssertionError(f"drops by captured block {drops}, finger 0 restarted in {moved}")
     if case.name == "sttd_pccpch":
         counts = [tag_counts(block, 1) for block in result.blocks]
@@ -1488,10 +1500,31 @@ def summarize(result):
             f"{len(result.discarded)} discarded, {result.pair_drop_count} pairs dropped")
 
 
-# The four-finger derivative runs the base cases, each in a folder of its own
-REVISIONS = rake.REVISIONS + ("base4",)
+# The four-finger derivatives run the cases of their revision, each in a folder of its own. sttd4 takes the base
+# cases from the base4 folders, since the sttd revision with CTRL.STTD clear gives the base results.
+REVISIONS = rake.REVISIONS + ("base4", "sttd4")
 FOUR_FINGERS = 4
 BASE4_PREFIX = "base4_"
+STTD4_PREFIX = "sttd4_"
+
+# Finger 3 of the diversity cases sits on the weakest path, as in the base cases
+STTD_FINGER3_DELAY = STTD_PATHS[2].delay
+
+# Drops of the clean case where finger 3 restarts for block 6, the half that block 5 stored, and where its estimate
+# becomes valid for block 7, the three that block 6 stored
+CLEAN_FINGER3_DROPS = {CLEAN_MOVE_FINGER3: 1, CLEAN_MOVE_FINGER3 + 1: 3}
+
+
+def with_finger3(make):
+    """A diversity case maker whose searcher also puts finger 3 on the
+    weakest path, at the start and again after each core reset."""
+    def made():
+        case = make()
+        updates = list(case.delay_updates) + [(1 + 3, 3, STTD_FINGER3_DELAY)]
+        updates += [(sample + 200 + 3, 3, STTD_FINGER3_DELAY) for sample, kind in case.resets if kind == RESET_CORE]
+        case.delay_updates = sorted(updates)
+        return case
+    return made
 
 
 def revision_cases(revision):
@@ -1499,6 +1532,10 @@ def revision_cases(revision):
     cases run at."""
     if revision == "sttd":
         return CASES_STTD, rake.FINGERS
+    if revision == "sttd4":
+        cases = {STTD4_PREFIX + name.removeprefix("sttd_"): with_finger3(make) for name, make in CASES_STTD.items()}
+        cases[STTD4_PREFIX + "clean"] = with_finger3(lambda: case_sttd_clean(FOUR_FINGERS))
+        return cases, FOUR_FINGERS
     if revision == "base4":
         cases = {BASE4_PREFIX + name: make for name, make in CASES.items()}
         cases[BASE4_PREFIX + "scheduler"] = lambda: case_scheduler(FOUR_FINGERS)

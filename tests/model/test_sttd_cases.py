@@ -20,10 +20,13 @@ ENDS = {"apb.hex": "f" * 17, "expected.hex": "0" * 12, "boundaries.hex": "ffffff
 
 
 class GeneratedDiversityCasesTest(unittest.TestCase):
+    revision = "sttd"
+
     def test_cases_are_current(self):
+        cases, _ = make_cases.revision_cases(self.revision)
         with tempfile.TemporaryDirectory() as folder:
-            make_cases.main(["--revision", "sttd", "--out", folder])
-            for name in make_cases.CASES_STTD:
+            make_cases.main(["--revision", self.revision, "--out", folder])
+            for name in cases:
                 fresh = Path(folder) / name
                 kept = CASES / name
                 self.assertTrue(kept.is_dir(), f"{name} is not generated")
@@ -35,7 +38,8 @@ class GeneratedDiversityCasesTest(unittest.TestCase):
 
     def test_case_format(self):
         total = 0
-        for name in make_cases.CASES_STTD:
+        cases, _ = make_cases.revision_cases(self.revision)
+        for name in cases:
             folder = CASES / name
             for file_name in REQUIRED:
                 self.assertTrue((folder / file_name).is_file(), f"{name}/{file_name}")
@@ -66,6 +70,10 @@ class GeneratedDiversityCasesTest(unittest.TestCase):
                   f"{int(lines['pairdrop.hex'][0], 16)} pairs dropped", flush=True)
         print(f"cases: {total} bytes of hex files", flush=True)
         self.assertLess(total, 10_000_000)
+
+
+class GeneratedFourFingerDiversityCasesTest(GeneratedDiversityCasesTest):
+    revision = "sttd4"
 
 
 if __name__ == "__main__":
