@@ -285,7 +285,7 @@ signoff:
 
 # The bench of the RTL that ships in the simulator from an unknown start and in Verilator from a random
 # start, the pair store and tap match mutants of the first sttd draw against the whole sttd bench, and
-# the differential runs of the base4 survivors
+# the differential runs of the base4 and sttd4 survivors
 signoff-long:
 	@status=0; \
 	for revision in $(REVISIONS); do \
@@ -297,8 +297,8 @@ signoff-long:
 	$(MAKE) --no-print-directory survivor-diff || status=1; \
 	exit $$status
 
-# The five survivors of the base4 mutant check and three copies that must differ, each run against the
-# unchanged RTL at the ports on the same random stimulus
+# The survivors of the base4 and sttd4 mutant checks and the copies that must differ, each run against the
+# unchanged RTL of its revision at the ports on the same random stimulus
 survivor-diff:
 	ECO=$(ECO) scripts/survivor_diff.sh
 

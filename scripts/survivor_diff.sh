@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Differential runs of the base4 mutant survivors
+# Differential runs of the mutant survivors of base4 and sttd4
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -24,6 +24,14 @@ MODELS=(
     "base base original reference"
     "restart_three_fingers base restart_finger2 differ"
     "cap_bank_three_fingers base cap_bank_inverted differ"
+    "sttd4 sttd4 original reference"
+    "sttd4_survivor17 sttd4 work0_read_high same"
+    "sttd4_survivor24 sttd4 halve_stage_bit3 same"
+    "sttd4_survivor99 sttd4 period_saturation_off same"
+    "sttd4_survivor109 sttd4 pilot_q_every_cycle same"
+    "period_saturation_8 sttd4 period_saturation_8 differ"
+    "pilot_q_finger3_stale sttd4 pilot_q_finger3_stale differ"
+    "no_second_weights sttd4 no_second_weights differ"
 )
 mkdir -p "$OUT"
 
@@ -98,6 +106,34 @@ PYTHON
                             estimate_valid[f] <= !estimate_valid[f];
                         end
                     end else if (update) begin" || return 1
+            ;;
+        period_saturation_off)
+            patch_copy "$rtl/block_seq.v" ": (period_blocks == BLOCKS_MAX) ? BLOCKS_MAX" \
+                ": 1'b0 ? BLOCKS_MAX" || return 1
+            ;;
+        period_saturation_8)
+            patch_copy "$rtl/block_seq.v" ": (period_blocks == BLOCKS_MAX) ? BLOCKS_MAX" \
+                ": (period_blocks >= 5'd8) ? 5'd8" || return 1
+            ;;
+        pilot_q_every_cycle|pilot_q_finger3_stale)
+            local load="        pilot_q <= turn_q[16:1];"
+            if [ "$mutant" = pilot_q_finger3_stale ]; then
+                load="        if (select_busy && select_finger != 2'd3) begin
+            pilot_q <= turn_q[16:1];
+        end"
+            fi
+            patch_copy "$rtl/chan_est.v" "        if (select_busy) begin
+            pilot_i <= turn_i[16:1];
+            pilot_q <= turn_q[16:1];
+        end" \
+                "        if (select_busy) begin
+            pilot_i <= turn_i[16:1];
+        end
+$load" || return 1
+            ;;
+        no_second_weights)
+            patch_copy "$rtl/chan_est.v" "            assign weight2 = weight_second;" \
+                "            assign weight2 = {(32*FINGERS){1'b0}};" || return 1
             ;;
         cap_bank_inverted)
             patch_copy "$rtl/delay_line.v" "    output reg                  cap_bank," \

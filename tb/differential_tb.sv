@@ -4,7 +4,12 @@
 
 module differential_tb;
 
-    // Fingers of the revision
+    // Revision and fingers
+`ifdef OVSF_RAKE_STTD
+    localparam bit STTD = 1'b1;
+`else
+    localparam bit STTD = 1'b0;
+`endif
 `ifdef OVSF_RAKE_FOUR_FINGERS
     localparam integer FINGERS = 4;
 `else
@@ -31,6 +36,7 @@ module differential_tb;
     localparam [11:0] ADDRESS_SHADOW0       = 12'h040;
     localparam [11:0] ADDRESS_ENERGY_INDEX  = 12'h0C0;
     localparam [11:0] ADDRESS_ENERGY_DATA   = 12'h0C4;
+    localparam [11:0] ADDRESS_PAIR_DROP_COUNT = 12'h0C8;
 
     // Clocks and resets
     reg clk = 1'b0;
@@ -239,6 +245,11 @@ module differential_tb;
                 srch_delay <= stream_random[2] ? stream_random[10:3] : {5'd0, stream_random[5:3]};
                 delay_updates = delay_updates + 1;
                 update_left = stream_random[13:11] == 3'd0 ? 1 + int'(stream_random[19:14]) : int'(stream_random[28:14]);
+
+                // Move fingers four times less often in sttd, so that most stored halves meet equal weights
+                if (STTD && stream_random[13:11] != 3'd0) begin
+                    update_left = 4 * update_left;
+                end
             end else begin
                 update_left = update_left - 1;
             end
@@ -327,7 +338,8 @@ module differential_tb;
         value = control_random;
     endtask
 
-    // Shadow entry, mostly a valid code of stage 2 to 9
+    // Shadow entry, mostly a valid code of stage 2 to 9, and in sttd mostly pairwise, with PHASE and OFFSET at
+    // times, legal or not
     function automatic [31:0] list_entry(input [31:0] bits);
         integer stage;
         stage = 2 + int'(bits[2:0]);
@@ -335,7 +347,17 @@ module differential_tb;
             list_entry = bits;
         end else begin
             list_entry = {bits[8] | bits[9], 11'd0, 4'(stage), 7'd0, 9'(bits[31:16] % (32'd1 << stage))};
+            if (STTD) begin
+                list_entry[30] = bits[10] | bits[11];
+                list_entry[29] = bits[12] & (stage == 8 || bits[25]);
+                list_entry[22:20] = (stage == 9 || bits[25]) ? bits[15:13] : 3'd0;
+            end
         end
+    endfunction
+
+    // CTRL's diversity bits, STTD mostly set, from bits that the base revision leaves unused
+    function automatic [31:0] sttd_bits(input [31:0] bits);
+        sttd_bits = STTD ? {26'd0, bits[14] | bits[15], bits[13] | bits[23] | bits[24], 4'd0} : 32'd0;
     endfunction
 
     // Resets, each at least 8 pclk cycles long
@@ -380,7 +402,7 @@ module differential_tb;
         apb_access(1'b1, ADDRESS_CTRL, ctrl_value);
         apb_access(1'b1, ADDRESS_CODE, {19'd0, bits[31] ? bits[12:0] : {5'd0, bits[7:0]}});
         repeat (int'(bits[22:16])) @(posedge pclk);
-        ctrl_value = {28'd0, bits[25] | bits[26], bits[27] | bits[28] | bits[29], bits[30], 1'b1};
+        ctrl_value = {28'd0, bits[25] | bits[26], bits[27] | bits[28] | bits[29], bits[30], 1'b1} | sttd_bits(bits);
         apb_access(1'b1, ADDRESS_CTRL, ctrl_value);
         run_starts = run_starts + 1;
     endtask
@@ -417,7 +439,8 @@ module differential_tb;
         end else if (pick < 6) begin
             apb_reset(RESET_PCLK + int'(bits[4:1]));
         end else if (pick < 100) begin
-            ctrl_next = {28'd0, bits[3], bits[2] | bits[11], bits[1], (ctrl_value[0] | bits[4]) & (bits[12:5] != 8'd0)};
+            ctrl_next = {28'd0, bits[3], bits[2] | bits[11], bits[1], (ctrl_value[0] | bits[4]) & (bits[12:5] != 8'd0)}
+                        | sttd_bits(bits);
             if (ctrl_next[0] && !ctrl_value[0]) begin
                 run_starts = run_starts + 1;
             end
@@ -426,7 +449,9 @@ module differential_tb;
         end else if (pick < 400) begin
             apb_access(1'b1, ADDRESS_SHADOW0 + {6'd0, bits[29:26], 2'd0}, list_entry(bits));
         end else if (pick < 500) begin
-            apb_access(1'b1, ADDRESS_COMMIT, {31'd0, bits[0] | bits[1]});
+            // In sttd, commit nothing in every other stretch of 2^21 cycles, so that evidence periods can run to
+            // the limit of 16 blocks
+            apb_access(1'b1, ADDRESS_COMMIT, {31'd0, (bits[0] | bits[1]) & !(STTD && cycle[21])});
         end else if (pick < 550) begin
             apb_access(1'b1, ADDRESS_WINDOW, bits[3] ? {29'd0, bits[2:0]} : bits);
         end else if (pick < 600) begin
@@ -441,7 +466,7 @@ module differential_tb;
         end else if (pick < 680) begin
             apb_access(1'b1, ADDRESS_COMB_SHIFT, {27'd0, bits[4] ? 5'(8 + bits[2:0]) : bits[4:0]});
         end else if (pick < 700) begin
-            apb_access(1'b1, ADDRESS_OVERRUN_COUNT, bits);
+            apb_access(1'b1, STTD && bits[31] ? ADDRESS_PAIR_DROP_COUNT : ADDRESS_OVERRUN_COUNT, bits);
         end else if (pick < 780) begin
             apb_access(1'b1, ADDRESS_ENERGY_INDEX, {22'd0, bits[9:0]});
             apb_access(1'b0, ADDRESS_ENERGY_DATA, 32'd0);
@@ -494,8 +519,8 @@ module differential_tb;
         repeat (4) @(posedge pclk);
         started = 1'b1;
 
-        apb_access(1'b1, ADDRESS_SHADOW0 + 12'h8, 32'h8007_0003);
-        apb_access(1'b1, ADDRESS_SHADOW0 + 12'hC, 32'h8004_0005);
+        apb_access(1'b1, ADDRESS_SHADOW0 + 12'h8, STTD ? 32'hC008_0003 : 32'h8007_0003);
+        apb_access(1'b1, ADDRESS_SHADOW0 + 12'hC, STTD ? 32'hC009_0005 : 32'h8004_0005);
         apb_access(1'b1, ADDRESS_COMMIT, 32'h1);
         restart_run();
         forever begin
