@@ -20,6 +20,8 @@ expects the ``sttd`` ID, the wider ``CTRL`` and entry masks,
 on the base revision fails at once. It takes ``FINGERS`` from the define
 ``OVSF_RAKE_FOUR_FINGERS``, which ``designs/ovsf_rake_base4.json`` sets, and
 with it reads the cases of the four-finger derivative (see Four-finger
+derivative). With both defines, as ``designs/ovsf_rake_sttd4.json`` sets
+them, it reads the four-finger diversity cases (see Four-finger diversity
 derivative).
 
 The sign-off runs the bench in Verilator on the RTL and on the netlists,
@@ -29,6 +31,7 @@ yourself with::
     tb/run_bench.sh -s verilator            # every base run in Verilator
     tb/run_bench.sh -R sttd -s verilator    # every sttd run, the RTL built as sttd
     tb/run_bench.sh -R base4 -d build/eco/period_moves/ovsf_rake_base4.json -s verilator
+    tb/run_bench.sh -R sttd4 -d build/eco/period_moves/ovsf_rake_sttd4.json -s verilator
     tb/run_bench.sh -s simulator RUN...     # some runs in the simulator, four states
     tb/run_bench.sh -r                      # also from a random start state
     make bench REVISION=sttd                # the sign-off's bench, coverage and mutants
@@ -1640,12 +1643,221 @@ Mutant 27's change on ``base``     Cycle 52,767, ``sym_i`` 0x0001 instead of 0xF
                                    and ``sym_q`` 0xFFFE instead of 0x0000
 =================================  ===================================================
 
-The whole script took 211 s on 4 cores, the ten builds
-included. This is random simulation and not a proof. It shows that the
+With these ten copies alone, the whole script took 211 s on 4 cores, the
+builds included (see Four-finger diversity derivative for the run with the
+``sttd4`` copies). This is random simulation and not a proof. It shows that the
 survivors leave every output unchanged over this stimulus, which reaches
 delay updates on every finger, stalls, run restarts and resets, but it
 can't rule out a sequence that the stimulus never draws. It does not
 change the sign-off's figure, which stays at 25 of 30.
+
+Four-finger diversity derivative
+--------------------------------
+
+``sttd4`` is the diversity revision with ``FINGERS`` set to 4. It is built
+as ``base4`` is, from the RTL with the ECO patch ``period_moves``, and its
+design description sets both ``OVSF_RAKE_STTD`` and
+``OVSF_RAKE_FOUR_FINGERS``. It lists the twelve ``sttd`` runs under the same
+names. With both defines the bench expects ``ID`` to read 0x4F56_5214 and
+``DELAY3`` to read 44 in ``apb``, loads each diversity case from the folder
+named ``sttd4_`` followed by the rest of the case's name (``sttd4_workload``
+for ``sttd_workload``), and loads each base case from its ``base4_`` folder.
+The ``sttd`` model with ``CTRL.STTD`` clear gives the base results at four
+fingers as it does at three, which the generator checks on ``pairing_off``,
+so the base cases are not written twice. The model writes the 13 diversity
+cases at four fingers with::
+
+    python3 model/make_cases.py --revision sttd4
+
+and ``make model-check`` fails if a committed file differs from the
+generator's output. The cases send the stimulus of the ``sttd`` cases, with
+two changes:
+
+* The diversity cases give finger 3 no delay, so at four fingers the
+  searcher also puts it on the weakest path (130 half chips) at sample 4,
+  and again after each core reset of ``sttd4_reset`` and
+  ``sttd4_copy_reset``, three samples after the other fingers. Left at
+  delay 0, finger 3 would add only noise.
+* ``sttd4_clean`` also moves finger 3 onto the clean path for block 6,
+  between pair halves. The weight rule then drops the half that block 5
+  stored at block 6, and the three halves that block 6 stored at block 7,
+  so the case counts 15 pair drops instead of 11. This restarts the finger
+  that three fingers lack inside the pair store's rules.
+
+No diversity case lets the scheduler change the list, so no threshold had
+to be set for four-finger sums. The generator's checks of the diversity
+cases pass at four fingers with the counts of three fingers, for example no
+wrong decision of 604 in ``sttd4_workload`` and of 436 in ``sttd4_clean``.
+Finger 3 changes 320 of the 352 symbols of ``sttd4_workload``. The largest
+output part grows from 17,423 to 18,137 (``sttd4_frame``), and
+``sttd4_worst`` keeps the 9 clamped parts of ``sttd_worst``. The checks of
+``tests/model/test_sttd.py`` run at three and at four fingers, with finger 3
+on the other half chip of the clean path, and give the same outcomes. The
+``sttd`` column of Resets and requests that meet holds for ``sttd4`` too,
+with the same runs on its own cases.
+
+You run the derivative with::
+
+    make shipped-design REVISION=sttd4      # the patched RTL and its design description
+    tb/run_bench.sh -R sttd4 -d build/eco/period_moves/ovsf_rake_sttd4.json -s verilator
+    make bench REVISION=sttd4               # the sign-off's bench, coverage and mutants
+
+All twelve runs passed in Verilator (logs in
+``build/tb/ovsf_rake_sttd4-period_moves/logs``), in the simulator from an
+unknown start (21 s of wall-clock time), in Verilator from a random start
+(``-r``), and in the sign-off's bench check, run ``bench-sttd4-1``, which
+ran the lock, design, bench, coverage and mutant checks with ``-j 4``. The ``base``, ``sttd`` and ``base4`` runs
+passed with the same bench in Verilator, and in the sign-off's design and
+bench checks ``bench-base-1``, ``bench-sttd-1`` and ``bench-base4-2``. Their
+cases regenerate byte for byte. The bench built with both defines but
+pointed at the three-finger diversity folders failed ``sttd_workload`` at
+the first block with weights, which shows that the four-finger cases are
+the ones being compared::
+
+    ERROR [sttd_workload] cycle 42962: symbol 32 of block 1: tag 6 I -1862 Q -1800, expected tag 6 I -1824 Q -1816
+
+The sign-off took the workload's 4,651 cycles and 0 dropped symbols as the
+figures of ``sttd4``, and 5,767 as ``bench_max_block_cycles``, so the worst
+list holds every block 233 cycles inside the budget of 6,000. The maxima
+over the blocks of each case in ``bench-sttd4-1`` were:
+
+==================  ========  ======  =======  ==========
+Case                Stage 9   Energy  Symbols  Block time
+==================  ========  ======  =======  ==========
+``sttd_workload``   4,646     4,651   4,445    4,651
+``sttd_worst``      5,762     5,767   5,260    5,767
+``worst_list``      4,646     4,651   3,883    4,651
+``whole_tree``      4,646     4,651   2,073    4,651
+==================  ========  ======  =======  ==========
+
+These are the block times of ``sttd``. The pairwise combiner has one
+multiplier a finger, four at four fingers, so a symbol combined alone
+still takes one cycle and a pair item four. ``sttd_clean`` and
+``sttd_list`` end some blocks one cycle later (stage 9 at 4,647), as they
+do in ``sttd``. The sign-off's bench check counted 29.4 s of simulation
+against the limit of 40 s.
+
+In the same run, coverage and mutants gave:
+
+=================================  =========================================  ===========
+Figure                             ``sttd4`` (``bench-sttd4-1``)              Bar
+=================================  =========================================  ===========
+Lines                              99.7% (1,454 of 1,459)                     90%
+Branches                           98.3% (699 of 711)                         90%
+Mutants drawn over all modules     28 of 30 (2 more proved equivalent)        26 of 30
+Mutants in control logic           18 of 20 (1 proved equivalent, 1 set       14 of 20
+                                   aside)
+=================================  =========================================  ===========
+
+The uncovered lines and branches are those of ``sttd`` (see Coverage). Both
+mutant checks pass. The proved mutants are ``!stall`` stuck at 0 in the
+combiner's activity (8) and in its transfer (105), and the Gold code
+generator's ``run_seen`` without reset (10). Mutant 90, ``write_ok`` stuck at
+1 in the register file's ``CTRL`` write, was set aside by the check's rule
+without a proof. None of the four survivors changes a port or a register
+that software reads, so no test can catch them, and the bench was left as
+it is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 40 24
+
+   * - Mutant
+     - Change
+     - Why no port or register changes
+     - Set-aside analysis stopped at
+   * - 17
+     - W0's read enable stuck at 1 at the SRAM pin
+     - As mutant 14 of ``base`` (see Mutants).
+     - Frame 50
+   * - 24
+     - In ``stage_after == 9``, bit 3 of ``stage_after`` stuck at 1
+     - As mutant 20 of ``base``.
+     - Frame 38
+   * - 99 (control)
+     - B's saturation at 16 never taken
+     - As mutant 97 of ``base``. The period count does not depend on the
+       fingers.
+     - Frame 13
+   * - 109 (control)
+     - The estimator's turned pilot Q loaded in every enabled cycle
+     - As mutant 109 of ``sttd``. At four fingers the select cycles load
+       fingers 0 to 3 and each update reads the register in the next cycle,
+       finger 3's in the cycle after the last select cycle. The extra loads
+       come in that cycle, after the read, and in the pair step and block
+       start cycles, and the next pilot's select cycles overwrite them.
+     - Frame 71
+
+The check's logs are in ``build/signoff/bench-sttd4/mutants/proofs``. For
+each survivor the bounded equivalence proof (``proofN.log``, ABC's
+``dprove`` under a processor limit of 20 s) left an empty log. A proof that
+ends prints at least ABC's command line, as the other 50 proof logs of the
+run do, so the processor limit stopped all four before any frame limit or
+verdict. The
+set-aside analysis (``spreadN.log``, ABC's ``pdr`` under a limit of 15 s)
+was stopped by its processor limit as well, after 11 to 14 s of ``pdr``, at
+the frame given in the table and with no verdict. The frame limit of
+``base4``'s proofs (see Four-finger derivative) was therefore not reached
+here, and the four stay survivors because the check ran out of time, not
+because a bounded proof ended.
+
+Differential runs of the sttd4 survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make survivor-diff`` also runs the four survivors of ``sttd4`` against
+the unchanged ``sttd4`` RTL at the ports, each made again as a text edit of
+a copy and built with both defines. With ``OVSF_RAKE_STTD`` the port bench
+adds the diversity stimulus to what Differential runs of the survivors
+describes, from random bits that the base revisions leave unused, so the
+``base`` and ``base4`` runs draw the same stimulus as before:
+
+* ``CTRL.STTD`` is set at seven of eight restarts and ``CTRL`` writes, and
+  ``CTRL.PCCPCH_STTD`` at three of four,
+* shadow entries are pairwise at three of four writes, with ``PHASE`` and
+  ``OFFSET`` set now and then, also where a commit refuses them, and the
+  first list holds an SF 256 and an SF 512 code pairwise,
+* half the writes to ``OVERRUN_COUNT`` go to ``PAIR_DROP_COUNT`` instead,
+* fingers move four times less often, so that most stored halves meet
+  equal weights,
+* in every other stretch of 2^21 cycles no ``COMMIT`` write takes a list,
+  so that evidence periods can run to the limit of 16 blocks.
+
+Each copy runs 8 seeds of 4,000,000 cycles. Over the eight seeds the
+unchanged ``sttd4`` copy took 2,515,824 samples, 593 delay updates and
+39,861 APB accesses (7,634 of them refused), started processing 54 times,
+saw 16 core and 173 APB resets, and gave 377,329 symbols. The results
+were:
+
+=========  ==========================================================
+Mutant     Result
+=========  ==========================================================
+17         No difference at any output in 32,000,000 cycles, 8 seeds
+24         No difference at any output in 32,000,000 cycles, 8 seeds
+99         No difference at any output in 32,000,000 cycles, 8 seeds
+109        No difference at any output in 32,000,000 cycles, 8 seeds
+=========  ==========================================================
+
+Three ``sttd4`` copies that are not equivalent run alongside, and each
+differed on the first seed:
+
+======================================  ===================================================
+Copy                                    First difference, seed 1
+======================================  ===================================================
+B saturating at 8 blocks, not 16        Cycle 2,405,019, an APB read answered with
+                                        0x000B9A1F where the unchanged copy still waits
+Finger 3's turned pilot Q not loaded    Cycle 73,699, ``sym_i`` 0x0001 instead of 0x0007
+in its select cycle                     and ``sym_q`` 0xFFFA instead of 0xFFF7
+Second weights held at zero             Cycle 60,764, ``sym_i`` 0x0001 instead of 0xFFFA
+                                        and ``sym_q`` 0xFFFF instead of 0x0001
+======================================  ===================================================
+
+The first copy differs only after cycle 2,097,152, where the first stretch
+without commits begins, so the stimulus does reach periods longer than 8
+blocks. The ``base4`` and ``base`` copies gave the results of Differential
+runs of the survivors again, cycle for cycle. The whole script, 18 copies
+in all, took 442 s on 4 cores, the builds included. As for ``base4``, this
+is random simulation and not a proof, and it does not change the
+sign-off's figures, which here meet both bars.
 
 Netlist runs
 ------------
@@ -1670,7 +1882,10 @@ start ran on the RTL that ships (``make signoff``), not on the netlists,
 which the sign-off's netlist check runs from random starts instead. The
 mutant reruns of the first draw ran in Verilator only. ``base4`` has had
 no netlist runs, and its sign-off ran the lock, design, bench, coverage
-and mutant checks only. These outcomes of the interface have no test yet:
+and mutant checks only. ``sttd4`` has had no netlist runs either. Its
+sign-off ran the lock, design, bench, coverage and mutant checks only
+(``bench-sttd4-1``), and no whole sign-off of it has run. These outcomes
+of the interface have no test yet:
 
 * a check from the ports that the first ``PAIR_DROP_COUNT`` clear that takes
   a boundary's drops landed in the boundary cycle and not in the cycle
