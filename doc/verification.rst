@@ -1682,7 +1682,10 @@ two changes:
   between pair halves. The weight rule then drops the half that block 5
   stored at block 6, and the three halves that block 6 stored at block 7,
   so the case counts 15 pair drops instead of 11. This restarts the finger
-  that three fingers lack inside the pair store's rules.
+  that three fingers lack inside the pair store's rules. The generator
+  checks these drops, and it refused the case while it still expected none
+  at blocks 6 and 7, with ``drops by captured block {0: 2, 1: 2, 4: 4, 5:
+  3, 6: 1, 7: 3}``.
 
 No diversity case lets the scheduler change the list, so no threshold had
 to be set for four-finger sums. The generator's checks of the diversity
