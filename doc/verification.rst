@@ -1740,6 +1740,13 @@ still takes one cycle and a pair item four. ``sttd_clean`` and
 do in ``sttd``. The sign-off's bench check counted 29.4 s of simulation
 against the limit of 40 s.
 
+The sweeps of ``apb`` and ``periods`` found the steps of ``sttd`` in the
+same run. Commits were applied up to -12.823 ns and waited from -5.161 ns,
+the pair drop clears left the 7 drops of ``sttd4_list`` counted up to
+-13.867 ns and took them from -6.185 ns, and the start sweep of
+``energy_wait`` returned the old sums up to 4,218.809 ns and the new ones
+from 4,226.801 ns.
+
 In the same run, coverage and mutants gave:
 
 =================================  =========================================  ===========
