@@ -1516,7 +1516,11 @@ Revision    Longest run         Its time    All twelve
 ``base``    ``scheduler``       3.2 s       11.6 s
 ``sttd``    ``sttd_discard``    6.1 s       31.1 s
 ``base4``   ``scheduler``       2.8 s       9.0 s
+``sttd4``   ``sttd_discard``    6.1 s       32.2 s
 ==========  ==================  ==========  ==========
+
+The ``sttd4`` row was measured in the same way with the cases of the
+four-finger diversity derivative.
 
 The sign-off's bench check of ``base4`` counted 14.5 s in the run below,
 against the limit of 40 s.
@@ -1827,8 +1831,9 @@ describes, from random bits that the base revisions leave unused, so the
   ``OFFSET`` set now and then, also where a commit refuses them, and the
   first list holds an SF 256 and an SF 512 code pairwise,
 * half the writes to ``OVERRUN_COUNT`` go to ``PAIR_DROP_COUNT`` instead,
-* fingers move four times less often, so that most stored halves meet
-  equal weights,
+* fingers move about four times less often (593 delay updates over the
+  eight seeds, against 2,225 for ``base4``), so that most stored halves
+  meet equal weights,
 * in every other stretch of 2^21 cycles no ``COMMIT`` write takes a list,
   so that evidence periods can run to the limit of 16 blocks.
 
