@@ -1831,15 +1831,14 @@ describes, from random bits that the base revisions leave unused, so the
   ``OFFSET`` set now and then, also where a commit refuses them, and the
   first list holds an SF 256 and an SF 512 code pairwise,
 * half the writes to ``OVERRUN_COUNT`` go to ``PAIR_DROP_COUNT`` instead,
-* fingers move about four times less often (593 delay updates over the
-  eight seeds, against 2,225 for ``base4``), so that most stored halves
+* fingers move about four times less often, so that most stored halves
   meet equal weights,
 * in every other stretch of 2^21 cycles no ``COMMIT`` write takes a list,
   so that evidence periods can run to the limit of 16 blocks.
 
 Each copy runs 8 seeds of 4,000,000 cycles. Over the eight seeds the
-unchanged ``sttd4`` copy took 2,515,824 samples, 593 delay updates and
-39,861 APB accesses (7,634 of them refused), started processing 54 times,
+unchanged ``sttd4`` copy took 2,515,824 samples, 593 delay updates (2,225
+for ``base4``) and 39,861 APB accesses (7,634 of them refused), started processing 54 times,
 saw 16 core and 173 APB resets, and gave 377,329 symbols. The results
 were:
 
