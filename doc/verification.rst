@@ -672,7 +672,7 @@ No bench run can take ``OVERRUN_COUNT`` or ``PAIR_DROP_COUNT`` to 65,535, so
 their limits are proved on ``reg_file`` alone with SymbiYosys, by
 k-induction of depth 4. The wrapper ``formal/counters.sv`` instantiates
 ``reg_file`` and takes ``STTD`` from the define ``OVSF_RAKE_STTD`` and
-``FINGERS`` (3, or 4 for ``base4``) from ``OVSF_RAKE_FOUR_FINGERS``, as the
+``FINGERS`` (3, or 4 for ``base4`` and ``sttd4``) from ``OVSF_RAKE_FOUR_FINGERS``, as the
 top does. Every input of ``reg_file`` is free in
 every cycle, ``pair_drops`` included at its full width of 6 bits (0 to 63
 drops in a cycle). Only two assumptions are made: the first cycle is in
@@ -681,7 +681,7 @@ bridge ensures and ``reg_file`` asserts.
 
 You run both proofs and their covers with::
 
-    make formal          # base, sttd and base4, into build/formal
+    make formal          # base, sttd, base4 and sttd4, into build/formal
     make formal-fault    # the same proofs on copies without the saturation
 
 The proofs read the RTL as it is, with the bench's model of the clock gate
@@ -733,6 +733,8 @@ Task             Result                                       Seconds
 ``base_cover``   3 of 3 covers reached, by step 5             1
 ``sttd_cover``   6 of 6 covers reached, by step 5             2
 ``base4_cover``  3 of 3 covers reached, by step 5             1
+``sttd4``        PASS, base case and induction                1
+``sttd4_cover``  6 of 6 covers reached, by step 5             1
 ===============  ===========================================  =======
 
 ``make formal`` took 4.5 s of wall-clock time. It fails unless each task
@@ -740,7 +742,9 @@ ends with ``DONE (PASS, rc=0)``, so an undecided proof, a missing tool or a
 time-out of 600 s fails it.
 
 The ``base4`` tasks were added with the derivative and gave the figures in
-their rows in a run of their own (5.8 s for all six tasks).
+their rows in a run of their own (5.8 s for all six tasks), and the
+``sttd4`` tasks likewise with that derivative (all eight tasks and the six
+fault proofs below in 13.4 s).
 
 ``make formal-fault`` writes two copies of ``reg_file.v`` into
 ``build/formal/fault``. In ``overrun_wraps.v`` the test
@@ -756,7 +760,9 @@ Proof                  Copy                    Failed lines of counters.sv   Las
 ``base``               ``overrun_wraps.v``     179, 194, 195, 198            0xFFFF + 1 gives 0x0000
 ``sttd``               ``overrun_wraps.v``     179, 194, 195, 198            0xFFFF + 1 gives 0x0000
 ``base4``              ``overrun_wraps.v``     179, 194, 195, 198            0xFFFF + 1 gives 0x0000
+``sttd4``              ``overrun_wraps.v``     179, 194, 195, 198            0xFFFF + 1 gives 0x0000
 ``sttd``               ``drops_wrap.v``        180, 202, 203                 0xFFCD + 0x33 gives 0x0000
+``sttd4``              ``drops_wrap.v``        180, 202, 203                 0xFFCD + 0x33 gives 0x0000
 =====================  ======================  ============================  ==============================
 
 The lines are the sticky bit against its count, the count not below the old
