@@ -8,15 +8,16 @@ ports and registers are specified in the document titled Interface.
 Hand-off views
 --------------
 
-Each revision (``base``, ``sttd`` and ``base4``) is handed off as a set of
+Each revision (``base``, ``sttd``, ``base4`` and ``sttd4``) is handed off as a set of
 views that ``make views-revision REVISION=NAME`` builds from the routed
 block that ships. For ``base`` and ``sttd`` that is the release 1.1 block
 with the functional ECO ``period_moves``, and the views go to
 ``build/eco/period_moves/NAME/views`` (``build/flow/NAME/views`` with
 ``ECO=``). The ECO changes a few gates of the period rule and moves no port,
 pin, clock tree cell or placed cell of release 1.1, so the ports, timing and
-power figures below hold for both. ``base4`` has its own layout, and its
-views go to ``build/flow/base4/views``. Nothing in
+power figures below hold for both. ``base4`` and ``sttd4`` have layouts of
+their own, and their views go to ``build/flow/base4/views`` and
+``build/flow/sttd4/views``. Nothing in
 the list is committed, so every view rebuilds from a clean checkout. The target ends by checking the views against
 each other.
 
@@ -52,32 +53,65 @@ was closed, so read them with the routed netlist.
 Differences between the revisions
 ---------------------------------
 
-All three revisions have the same outline, the same pins on the same
+All four revisions have the same outline, the same pins on the same
 layers at the same places, and the same supply straps, so any of them can
 drop into the same place in your chip. ``make signoff`` compares their pins
 and fails on any difference.
 
-======================  ===========================  ==========================================  ===========================================
-Item                    ``base``                     ``sttd``                                    ``base4``
-======================  ===========================  ==========================================  ===========================================
-Ports                   as in the Interface          the same                                    the same
-``ID``                  0x4F56_5203                  0x4F56_5213 (revision field [7:4] is 1)     0x4F56_5204 (fingers field [3:0] is 4)
-Registers               as in the Interface          adds ``CTRL.STTD``, ``CTRL.PCCPCH_STTD``,   as ``base``, and ``DELAY3`` and
-                                                     ``STATUS.PAIR_DROP``, the ``PAIR``,         ``srch_finger`` 3 move the fourth finger
-                                                     ``PHASE`` and ``OFFSET`` fields of the
-                                                     lists, and ``PAIR_DROP_COUNT`` (0x0C8)
-Access to 0x0C8         ends with ``apb_slverr``     served                                      ends with ``apb_slverr``
-Clock latency, slow     2.30 to 2.51 ns              2.24 to 2.47 ns                             2.36 to 2.56 ns
-Power, workload         16.1 mW                      16.8 mW                                     18.0 mW
-Cells, synthesized      34,407                       41,790                                      37,497
-======================  ===========================  ==========================================  ===========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``base``
+     - ``sttd``
+     - ``base4``
+     - ``sttd4``
+   * - Ports
+     - as in the Interface
+     - the same
+     - the same
+     - the same
+   * - ``ID``
+     - 0x4F56_5203
+     - 0x4F56_5213 (revision field [7:4] is 1)
+     - 0x4F56_5204 (fingers field [3:0] is 4)
+     - 0x4F56_5214
+   * - Registers
+     - as in the Interface
+     - adds ``CTRL.STTD``, ``CTRL.PCCPCH_STTD``, ``STATUS.PAIR_DROP``, the
+       ``PAIR``, ``PHASE`` and ``OFFSET`` fields of the lists, and
+       ``PAIR_DROP_COUNT`` (0x0C8)
+     - as ``base``, and ``DELAY3`` and ``srch_finger`` 3 move the fourth
+       finger
+     - as ``sttd``, with the fourth finger as in ``base4``
+   * - Access to 0x0C8
+     - ends with ``apb_slverr``
+     - served
+     - ends with ``apb_slverr``
+     - served
+   * - Clock latency, slow
+     - 2.30 to 2.51 ns
+     - 2.24 to 2.47 ns
+     - 2.36 to 2.56 ns
+     - 2.54 to 2.73 ns
+   * - Power, workload
+     - 16.1 mW
+     - 16.8 mW
+     - 18.0 mW
+     - 18.9 mW
+   * - Cells, synthesized
+     - 34,407
+     - 41,790
+     - 37,497
+     - 49,657
 
 With ``CTRL.STTD`` clear, ``sttd`` gives the base revision's symbols,
 energies and picks, only sooner, since its combiner takes a symbol a cycle.
 Software written for ``base`` runs on ``sttd`` unchanged, as long as it
 writes 0 to the fields that ``sttd`` adds. On ``base4`` it runs unchanged
 too, but the node energies sum four fingers, so set ``THRESHOLD`` for the
-larger sums (the specification's Four-finger derivative section).
+larger sums (the specification's Four-finger derivative section). The same
+holds for software of ``sttd`` on ``sttd4``.
 
 Outline and pins
 ----------------
@@ -113,10 +147,11 @@ Port       Frequency       Notes
 The block's clock trees are built and balanced inside it. Budget the
 latencies below from each clock port to the registers, measured on the
 routed blocks of release 1.1, ``signoff-9`` (``base``) and ``sttd-3``
-(``sttd``), and on ``base4`` in run ``base4-2``, extracted for timing.
+(``sttd``), on ``base4`` in run ``base4-2`` and on ``sttd4`` in run
+``sttd4-2``, extracted for timing.
 Budget the larger figure if the chip may take more than one revision. The SRAMs are
-clocked from the trunk ahead of the registers, at 0.41 to 1.11 ns (slow) and
-0.17 to 0.52 ns (fast), which the block's own hold budget needs.
+clocked from the trunk ahead of the registers, at 0.41 to 1.13 ns (slow) and
+0.17 to 0.53 ns (fast), which the block's own hold budget needs.
 
 =====================  =========================  =========================
 Port and revision      Slow, late (ns)            Fast, late (ns)
@@ -127,6 +162,8 @@ Port and revision      Slow, late (ns)            Fast, late (ns)
 ``pclk``, ``sttd``     0.41 to 0.42               0.18
 ``clk``, ``base4``     2.36 to 2.56, mean 2.45    1.03 to 1.12, mean 1.07
 ``pclk``, ``base4``    0.83 to 0.85               0.36
+``clk``, ``sttd4``     2.54 to 2.73, mean 2.63    1.09 to 1.24, mean 1.14
+``pclk``, ``sttd4``    0.47 to 0.48               0.20
 =====================  =========================  =========================
 
 In scan shift both clocks run at 25 MHz. ``test_mode`` bypasses the reset

@@ -133,3 +133,22 @@ Timing met at every corner and mode on the first pass, so nothing was
 changed. The flow's own report after detailed routing (+0.476 ns) reads
 0.27 ns worse than the sign-off's extraction (+0.749 ns), as it does for
 ``base``.
+
+Run ``base4-4``
+---------------
+
+The mutant check of ``base4`` was run alone again with ``patience = 20`` in
+its configuration, since a time-out had stopped the set-aside analysis of
+four survivors in ``base4-3``. The command lines of that run carried the
+same processor limits as before, ``prlimit --cpu=13`` for the set-aside
+analysis and ``prlimit --cpu=20`` for the bounded proof, and each analysis
+stopped where it had, for example for mutant 15::
+
+    Output 0 of miter "proof_proof_miter" was asserted in frame 0. Time =     0.01 sec
+    154 : ... 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 2 3 41 155    237    89     12.26 sec
+
+The first line is the bounded proof, refuted because the SRAM's read
+enable is an output of the cut design. The second is the last line of the
+set-aside analysis before its limit. The verdict stayed at 25 of 30, so
+the setting was not kept. The verification notes, section on the
+four-finger derivative, give the analyses of all five survivors.

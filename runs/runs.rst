@@ -541,3 +541,73 @@ the L.
      - 42,433
      - 658,489
      - :doc:`release-1.3`
+   * - base4-4
+     - the sign-off's mutant check of ``base4`` alone with ``patience = 20``, OPEN: the same 25 of 30, each analysis stopped at the same limit as in ``base4-3``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`base4-closure`
+   * - sttd4-synth-1
+     - synthesis of ``sttd4``, the patched RTL with diversity at four fingers
+     - estimate met
+     - 0
+     - not run
+     - not run
+     - not run
+     - 49,657
+     - 725,592
+     - :doc:`sttd4-closure`
+   * - sttd4-flow-1
+     - ``sttd4`` to global route with the shipped scripts, stopped there on two drivers over their load limit
+     - +0.037 (global routes)
+     - 0
+     - +0.031
+     - none (54 edges over the adjusted capacity by 57 tracks, with free tracks)
+     - not run
+     - 56,409
+     - 890,821
+     - :doc:`sttd4-closure`
+   * - sttd4-flow-2
+     - ``sttd4`` through every stage to the stream, the electrical repair on the repaired routes repeated (detailed route, flow's own timing); floorplan check FAIL at 64.1% against 63.4%, other own checks and pins PASS
+     - +0.204
+     - 0
+     - +0.035
+     - none (38 edges over the adjusted capacity by 40 tracks, with free tracks)
+     - 0
+     - 56,410
+     - 890,838
+     - :doc:`sttd4-closure`
+   * - sttd4-1
+     - sign-off of ``sttd4-flow-2`` with the logic, layout, timing and deck groups, FAIL: 20 passed, power and IR without the four-finger diversity cases
+     - +0.350
+     - 0
+     - +0.017
+     - none
+     - 0
+     - 56,410
+     - 890,838
+     - :doc:`sttd4-closure`
+   * - bench-sttd4-1
+     - the sign-off's lock, design, bench, coverage and mutant checks of ``sttd4``, PASS (mutants 28 of 30 and 18 of 20)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`sttd4-closure`
+   * - sttd4-2
+     - whole sign-off of ``sttd4-flow-2`` with ``--record``, PASS (29 passed); own checks PASS but the floorplan check (64.1% against 63.4%), pins PASS
+     - +0.350
+     - 0
+     - +0.017
+     - none
+     - 0
+     - 56,410
+     - 890,838
+     - :doc:`sttd4-closure`

@@ -44,6 +44,21 @@ ovsf_rake-sttd,setup_slack_ns,0.201942
 ovsf_rake-sttd,synth_cells,41781
 ovsf_rake-sttd,timed_endpoints,27262
 ovsf_rake-sttd,wire_length_um,3.26026e+06
+ovsf_rake-sttd4,bench_block_cycles,4651
+ovsf_rake-sttd4,bench_dropped_symbols,0
+ovsf_rake-sttd4,cell_area_um2,890838
+ovsf_rake-sttd4,core_area_um2,3.4982e+06
+ovsf_rake-sttd4,die_area_um2,3.58069e+06
+ovsf_rake-sttd4,excepted_endpoints,3724
+ovsf_rake-sttd4,exceptions,12
+ovsf_rake-sttd4,hold_slack_ns,0.016659
+ovsf_rake-sttd4,max_delays_ns,73.138
+ovsf_rake-sttd4,period_ns,8.138
+ovsf_rake-sttd4,power_mw,18.8763
+ovsf_rake-sttd4,setup_slack_ns,0.349542
+ovsf_rake-sttd4,synth_cells,49648
+ovsf_rake-sttd4,timed_endpoints,30964
+ovsf_rake-sttd4,wire_length_um,3.91797e+06
 ovsf_rake_eco-base,bench_block_cycles,4651
 ovsf_rake_eco-base,bench_dropped_symbols,0
 ovsf_rake_eco-base,cell_area_um2,595501

@@ -137,3 +137,52 @@ func   slow        hold    +0.185      ``u_pair_store.bank0_word[59]``          
 func   fast        hold    +0.017      ``u_pair_combiner.g_place[1].second[56]``            ``u_fht_engine.g_lane[1].u_lane.first[24]``
 shift  fast        hold    +0.017      the same path
 =====  ==========  ======  ==========  ===================================================  =====================================================
+
+Run ``bench-sttd4-1``
+---------------------
+
+The sign-off's lock, design, bench, coverage and mutant checks of ``sttd4``
+passed once the model had generated the diversity cases at four fingers
+(review finding S4-1, the verification notes, section on the four-finger
+diversity derivative). The worst list took 5,767 cycles a block and the
+workload 4,651, with no dropped symbol. Lines are covered to 99.7% and
+branches to 98.3%. The mutant check caught 28 of 30 over all modules and 18
+of 20 in control logic. Its four survivors change no port, and the
+differential runs found no difference at any output in 32,000,000 cycles
+each.
+
+Run ``sttd4-2``
+---------------
+
+The whole sign-off of ``sttd4-flow-2`` with ``--record`` passed::
+
+    SIGNOFF PASS ovsf_rake-sttd4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+No violation was left for an ECO stage to fix, so ``sttd4`` ships the
+routed database of ``sttd4-flow-2`` as it is. The project's own checks on
+the routed block passed (clocks and SRAM hold at both corners, TopMetal2,
+scan shift through all eight chains, the four-state reset of the RTL and
+both netlists) except the floorplan check, on utilization alone, and the
+pins equal those of ``base``.
+
+====================================  ==========================  ==========================
+Figure                                ``sttd`` (``sttd-6``)       ``sttd4`` (``sttd4-2``)
+====================================  ==========================  ==========================
+Synthesized cells (sign-off's count)  42,048                      49,648
+Routed cells                          47,613                      56,410
+Cell area, routed (um2)               756,661                     890,838
+Utilization over the L, routed        59.8%                       64.1%
+Setup slack (ns)                      +0.202                      +0.350
+Hold slack (ns)                       +0.034                      +0.017
+Block time, workload (cycles)         4,651                       4,651
+Block time, worst list (cycles)       5,767                       5,767
+Power, workload (mW)                  16.8                        18.9
+Static IR drop                        0.098%                      0.143%
+Wire length (m)                       3.26                        3.92
+DRC, LVS                              clean                       clean
+====================================  ==========================  ==========================
+
+The fourth finger costs 2.1 mW on the workload. By the sign-off's split,
+the clock tree takes 0.76 mW more (5.48 against 4.72 mW), the registers
+0.77 mW (8.25 against 7.48), the logic 0.38 mW and the SRAMs 0.19 mW
+(``sttd`` figures from ``sttd-9``).
