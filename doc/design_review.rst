@@ -742,12 +742,13 @@ the three faults below are serious. Each was open until its test passed.
        scratch folder made that way, every generator check passes at four
        fingers with the three-finger drop counts (11 in ``sttd_clean``, 9 in
        ``sttd_discard``, 1 in ``sttd_worst``).
-     - Open. The twelve ``sttd4`` bench runs, in Verilator and in the
-       simulator, with ``FIGURE block_cycles`` at most 6,000. The scratch
-       run passes all twelve, with 5,767 cycles in ``sttd_worst`` (as at
-       three fingers), 4,651 or 4,652 in the other runs and
-       ``dropped_symbols`` 0. Then the bench check of the ``sttd4``
-       sign-off.
+     - Closed. The case generator has the revision ``sttd4`` and writes
+       the 13 diversity cases at four fingers into ``tests/cases/sttd4_*``,
+       which the plan now names, and the bench reads them with both defines (and the ``base4_`` folders for
+       the base cases). All twelve runs pass in Verilator, in the
+       simulator and in the sign-off's bench check (``bench-sttd4-1``),
+       with 5,767 cycles a block in ``sttd_worst`` and 4,651 in the
+       workload, and the whole sign-off ``sttd4-2`` passes.
    * - S4-2
      - The region estimate adds the growth to a frozen ``sttd`` placement,
        at the places of the added registers. The placer does not keep the

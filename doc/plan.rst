@@ -804,8 +804,12 @@ every entry of stages 2 and 3, the two free entries on SF 16 codes combined
 alone) stalls by 1,088 cycles, so a block takes 4,608 + 54 + 100 + 1,088 =
 5,850 cycles, within the 6,000 of the cycle budget. The sweep and the lanes
 are the same as in ``base4``, so no other step depends on the finger count.
-The bench measures the worst list and the pair lists at four fingers and
-fails any block over 6,000 cycles.
+The model generates the diversity cases at four fingers into
+``tests/cases/sttd4_*`` (``make_cases.py --revision sttd4``), and with both
+defines the bench reads them, and the ``base4_`` folders for the base
+cases. It measures the worst list and the pair lists at four fingers and
+fails any block over 6,000 cycles. Run ``bench-sttd4-1`` measured 5,767
+cycles for the worst list.
 
 Size
 ~~~~
