@@ -611,3 +611,43 @@ the L.
      - 56,410
      - 890,838
      - :doc:`sttd4-closure`
+   * - signoff-16
+     - ``make signoff`` with the release bars in a clean clone of ``34eb89b``, base, PASS (31 passed); own checks, pins and long runs PASS
+     - +0.606
+     - 0
+     - +0.057
+     - none (ECO's changed nets)
+     - 0
+     - 38,683
+     - 595,501
+     - :doc:`release-1.4`
+   * - sttd-10
+     - the same run's diversity revision, PASS (31 passed)
+     - +0.202
+     - 0
+     - +0.034
+     - none (ECO's changed nets)
+     - 0
+     - 47,613
+     - 756,661
+     - :doc:`release-1.4`
+   * - base4-5
+     - the same run's ``base4``, FAIL on the mutants' pending row alone (29 passed); own checks and pins PASS
+     - +0.749
+     - 0
+     - +0.044
+     - none
+     - 0
+     - 42,433
+     - 658,489
+     - :doc:`release-1.4`
+   * - sttd4-3
+     - the same run's ``sttd4``, PASS (30 passed); own checks PASS but the floorplan check (64.1% against 63.4%), pins PASS
+     - +0.350
+     - 0
+     - +0.017
+     - none
+     - 0
+     - 56,410
+     - 890,838
+     - :doc:`release-1.4`
