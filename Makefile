@@ -61,7 +61,7 @@ export FLOW_BUILD := $(BUILD)
 include tools/tools.mk
 
 .PHONY: eco shipped shipped-design signoff-long survivor-diff pictures model-check bench tools-check all synth floorplan place cts groute route final early check-floorplan check-clocks check-layers \
-    check-final check-pins area signoff signoff-revision equiv ci ci-revision clean-flow FORCE
+    check-final check-pins area signoff signoff-revision equiv ci ci-revision bench-checks clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -345,13 +345,25 @@ model-check:
 # Sign-off checks of the sources that ship, the ECO's patched RTL with it: lock, design description, bench,
 # coverage and mutants
 bench: $(SHIPPED_DESIGN)
+	$(MAKE) --no-print-directory bench-checks
+
+bench-checks:
 	signoff run $(SHIPPED_CONFIG) $(SHIPPED_VARS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/bench-$(REVISION)
 
-# Checks of one revision that need no routing
-ci-revision: bench place check-floorplan check-scan-placed check-reset early equiv
+# The bench checks of every revision side by side, each printed whole when it ends. The patched sources
+# are made first, one revision at a time, since every revision's make refreshes their shared key.
+ci-bench-%:
+	$(MAKE) --no-print-directory bench-checks REVISION=$*
+
+# Checks of one revision that need no routing, besides its bench checks
+ci-revision: place check-floorplan check-scan-placed check-reset early equiv
 
 ci: model-check formal
+	@for revision in $(REVISIONS); do \
+	    $(MAKE) --no-print-directory shipped-design REVISION=$$revision || exit 1; \
+	done
+	$(MAKE) --no-print-directory -j4 -O $(addprefix ci-bench-,$(REVISIONS))
 	@for revision in $(REVISIONS); do \
 	    $(MAKE) --no-print-directory ci-revision REVISION=$$revision || exit 1; \
 	done
