@@ -83,3 +83,49 @@ Mutants, control logic         19 of 20        18 of 20        19 of 20        1
 Not run in this release: metal fill, a chip-level IR analysis with real
 feed points, and any check of the SF 512, P-CCPCH and CPICH pattern
 readings against the standard's own text.
+
+Pending rows added after the release
+------------------------------------
+
+After the release commit, commit ``8652453`` added three rows to
+``signoff/pending``; the release figures and run names above are
+unchanged. The first lists the floorplan miss of ``sttd4`` above under the
+project's own key ``sttd4_floorplan_utilization``, with its figure (64.1%
+of the L against 63.4%, about 22,000 um2 of cells over, runs ``sttd4-2``
+and ``sttd4-3``).
+
+The other two cover the frozen configuration ``signoff/ovsf_rake.toml``,
+which describes the release 1.1 database that the ECO ``period_moves``
+starts from. Its lock, design and bench checks ran once for each revision
+before the rows (runs ``frozen-base-1`` and ``frozen-sttd-1``, ``signoff
+run signoff/ovsf_rake.toml -D revision=REV --only lock,design,bench``, with
+``--out build/signoff/frozen-base`` and ``frozen-sttd``). Lock and design
+passed, and one bench item failed on each, on the case ``evidence_moves``
+that finding L1 of the design review added::
+
+    SIGNOFF FAIL ovsf_rake-base (not signed off): 2 passed; failed: bench; not run: ...
+            fail run/test=scheduler: BENCH FAIL: 20 errors in run scheduler, after: ERROR [scheduler] cycle 892397: symbol 169 of block 8: tag 4 I 14622 Q 16688, expected tag 5 I -17421 Q 16167
+    SIGNOFF FAIL ovsf_rake-sttd (not signed off): 2 passed; failed: bench; not run: ...
+            fail run/test=scheduler: BENCH FAIL: 20 errors in run scheduler, after: ERROR [scheduler] cycle 892611: symbol 169 of block 8: tag 4 I 14622 Q 16688, expected tag 5 I -17421 Q 16167
+
+No other item failed, so nothing else was found. The errors all lie in
+``evidence_moves``, the last case of the run; the 15 other bench runs
+passed. The rows ``ovsf_rake-base:bench:run/test=scheduler`` and
+``ovsf_rake-sttd:bench:run/test=scheduler`` name finding L1 and say that
+the ECO configurations are the ones that ship.
+
+The same checks ran again with the rows (runs ``frozen-base-2`` and
+``frozen-sttd-2``, ``--out build/signoff/frozen-base-rows`` and
+``frozen-sttd-rows``). The failing item is the only one open on each, it
+is under its row, and no row of these configurations stands over an item
+that passes::
+
+    OPEN  bench        15 of 16 items passed, 63 s
+            fail run/test=scheduler: BENCH FAIL: 20 errors in run scheduler, after: ... [open: this configuration describes the frozen release 1.1 database, whose RTL has design-review finding L1 ...]
+    SIGNOFF PARTIAL ovsf_rake-base (not signed off): 2 passed; open: bench; not run: ...
+    OPEN  bench        15 of 16 items passed, 82 s
+            fail run/test=scheduler: BENCH FAIL: 20 errors in run scheduler, after: ... [open: this configuration describes the frozen release 1.1 database, whose RTL has design-review finding L1 ...]
+    SIGNOFF PARTIAL ovsf_rake-sttd (not signed off): 2 passed; open: bench; not run: ...
+
+The verdict is PARTIAL because ``--only`` left the other checks out; with
+the rows, each of the two runs exits 0.

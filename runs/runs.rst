@@ -651,3 +651,43 @@ the L.
      - 56,410
      - 890,838
      - :doc:`release-1.4`
+   * - frozen-base-1
+     - the frozen release 1.1 configuration, ``base``: lock, design and bench, FAIL on ``run/test=scheduler`` alone (case ``evidence_moves``, finding L1)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`release-1.4`
+   * - frozen-sttd-1
+     - the same for ``sttd``, FAIL on ``run/test=scheduler`` alone (case ``evidence_moves``, finding L1)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`release-1.4`
+   * - frozen-base-2
+     - ``frozen-base-1`` again with the pending row, OPEN on that item alone
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`release-1.4`
+   * - frozen-sttd-2
+     - ``frozen-sttd-1`` again with the pending row, OPEN on that item alone
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`release-1.4`
