@@ -29,7 +29,7 @@ FINAL := $(BUILD)/final
 # The functional ECO that ships on the release 1.1 layouts, as a patch of the RTL in eco/ (ECO= for none).
 # A derivative has no layout of release 1.1: its whole flow starts from the patched copy of the RTL.
 # SHIPPED is the routed block that ships: the derivative's own, the ECO's, or the release's without one.
-ECO ?= period_moves
+ECO ?=
 DERIVATIVES := base4 sttd4
 DERIVATIVE := $(if $(ECO),$(filter $(REVISION),$(DERIVATIVES)))
 ECO_DIR := build/eco/$(ECO)

@@ -16,7 +16,6 @@ module block_seq #(
     input  wire [2:0] cfg_window,
     input  wire [4:0] cfg_evidence,
     input  wire       commit_apply,
-    input  wire       finger_moved,
     input  wire       code_ready,
     input  wire       fht_busy,
     input  wire       energy_busy,
@@ -288,14 +287,15 @@ module block_seq #(
     endgenerate
 
     // Evidence period of whole windows, decided in the block start cycle, where the register file
-    // applies a commit and the estimator compares the delays
+    // applies a commit. A moved finger opens no period: the sums stay valid across it, and a searcher
+    // that moves fingers more often than a period lasts would otherwise keep every period from closing.
     reg       period_open;
     reg       period_last;
     reg       win_last;
     reg [2:0] win_len;
     reg [2:0] window_position;
 
-    wire       period_first = period_open || run_dropped || commit_apply || finger_moved;
+    wire       period_first = period_open || run_dropped || commit_apply;
     wire [2:0] window_used = period_first ? window_length : win_len;
     wire [4:0] evidence_used = period_first ? cfg_evidence : period_evidence;
     wire [2:0] position_now = period_first ? 3'd1 : window_position + 3'd1;

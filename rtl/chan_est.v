@@ -10,7 +10,6 @@ module chan_est #(
     input  wire                  block_start,
     input  wire                  block_first,
     input  wire [8*FINGERS-1:0]  finger_delay,
-    output wire                  finger_moved,
     input  wire                  stall,
     input  wire                  tap_valid,
     input  wire [3:0]            tap_stage,
@@ -235,9 +234,6 @@ module chan_est #(
             end
         end
     endgenerate
-
-    // Flag a finger whose delay differs from the block processed before
-    assign finger_moved = |delay_changed;
 
     // Second estimate from the pilot pair of each block, for the diversity revision
     generate

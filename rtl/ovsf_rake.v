@@ -107,7 +107,6 @@ module ovsf_rake #(
     // Busy and done
     wire                    code_ready;
     wire                    commit_apply;
-    wire                    finger_moved;
     wire                    fht_busy;
     wire                    energy_busy;
     wire                    energy_done;
@@ -246,7 +245,6 @@ module ovsf_rake #(
         .cfg_window       (cfg_window),
         .cfg_evidence     (cfg_evidence),
         .commit_apply     (commit_apply),
-        .finger_moved     (finger_moved),
         .code_ready       (code_ready),
         .fht_busy         (fht_busy),
         .energy_busy      (energy_busy),
@@ -476,7 +474,6 @@ module ovsf_rake #(
         .block_start    (block_start),
         .block_first    (block_first),
         .finger_delay   (finger_delay),
-        .finger_moved   (finger_moved),
         .stall          (stall),
         .tap_valid      (tap_valid),
         .tap_stage      (tap_stage),
