@@ -364,8 +364,10 @@ split shift s):
   1. E(k, c) >= T.
   2. split(k, c).
   3. k = 2, or split(k-1, c >> 1) is false (the parent's energy is not shared
-     evenly, so it carries no channel of its own). Both children of such a
-     parent can be selected when both pass the other tests.
+     evenly, so it carries no channel of its own), or the parent is a fixed
+     entry or an ancestor of one, which is never selected itself. Both
+     children of such a parent can be selected when both pass the other
+     tests.
   4. The node is not a fixed entry, an ancestor of one or a descendant of one
      (c = 0 at k <= 7, c <= 1 at k = 8, c <= 3 at k = 9).
   5. No ancestor is selected already.

@@ -283,7 +283,8 @@ def schedule(words, blocks, threshold, evidence, split_shift):
                 continue
             if not split[(stage, code)]:
                 continue
-            if stage > 2 and split[(stage - 1, code >> 1)]:
+            # A fixed entry and its ancestors are never selected, so their children stay open
+            if stage > 2 and split[(stage - 1, code >> 1)] and not is_fixed_related(stage - 1, code >> 1):
                 continue
             if is_fixed_related(stage, code):
                 continue
