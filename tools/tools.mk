@@ -6,7 +6,6 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # Layout stages, run as Tcl scripts, with the repairs that take this tool's own options
 LAYOUT = laypnr -exit
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
-export ECO_HOOKS := tools/eco_hooks.tcl
 
 # Equivalence reference and proof
 REFERENCE = gatesyn ref --threads $(THREADS)
@@ -29,26 +28,12 @@ equiv: $(BUILD)/place.done tools/equiv.yaml tools/strip_ports.py
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(REFERENCE) --top $(DESIGN_TOP) -G $(DESIGN_PARAMETERS) $(addprefix -D ,$(DESIGN_DEFINES)) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
-	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(FLOW_RTL)
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL)
 	python3 tools/strip_ports.py $(BUILD)/place.v $(EQUIV_DIR)/in/net.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBERTY)))|' -e 's|@TOP@|$(DESIGN_TOP)|' \
 	    -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && $(PROVE) --config job.yaml 2>&1 | tee prove.log
-
-# Equivalence of the routed ECO netlist, scan outputs taken off, with the patched RTL
-ECO_EQUIV_DIR = $(ECO_BUILD)/equiv
-
-eco-equiv: $(ECO_BUILD)/eco.done tools/equiv.yaml tools/strip_ports.py
-	rm -rf $(ECO_EQUIV_DIR)
-	mkdir -p $(ECO_EQUIV_DIR)/in
-	$(REFERENCE) --top $(DESIGN_TOP) -G $(DESIGN_PARAMETERS) $(addprefix -D ,$(DESIGN_DEFINES)) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
-	    --remove-port scan_out --findings $(ECO_EQUIV_DIR)/in/findings.txt -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_RTL)
-	python3 tools/strip_ports.py $(ECO_BUILD)/eco.v $(ECO_EQUIV_DIR)/in/net.v scan_out
-	cp -r $(ECO_BUILD)/synth/stages $(ECO_EQUIV_DIR)/in/stages
-	sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBERTY)))|' -e 's|@TOP@|$(DESIGN_TOP)|' \
-	    -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(ECO_EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(ECO_EQUIV_DIR))" && $(PROVE) --config job.yaml 2>&1 | tee prove.log
 
 # Versions of the installed tools
 tools-check:
