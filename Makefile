@@ -26,28 +26,8 @@ GROUTE_SCRIPTS := $(FLOW_COMMON) flow/groute.tcl flow/report.tcl $(CONSTRAINTS)
 ROUTE_SCRIPTS := $(FLOW_COMMON) flow/route.tcl flow/report.tcl $(CONSTRAINTS)
 FINAL := $(BUILD)/final
 
-# The functional ECO that ships on the release 1.1 layouts, as a patch of the RTL in eco/ (ECO= for none).
-# A derivative has no layout of release 1.1: its whole flow starts from the patched copy of the RTL.
-# SHIPPED is the routed block that ships: the derivative's own, the ECO's, or the release's without one.
-ECO ?=
-DERIVATIVES := base4 sttd4
-DERIVATIVE := $(if $(ECO),$(filter $(REVISION),$(DERIVATIVES)))
-ECO_DIR := build/eco/$(ECO)
-ECO_BUILD := $(ECO_DIR)/$(REVISION)
-ECO_FINAL := $(ECO_BUILD)/final
-ECO_DESIGN := $(ECO_DIR)/$(DESIGN_TOP)_$(REVISION).json
-ECO_RTL := $(addprefix $(ECO_DIR)/src/,$(RTL))
-FLOW_RTL := $(if $(DERIVATIVE),$(ECO_RTL),$(RTL))
-FLOW_RTL_DONE := $(if $(DERIVATIVE),$(ECO_DIR)/src.done)
-FLOW_DESIGN := $(if $(DERIVATIVE),$(ECO_DESIGN),$(DESIGN))
-SHIPPED := $(if $(DERIVATIVE),$(FINAL),$(if $(ECO),$(ECO_FINAL),$(FINAL)))
-SHIPPED_DESIGN := $(if $(ECO),$(ECO_DESIGN),$(DESIGN))
-SHIPPED_CONFIG := $(if $(DERIVATIVE),signoff/$(DESIGN_TOP)_$(REVISION).toml,$(if $(ECO),signoff/$(DESIGN_TOP)_eco_$(REVISION).toml,signoff/$(DESIGN_TOP).toml))
-SHIPPED_VARS := $(if $(ECO),-D eco=$(ECO),-D revision=$(REVISION))
-SHIPPED_DB := $(if $(DERIVATIVE),$(BUILD)/route.odb,$(if $(ECO),$(ECO_BUILD)/eco.odb,$(BUILD)/route.odb))
-SHIPPED_DONE := $(if $(DERIVATIVE),$(BUILD)/route.done,$(if $(ECO),$(ECO_BUILD)/eco.done,$(BUILD)/route.done))
-SHIPPED_SYNTH := $(if $(DERIVATIVE),$(BUILD)/synth/$(DESIGN_TOP).v,$(if $(ECO),$(ECO_BUILD)/synth/$(DESIGN_TOP).v,$(BUILD)/synth/$(DESIGN_TOP).v))
-shipped_dir = $(if $(filter $(1),$(DERIVATIVES)),build/flow/$(1),$(if $(ECO),build/eco/$(ECO)/$(1),build/flow/$(1)))
+# Sign-off of the revision's sources and routed block
+SIGNOFF_RUN := signoff run signoff/$(DESIGN_TOP).toml -D revision=$(REVISION)
 
 # The revision's defines reach every step that reads the RTL
 export DESIGN_TOP DESIGN_MACROS DESIGN_DEFINES THREADS
@@ -60,8 +40,8 @@ export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: eco shipped shipped-design signoff-long survivor-diff pictures model-check bench tools-check all synth floorplan place cts groute route final early check-floorplan check-clocks check-layers \
-    check-final check-pins area signoff signoff-revision equiv ci ci-revision bench-checks clean-flow FORCE
+.PHONY: signoff-long survivor-diff pictures model-check bench bench-checks tools-check all synth floorplan place cts groute route final early check-floorplan check-clocks check-layers \
+    check-final check-pins area signoff signoff-revision equiv ci ci-revision clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -82,12 +62,12 @@ define update_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-$(BUILD)/synth.key: $(FLOW_RTL_DONE) FORCE
-	$(call update_key,$(DESIGN) $(FLOW_RTL) $(CONSTRAINTS) tools/synth.tcl flow/cells.tcl flow/views.tcl,FINGERS=$(FINGERS) DEFINES=$(DESIGN_DEFINES))
+$(BUILD)/synth.key: FORCE
+	$(call update_key,$(DESIGN) $(RTL) $(CONSTRAINTS) tools/synth.tcl flow/cells.tcl flow/views.tcl,FINGERS=$(FINGERS) DEFINES=$(DESIGN_DEFINES))
 
 $(BUILD)/synth.done: $(BUILD)/synth.key
 	@mkdir -p $(SYNTH_DIR)
-	@printf '%s\n' $(FLOW_RTL) > $(DESIGN_SOURCES)
+	@printf '%s\n' $(RTL) > $(DESIGN_SOURCES)
 	$(SYNTHESIZE) 2>&1 | tee $(BUILD)/synth.log
 	@touch $@
 
@@ -138,80 +118,12 @@ $(FINAL)/$(DESIGN_TOP).v: $(BUILD)/route.done
 $(FINAL)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).def flow/gds.py
 	STREAM_DEF=$< STREAM_GDS=$@ $(STREAM) flow/gds.py 2>&1 | tee $(BUILD)/gds.log
 
-# Functional ECO: the patch applied to a copy of the RTL, the copy synthesized, its netlist given the routed
-# block's scan chains, and that netlist taken into the routed block of release 1.1
-$(ECO_DIR)/src.key: FORCE
-	$(call update_key,eco/$(ECO).patch $(RTL),)
-
-$(ECO_DIR)/src.done: $(ECO_DIR)/src.key
-	rm -rf $(ECO_DIR)/src
-	mkdir -p $(ECO_DIR)/src
-	cp --parents $(RTL) $(ECO_DIR)/src/
-	cd $(ECO_DIR)/src && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/$(ECO).patch
-	@touch $@
-
-$(ECO_DESIGN): $(ECO_DIR)/src.done $(DESIGN) scripts/eco_design.py
-	python3 scripts/eco_design.py $(DESIGN) $(ECO_DIR)/src $@
-
-$(ECO_BUILD)/synth.key: $(ECO_DIR)/src.done FORCE
-	$(call update_key,$(ECO_RTL) $(DESIGN) $(CONSTRAINTS) tools/synth.tcl flow/cells.tcl flow/views.tcl,FINGERS=$(FINGERS) DEFINES=$(DESIGN_DEFINES))
-
-$(ECO_BUILD)/synth.done: $(ECO_BUILD)/synth.key
-	@mkdir -p $(ECO_BUILD)/synth
-	@printf '%s\n' $(ECO_RTL) > $(ECO_BUILD)/synth/sources.f
-	SYNTH_DIR=$(ECO_BUILD)/synth DESIGN_SOURCES=$(ECO_BUILD)/synth/sources.f SYNTH_NETLIST=$(ECO_BUILD)/synth/$(DESIGN_TOP).v \
-	    $(SYNTHESIZE) 2>&1 | tee $(ECO_BUILD)/synth.log
-	@touch $@
-
-$(ECO_BUILD)/scan.key: $(BUILD)/route.done FORCE
-	$(call update_key,$(BUILD)/route.def flow/eco_scan.tcl $(FLOW_COMMON),)
-
-$(ECO_BUILD)/scan.done: $(ECO_BUILD)/scan.key
-	FLOW_BUILD=$(ECO_BUILD) ECO_START=$(BUILD)/route.odb ECO_SCAN_MAP=$(ECO_BUILD)/scan_map.txt \
-	    $(LAYOUT) flow/eco_scan.tcl 2>&1 | tee $(ECO_BUILD)/scan.log
-	@touch $@
-
-$(ECO_BUILD)/netlist.key: $(ECO_BUILD)/synth.done $(ECO_BUILD)/scan.done FORCE
-	$(call update_key,$(ECO_BUILD)/synth/$(DESIGN_TOP).v $(ECO_BUILD)/scan_map.txt flow/eco_netlist.tcl flow/scan.tcl $(FLOW_COMMON),)
-
-$(ECO_BUILD)/netlist.done: $(ECO_BUILD)/netlist.key
-	FLOW_BUILD=$(ECO_BUILD) ECO_SYNTH_NETLIST=$(ECO_BUILD)/synth/$(DESIGN_TOP).v ECO_SCAN_MAP=$(ECO_BUILD)/scan_map.txt \
-	    ECO_NETLIST=$(ECO_BUILD)/patched.v $(LAYOUT) flow/eco_netlist.tcl 2>&1 | tee $(ECO_BUILD)/netlist.log
-	@touch $@
-
-$(ECO_BUILD)/eco.key: $(ECO_BUILD)/netlist.done $(BUILD)/route.done FORCE
-	$(call update_key,$(BUILD)/route.def $(ECO_BUILD)/patched.v flow/eco.tcl flow/report.tcl $(ECO_HOOKS) $(FLOW_COMMON) $(CONSTRAINTS),)
-
-$(ECO_BUILD)/eco.done: $(ECO_BUILD)/eco.key
-	FLOW_BUILD=$(ECO_BUILD) ECO_START=$(BUILD)/route.odb ECO_NETLIST=$(ECO_BUILD)/patched.v ECO_BUILD=$(ECO_BUILD) \
-	    ECO_OUTLINE=$(BUILD)/outline.tcl $(LAYOUT) flow/eco.tcl 2>&1 | tee $(ECO_BUILD)/eco.log
-	@touch $@
-
-$(ECO_FINAL)/$(DESIGN_TOP).def: $(ECO_BUILD)/eco.done
-	@mkdir -p $(ECO_FINAL)
-	cp $(ECO_BUILD)/eco.def $@
-
-$(ECO_FINAL)/$(DESIGN_TOP).v: $(ECO_BUILD)/eco.done
-	@mkdir -p $(ECO_FINAL)
-	cp $(ECO_BUILD)/eco.v $@
-
-$(ECO_FINAL)/$(DESIGN_TOP).gds: $(ECO_FINAL)/$(DESIGN_TOP).def flow/gds.py
-	STREAM_DEF=$< STREAM_GDS=$@ $(STREAM) flow/gds.py 2>&1 | tee $(ECO_BUILD)/gds.log
-
-$(ECO_BUILD)/eco.png: $(ECO_BUILD)/eco.done flow/image.tcl
-	IMAGE_DEF=$(ECO_BUILD)/eco.def IMAGE_PNG=$@ $(PICTURE) flow/image.tcl > $(ECO_BUILD)/eco.png.log 2>&1
-
-eco: $(ECO_DESIGN) $(ECO_FINAL)/$(DESIGN_TOP).gds $(ECO_FINAL)/$(DESIGN_TOP).def $(ECO_FINAL)/$(DESIGN_TOP).v $(ECO_BUILD)/eco.png
-
-# The routed block that ships, with its design description
-shipped: $(if $(DERIVATIVE),final,$(if $(ECO),eco,final))
-
 # Pictures of the saved stages
 $(BUILD)/%.png: $(BUILD)/%.done flow/image.tcl
 	IMAGE_DEF=$(BUILD)/$*.def IMAGE_PNG=$@ $(PICTURE) flow/image.tcl > $(BUILD)/$*.png.log 2>&1
 
-# Picture of the routed block that ships, as the README shows it, with 256 colours
-doc/images/route_$(REVISION).png: $(SHIPPED)/$(DESIGN_TOP).def flow/image.tcl
+# Picture of the routed block as the README shows it, with 256 colours
+doc/images/route_$(REVISION).png: $(FINAL)/$(DESIGN_TOP).def flow/image.tcl
 	IMAGE_WIDTH=1000 IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/readme.png $(PICTURE) flow/image.tcl > $(BUILD)/readme.png.log 2>&1
 	convert $(BUILD)/readme.png -colors 256 PNG8:$@
 
@@ -225,8 +137,8 @@ $(BUILD)/congestion.png: $(BUILD)/route.done scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(BUILD)/route.def $@ 2>&1 | tee $(BUILD)/congestion.log
 
 # Constraints and taps of the placed block, as sign-off reads them
-early: $(BUILD)/place.done $(FLOW_DESIGN)
-	signoff run $(if $(DERIVATIVE),$(SHIPPED_CONFIG) $(SHIPPED_VARS),signoff/$(DESIGN_TOP).toml -D revision=$(REVISION)) --early $(BUILD)/place.def --out build/signoff/early-$(REVISION)
+early: $(BUILD)/place.done
+	$(SIGNOFF_RUN) --early $(BUILD)/place.def --out build/signoff/early-$(REVISION)
 
 check-floorplan: $(BUILD)/place.done
 	CHECK_DEF=$(BUILD)/place.def CHECK_LEF=$(BUILD)/place.lef $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
@@ -239,7 +151,7 @@ check-floorplan: $(BUILD)/place.done
 
 # Clock insertion delay, skew, SRAM clock advance and SRAM hold at both corners. The placed block,
 # whose clocks reach the SRAMs with no advance, must be refused.
-check-clocks: $(SHIPPED)/$(DESIGN_TOP).def
+check-clocks: $(FINAL)/$(DESIGN_TOP).def
 	for corner in slow fast; do \
 	    CHECK_CORNER=$$corner CHECK_DEF=$< $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/clocks_$$corner.log || exit 1; \
 	done
@@ -250,7 +162,7 @@ check-clocks: $(SHIPPED)/$(DESIGN_TOP).def
 	@echo "check: the placed block was refused"
 
 # TopMetal2 stays empty in the stream; a copy with two wide straps must be refused
-check-layers: $(SHIPPED)/$(DESIGN_TOP).gds
+check-layers: $(FINAL)/$(DESIGN_TOP).gds
 	CHECK_GDS=$< $(STREAM) scripts/check_layers.py 2>&1 | tee $(BUILD)/layers.log
 	@if CHECK_DAMAGE=1 CHECK_GDS=$< $(STREAM) scripts/check_layers.py > $(BUILD)/layers_damaged.log 2>&1; then \
 	    echo "check: FAIL the damaged stream passed"; exit 1; fi
@@ -258,19 +170,16 @@ check-layers: $(SHIPPED)/$(DESIGN_TOP).gds
 	@echo "check: the damaged stream was refused"
 
 # Floorplan, utilization over the L and scan on the routed block
-check-final: $(SHIPPED)/$(DESIGN_TOP).def
+check-final: $(FINAL)/$(DESIGN_TOP).def
 	CHECK_DEF=$< CHECK_LEF=$(BUILD)/place.lef $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_final.log
 
-# The whole run of one revision: every stage to the stream of release 1.1 and the ECO on it, or a
-# derivative's own flow, sign-off of the block that ships at every corner and mode, then the project's own
-# checks. SIGNOFF_FLAGS=--record renews its figures in runs/signoff.csv.
-signoff-revision: final shipped $(SHIPPED_DESIGN)
+# The whole run of one revision: every stage to the stream, sign-off of the routed block at every corner
+# and mode, then the project's own checks. SIGNOFF_FLAGS=--record renews its figures in runs/signoff.csv.
+signoff-revision: final
 	@status=0; \
-	signoff run $(SHIPPED_CONFIG) $(SHIPPED_VARS) --out build/signoff/$(REVISION) $(SIGNOFF_FLAGS) 2>&1 \
-	    | tee $(BUILD)/signoff.log || status=1; \
-	$(MAKE) -k --no-print-directory check-final check-clocks check-layers check-scan $(if $(DERIVATIVE),,$(if $(ECO),eco-equiv)) || status=1; \
-	$(MAKE) --no-print-directory check-reset RESET_DESIGN=$(SHIPPED_DESIGN) \
-	    RESET_NETLISTS="$(SHIPPED_SYNTH) $(SHIPPED)/$(DESIGN_TOP).v" || status=1; \
+	$(SIGNOFF_RUN) --out build/signoff/$(REVISION) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	$(MAKE) -k --no-print-directory check-final check-clocks check-layers check-scan || status=1; \
+	$(MAKE) --no-print-directory check-reset RESET_NETLISTS="$(SYNTH_NETLIST) $(FINAL)/$(DESIGN_TOP).v" || status=1; \
 	exit $$status
 
 # Every revision, one after the other, then the comparison of their pins and the runs too long for CI
@@ -283,29 +192,26 @@ signoff:
 	$(MAKE) --no-print-directory signoff-long || status=1; \
 	exit $$status
 
-# The bench of the RTL that ships in the simulator from an unknown start and in Verilator from a random
-# start, the pair store and tap match mutants of the first sttd draw against the whole sttd bench, and
-# the differential runs of the base4 and sttd4 survivors
+# The bench of the RTL in the simulator from an unknown start and in Verilator from a random start,
+# the pair store and tap match mutants of the first sttd draw against the whole sttd bench, and the
+# differential runs of the base4 and sttd4 survivors
 signoff-long:
 	@status=0; \
 	for revision in $(REVISIONS); do \
-	    $(MAKE) --no-print-directory shipped-design REVISION=$$revision || exit 1; \
-	    tb/run_bench.sh -R $$revision $(if $(ECO),-d build/eco/$(ECO)/ovsf_rake_$$revision.json) -s simulator || status=1; \
-	    tb/run_bench.sh -R $$revision $(if $(ECO),-d build/eco/$(ECO)/ovsf_rake_$$revision.json) -s verilator -r || status=1; \
+	    tb/run_bench.sh -R $$revision -s simulator || status=1; \
+	    tb/run_bench.sh -R $$revision -s verilator -r || status=1; \
 	done; \
-	ECO=$(ECO) scripts/rerun_mutants.sh || status=1; \
+	scripts/rerun_mutants.sh || status=1; \
 	$(MAKE) --no-print-directory survivor-diff || status=1; \
 	exit $$status
 
 # The survivors of the base4 and sttd4 mutant checks and the copies that must differ, each run against the
 # unchanged RTL of its revision at the ports on the same random stimulus
 survivor-diff:
-	ECO=$(ECO) scripts/survivor_diff.sh
-
-shipped-design: $(SHIPPED_DESIGN)
+	scripts/survivor_diff.sh
 
 # Every revision has the base revision's pins; a copy with srch_slot moved must be refused
-PIN_LAYOUTS := $(foreach revision,$(REVISIONS),$(call shipped_dir,$(revision))/final/$(DESIGN_TOP).def)
+PIN_LAYOUTS := $(foreach revision,$(REVISIONS),build/flow/$(revision)/final/$(DESIGN_TOP).def)
 PIN_BASE := $(firstword $(PIN_LAYOUTS))
 
 # Cells that the layout adds after synthesis, by class and step, for every revision. A ledger with
@@ -326,7 +232,7 @@ area: FORCE
 
 check-pins:
 	@for revision in $(REVISIONS); do \
-	    $(MAKE) --no-print-directory shipped REVISION=$$revision || exit 1; \
+	    $(MAKE) --no-print-directory final REVISION=$$revision || exit 1; \
 	done
 	@for layout in $(filter-out $(PIN_BASE),$(PIN_LAYOUTS)); do \
 	    python3 scripts/compare_pins.py $(PIN_BASE) $$layout || exit 1; \
@@ -342,17 +248,14 @@ check-pins:
 model-check:
 	python3 -m unittest discover -s tests/model
 
-# Sign-off checks of the sources that ship, the ECO's patched RTL with it: lock, design description, bench,
-# coverage and mutants
-bench: $(SHIPPED_DESIGN)
-	$(MAKE) --no-print-directory bench-checks
+# Sign-off checks of the sources: lock, design description, bench, coverage and mutants
+bench: bench-checks
 
 bench-checks:
-	signoff run $(SHIPPED_CONFIG) $(SHIPPED_VARS) --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/bench-$(REVISION)
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/bench-$(REVISION)
 
-# The bench checks of every revision side by side, each printed whole when it ends. The patched sources
-# are made first, one revision at a time, since every revision's make refreshes their shared key.
+# The bench checks of every revision side by side, each printed whole when it ends. Each reads rtl/
+# as it is and writes only its own folder under build/signoff, so the four share no file.
 ci-bench-%:
 	$(MAKE) --no-print-directory bench-checks REVISION=$*
 
@@ -360,9 +263,6 @@ ci-bench-%:
 ci-revision: place check-floorplan check-scan-placed check-reset early equiv
 
 ci: model-check formal
-	@for revision in $(REVISIONS); do \
-	    $(MAKE) --no-print-directory shipped-design REVISION=$$revision || exit 1; \
-	done
 	$(MAKE) --no-print-directory -j4 -O $(addprefix ci-bench-,$(REVISIONS))
 	@for revision in $(REVISIONS); do \
 	    $(MAKE) --no-print-directory ci-revision REVISION=$$revision || exit 1; \
@@ -390,20 +290,19 @@ SCAN_CHECK := build/scanchk/$(REVISION)
 check-scan-placed: $(BUILD)/place.done
 	DESIGN=$(DESIGN) scripts/check_scan.sh $(BUILD)/place.v $(SCAN_CHECK)/placed
 
-check-scan: $(SHIPPED)/$(DESIGN_TOP).v
+check-scan: $(FINAL)/$(DESIGN_TOP).v
 	DESIGN=$(DESIGN) scripts/check_scan.sh $< $(SCAN_CHECK)/final
 
 # Reset from an unknown state, on the RTL and on the synthesized netlist
 RESET_NETLISTS ?= $(SYNTH_NETLIST) $(BUILD)/place.v
-RESET_DESIGN ?= $(FLOW_DESIGN)
 
-check-reset: $(BUILD)/place.done $(FLOW_DESIGN)
-	DESIGN=$(RESET_DESIGN) scripts/check_reset.sh $(RESET_NETLISTS) -o $(SCAN_CHECK)/reset
+check-reset: $(BUILD)/place.done
+	DESIGN=$(DESIGN) scripts/check_reset.sh $(RESET_NETLISTS) -o $(SCAN_CHECK)/reset
 
 # Hand-off views of the routed block. Each timing model is written in a session of its own at one corner,
 # since a session with several corners gives every model the slow corner's clock-to-output.
 .PHONY: views views-revision
-VIEWS := $(if $(DERIVATIVE),$(BUILD),$(if $(ECO),$(ECO_BUILD),$(BUILD)))/views
+VIEWS := $(BUILD)/views
 VIEWS_SCRATCH := build/views/$(REVISION)
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -412,7 +311,7 @@ VIEWS_COPIES := $(addprefix $(VIEWS)/$(DESIGN_TOP),.gds .v .def)
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).spef)
 VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(DESIGN_TOP)_$(mode).sdc)
 VIEWS_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib)
-VIEWS_LAYOUT = VIEWS_DB=$(SHIPPED_DB) VIEWS_DIR=$(VIEWS) VIEWS_SCRATCH=$(VIEWS_SCRATCH) VIEWS_CORNERS="$(VIEWS_CORNERS)" THREADS=$(VIEWS_THREADS) $(LAYOUT)
+VIEWS_LAYOUT = VIEWS_DB=$(BUILD)/route.odb VIEWS_DIR=$(VIEWS) VIEWS_SCRATCH=$(VIEWS_SCRATCH) VIEWS_CORNERS="$(VIEWS_CORNERS)" THREADS=$(VIEWS_THREADS) $(LAYOUT)
 VIEWS_CHECK = python3 scripts/check_views.py --top $(DESIGN_TOP) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) \
     --outline $(BUILD)/outline.tcl --settings flow/settings.tcl \
     --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --timer "$(TIMER)"
@@ -437,11 +336,11 @@ views-revision: $(VIEWS_COPIES) $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS_SPEF) $(VIEWS
 	@grep "FAIL lef pins: .*not in the abstract srch_slot" $(VIEWS_SCRATCH)/check_damaged.log
 	@echo "views: the damaged abstract was refused"
 
-$(VIEWS_COPIES): $(VIEWS)/%: $(SHIPPED)/%
+$(VIEWS_COPIES): $(VIEWS)/%: $(FINAL)/%
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN_TOP).lef $(VIEWS_SPEF) &: $(SHIPPED_DONE) flow/handoff.tcl flow/handoff_extract.tcl $(FLOW_COMMON)
+$(VIEWS)/$(DESIGN_TOP).lef $(VIEWS_SPEF) &: $(BUILD)/route.done flow/handoff.tcl flow/handoff_extract.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEWS_SCRATCH)
 	$(VIEWS_LAYOUT) flow/handoff_extract.tcl 2>&1 | tee $(VIEWS_SCRATCH)/extract.log
 

@@ -5,7 +5,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 OUT=build/fault-copies
-ECO=${ECO-period_moves}
 REVISION=${REVISION:-base}
 FAULTS=(energy_no_wait energy_stale auto_ignored loser_dropped commit_no_period)
 if [ $# -gt 0 ]; then
@@ -72,18 +71,11 @@ run_of() {
     esac
 }
 
-# Take the RTL that ships: the release's, with the ECO's patch when one is named
-shipped=$OUT/shipped
-rm -rf "$shipped"
-mkdir -p "$shipped"
-cp -r rtl "$shipped/"
-if [ -n "$ECO" ]; then
-    echo "faults: applying eco/$ECO.patch to the RTL"
-    if ! (cd "$shipped" && patch -p1 -s < "$OLDPWD/eco/$ECO.patch"); then
-        echo "faults: FAIL eco/$ECO.patch does not apply"
-        exit 1
-    fi
-fi
+# Copy the RTL once, so that every copy starts from the same sources
+unchanged=$OUT/unchanged
+rm -rf "$unchanged"
+mkdir -p "$unchanged"
+cp -r rtl "$unchanged/"
 
 # Each copy must fail its run
 summary=()
@@ -92,12 +84,12 @@ for name in "${FAULTS[@]}"; do
     rm -rf "$copy"
     mkdir -p "$copy"
     cp -r designs tb tests tools "$copy/"
-    cp -r "$shipped/rtl" "$copy/"
+    cp -r "$unchanged/rtl" "$copy/"
     if ! apply_fault "$copy" "$name"; then
         summary+=("$name: FAIL the fault could not be applied")
         continue
     fi
-    diff -u "$shipped/rtl" "$copy/rtl" > "$OUT/$REVISION-$name.diff"
+    diff -u "$unchanged/rtl" "$copy/rtl" > "$OUT/$REVISION-$name.diff"
     run=$(run_of "$name")
     echo "faults: $name, $REVISION run $run in $copy"
     (cd "$copy" && tb/run_bench.sh -R "$REVISION" -s verilator "$run") > "$OUT/$REVISION-$name.log" 2>&1

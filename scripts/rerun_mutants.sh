@@ -5,7 +5,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 OUT=build/mutants-rerun
-ECO=${ECO-period_moves}
 MUTANTS=(original pending6_stuck0 pending6_stuck1 pending6_inverted)
 for bit in 0 1 2 3; do
     MUTANTS+=(tap12_stage${bit}_stuck0 tap12_stage${bit}_stuck1)
@@ -106,18 +105,11 @@ apply_mutant() {
     esac
 }
 
-# Take the RTL that ships: the release's, with the ECO's patch when one is named
-shipped=$OUT/shipped
-rm -rf "$shipped"
-mkdir -p "$shipped"
-cp -r rtl "$shipped/"
-if [ -n "$ECO" ]; then
-    echo "mutants: applying eco/$ECO.patch to the RTL"
-    if ! (cd "$shipped" && patch -p1 -s < "$OLDPWD/eco/$ECO.patch"); then
-        echo "mutants: FAIL eco/$ECO.patch does not apply"
-        exit 1
-    fi
-fi
+# Copy the RTL once, so that every copy starts from the same sources
+unchanged=$OUT/unchanged
+rm -rf "$unchanged"
+mkdir -p "$unchanged"
+cp -r rtl "$unchanged/"
 
 # Build each copy and run the whole sttd bench on it
 summary=()
@@ -126,12 +118,12 @@ for name in "${MUTANTS[@]}"; do
     rm -rf "$copy"
     mkdir -p "$copy"
     cp -r designs tb tests tools "$copy/"
-    cp -r "$shipped/rtl" "$copy/"
+    cp -r "$unchanged/rtl" "$copy/"
     if ! apply_mutant "$copy" "$name"; then
         summary+=("$name: FAIL the mutant could not be applied")
         continue
     fi
-    diff -u "$shipped/rtl" "$copy/rtl" > "$OUT/$name.diff"
+    diff -u "$unchanged/rtl" "$copy/rtl" > "$OUT/$name.diff"
     if [ "$name" != original ] && [ ! -s "$OUT/$name.diff" ]; then
         summary+=("$name: FAIL the copy is unchanged")
         continue

@@ -5,7 +5,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 OUT=build/survivor-diff
-ECO=${ECO-period_moves}
 SEEDS=(${SEEDS:-1 2 3 4 5 6 7 8})
 CYCLES=${CYCLES:-4000000}
 JOBS=${JOBS:-4}
@@ -179,18 +178,11 @@ print("tb/differential_tb.sv")
 PYTHON
 }
 
-# Take the RTL that ships: the release's, with the ECO's patch when one is named
-shipped=$OUT/shipped
-rm -rf "$shipped"
-mkdir -p "$shipped"
-cp -r rtl "$shipped/"
-if [ -n "$ECO" ]; then
-    echo "survivors: applying eco/$ECO.patch to the RTL"
-    if ! (cd "$shipped" && patch -p1 -s < "$OLDPWD/eco/$ECO.patch"); then
-        echo "survivors: FAIL eco/$ECO.patch does not apply"
-        exit 1
-    fi
-fi
+# Copy the RTL once, so that every copy starts from the same sources
+unchanged=$OUT/unchanged
+rm -rf "$unchanged"
+mkdir -p "$unchanged"
+cp -r rtl "$unchanged/"
 began=$(date +%s)
 
 # Make each copy and build it, four at a time
@@ -201,12 +193,12 @@ build_model() {
     local copy=$OUT/$name
     rm -rf "$copy"
     mkdir -p "$copy"
-    cp -r "$shipped/rtl" "$copy/"
+    cp -r "$unchanged/rtl" "$copy/"
     if ! apply_mutant "$copy/rtl" "$mutant" > "$copy/apply.log" 2>&1; then
         echo "survivors: FAIL $name, the mutant could not be applied: $(tail -1 "$copy/apply.log")"
         return 1
     fi
-    diff -ru "$shipped/rtl" "$copy/rtl" > "$copy/mutant.diff"
+    diff -ru "$unchanged/rtl" "$copy/rtl" > "$copy/mutant.diff"
     if [ "$mutant" != original ] && [ ! -s "$copy/mutant.diff" ]; then
         echo "survivors: FAIL $name, the copy is unchanged"
         return 1
