@@ -1,4 +1,4 @@
-# Modes, macros, scan and crossings of the block, shared by the release and ECO configurations
+# Modes, macros, scan and crossings of the block, shared by every configuration
 
 [[mode]]
 name = "func"
