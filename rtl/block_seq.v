@@ -44,6 +44,7 @@ module block_seq #(
     output reg        upd_valid,
     output reg  [1:0] upd_finger,
     output reg  [7:0] upd_delay,
+    output wire       start_boundary,
     output wire       process_start,
     output wire [3:0] process_slot,
     output wire [2:0] process_block
@@ -247,10 +248,26 @@ module block_seq #(
     assign chip_bank = write_bank;
     assign fht_bank = !write_bank;
 
-    // Mark the start boundary, and give the slot and block that the block in process was captured in
+    // Hold the start's actions while the block taken at the stop boundary is still in process, which a
+    // stall of the symbol output can stretch past the start boundary. That block finishes with its own
+    // flags and settings, and the scheduler stays off for it.
+    reg  start_seen;
+    reg  start_held;
+    wire start_due = start_seen || start_held;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_seen <= 1'b0;
+            start_held <= 1'b0;
+        end else begin
+            start_seen <= start_now;
+            start_held <= start_due && busy;
+        end
+    end
+
+    // Give the slot and block that the block in process was captured in
     generate
         if (STTD) begin : g_capture_place
-            reg       start_seen;
             reg [3:0] capture_slot;
             reg [2:0] capture_block;
             reg [3:0] taken_slot;
@@ -258,13 +275,11 @@ module block_seq #(
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    start_seen <= 1'b0;
                     capture_slot <= 4'd0;
                     capture_block <= 3'd0;
                     taken_slot <= 4'd0;
                     taken_block <= 3'd0;
                 end else begin
-                    start_seen <= start_now;
                     if (boundary) begin
                         capture_slot <= slot_num;
                         capture_block <= block_num;
@@ -276,10 +291,12 @@ module block_seq #(
                 end
             end
 
-            assign process_start = start_seen;
+            assign start_boundary = start_seen;
+            assign process_start = start_due && !busy;
             assign process_slot = taken_slot;
             assign process_block = taken_block;
         end else begin : g_no_capture_place
+            assign start_boundary = 1'b0;
             assign process_start = 1'b0;
             assign process_slot = 4'd0;
             assign process_block = 3'd0;
@@ -332,9 +349,9 @@ module block_seq #(
         end
     end
 
-    // Hold the scheduler from a stop to the next start, so that no result of the stopped run
-    // reaches the list, not even one of the block taken where capture stops
-    assign sched_cancel = !running || run_dropped || !cfg_run;
+    // Hold the scheduler from a stop until the next start takes effect, so that no result of the stopped
+    // run reaches the list, not even one of the block taken where capture stops
+    assign sched_cancel = !running || run_dropped || !cfg_run || start_due;
 
     always @(posedge clk) begin
         if (rst_n) begin

@@ -83,8 +83,13 @@ module energy_acc #(
     reg port_wait;
     reg port_settle;
     reg port_take;
+    reg port_held_take;
     reg port_bank;
     reg sched_output;
+
+    // Word that a held update read, kept while a register read takes its bank
+    reg        keep_valid;
+    reg [31:0] keep_word;
 
     // Find the word of node 2^k - 4 + c at address 2^(k-1) - 2 + (c >> 1)
     reg [8:0] stage_base;
@@ -172,8 +177,8 @@ module energy_acc #(
         add_skip <= output_skip;
         add_last <= output_last;
         tap_energy <= output_energy;
-        word0 <= energy_dout[31:0];
-        word1 <= energy_dout[63:32];
+        word0 <= keep_valid ? keep_word : energy_dout[31:0];
+        word1 <= keep_valid ? keep_word : energy_dout[63:32];
         write_word <= next_write_word;
     end
 
@@ -181,10 +186,14 @@ module energy_acc #(
     wire [1:0] read_request = {entry_valid && !entry_skip && entry_bank, entry_valid && !entry_skip && !entry_bank};
     wire [1:0] write_request = {add_valid && add_bank, add_valid && !add_bank};
 
-    // Serve a register read only while the banks are idle
-    wire port_start = energy_rd_req && !port_wait && !port_settle && !port_take && !energy_rd_ack
-                    && !energy_busy && !tap_valid && !sched_busy && !sched_rd;
+    // Serve a register read while the banks are idle, or at once in a cycle in which the stall holds the
+    // update, which then makes no bank access. The held read goes to the bank with the port's own address
+    // and its word bypasses word0 and word1, so the held update keeps its address and the word it read.
+    wire port_idle = energy_rd_req && !port_wait && !port_settle && !port_take && !port_held_take && !energy_rd_ack;
+    wire port_start = port_idle && !stall && !energy_busy && !tap_valid && !sched_busy && !sched_rd;
+    wire port_held = port_idle && stall && !sched_rd;
     wire port_in_range = (energy_rd_index < 10'd1020);
+    wire [1:0] port_held_read = (port_held && port_in_range) ? {energy_rd_index[0], !energy_rd_index[0]} : 2'b00;
 
     // Step the update pipeline with the FHT
     always @(posedge clk or negedge rst_n) begin
@@ -263,7 +272,11 @@ module energy_acc #(
             port_read <= 2'b00;
             port_settle <= port_wait && !sched_rd;
             port_take <= port_settle;
+            port_held_take <= port_held && port_in_range;
             energy_rd_ack <= 1'b0;
+            if (port_held) begin
+                port_bank <= energy_rd_index[0];
+            end
             if (port_start && port_in_range) begin
                 port_read <= {energy_rd_index[0], !energy_rd_index[0]};
                 port_bank <= energy_rd_index[0];
@@ -271,7 +284,7 @@ module energy_acc #(
             end else begin
                 port_wait <= 1'b0;
             end
-            if (port_start && !port_in_range) begin
+            if ((port_start || port_held) && !port_in_range) begin
                 energy_rd_ack <= 1'b1;
                 energy_rd_data <= 32'd0;
             end
@@ -279,6 +292,28 @@ module energy_acc #(
                 energy_rd_ack <= 1'b1;
                 energy_rd_data <= port_bank ? word1 : word0;
             end
+            if (port_held_take) begin
+                energy_rd_ack <= 1'b1;
+                energy_rd_data <= port_bank ? energy_dout[63:32] : energy_dout[31:0];
+            end
+        end
+    end
+
+    // Keep the word of a held update whose read is still on the bank outputs, before a held register read
+    // replaces it there. The update takes the kept word when it moves on.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            keep_valid <= 1'b0;
+        end else if (!stall) begin
+            keep_valid <= 1'b0;
+        end else if (port_held_read != 2'b00 && output_valid) begin
+            keep_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (port_held_read != 2'b00 && output_valid && !keep_valid) begin
+            keep_word <= output_bank ? energy_dout[63:32] : energy_dout[31:0];
         end
     end
 
@@ -297,11 +332,11 @@ module energy_acc #(
     assign sched_data1 = word1;
 
     // Energy bank pins
-    assign energy_men = {2{sched_rd}} | port_read | ((update_read | update_write) & {2{!stall}});
-    assign energy_ren = {2{sched_rd}} | port_read | update_read;
-    assign energy_wen = update_write;
-    assign energy_addr[8:0] = sched_rd ? sched_addr : bank0_addr;
-    assign energy_addr[17:9] = sched_rd ? sched_addr : bank1_addr;
+    assign energy_men = {2{sched_rd}} | port_read | port_held_read | ((update_read | update_write) & {2{!stall}});
+    assign energy_ren = {2{sched_rd}} | port_read | port_held_read | (update_read & {2{!stall}});
+    assign energy_wen = update_write & {2{!stall}};
+    assign energy_addr[8:0] = sched_rd ? sched_addr : port_held_read[0] ? energy_rd_index[9:1] : bank0_addr;
+    assign energy_addr[17:9] = sched_rd ? sched_addr : port_held_read[1] ? energy_rd_index[9:1] : bank1_addr;
     assign energy_din = {write_word, write_word};
 
     always @(posedge clk) begin
@@ -309,8 +344,8 @@ module energy_acc #(
             // No energy bank sees two accesses in one cycle
             assert (!(read_request[0] && write_request[0]) && !(read_request[1] && write_request[1]))
                 else $error("energy_acc: update read and write meet in one bank");
-            assert ($onehot0({sched_rd, port_read[0], update_read[0] && !stall, update_write[0] && !stall})
-                    && $onehot0({sched_rd, port_read[1], update_read[1] && !stall, update_write[1] && !stall}))
+            assert ($onehot0({sched_rd, port_read[0], port_held_read[0], update_read[0] && !stall, update_write[0] && !stall})
+                    && $onehot0({sched_rd, port_read[1], port_held_read[1], update_read[1] && !stall, update_write[1] && !stall}))
                 else $error("energy_acc: two accesses to one bank in one cycle");
 
             // A node is never read while its own write is pending

@@ -170,6 +170,7 @@ module ovsf_rake #(
     wire                    reg_err;
 
     // Diversity revision: start, capture place, pairing, second weights, read pairs and the pair store
+    wire                    start_boundary;
     wire                    process_start;
     wire [3:0]              process_slot;
     wire [2:0]              process_block;
@@ -273,6 +274,7 @@ module ovsf_rake #(
         .upd_valid        (upd_valid),
         .upd_finger       (upd_finger),
         .upd_delay        (upd_delay),
+        .start_boundary   (start_boundary),
         .process_start    (process_start),
         .process_slot     (process_slot),
         .process_block    (process_block)
@@ -657,6 +659,7 @@ module ovsf_rake #(
         .energy_rd_index (energy_rd_index),
         .energy_rd_ack   (energy_rd_ack),
         .energy_rd_data  (energy_rd_data),
+        .start_boundary  (start_boundary),
         .process_start   (process_start),
         .sttd_on         (sttd_on),
         .pccpch_sttd     (pccpch_sttd),

@@ -42,6 +42,7 @@ module reg_file #(
     output wire [9:0]           energy_rd_index,
     input  wire                 energy_rd_ack,
     input  wire [31:0]          energy_rd_data,
+    input  wire                 start_boundary,
     input  wire                 process_start,
     output wire                 sttd_on,
     output wire                 pccpch_sttd,
@@ -341,6 +342,7 @@ module reg_file #(
             reg [4:0]      shadow_fields_of [0:15];
             reg [14*5-1:0] active_fields_of;
             reg            sttd_sampled;
+            reg            sttd_start;
             reg            pccpch_sampled;
             reg [15:0]     drops;
             reg            drops_seen;
@@ -421,12 +423,18 @@ module reg_file #(
                 end
             end
 
-            // Sample STTD where processing starts
+            // Sample STTD at the start boundary, and use it once the block taken at the stop has finished
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
+                    sttd_start <= 1'b0;
                     sttd_sampled <= 1'b0;
-                end else if (process_start) begin
-                    sttd_sampled <= ctrl_bits[0];
+                end else begin
+                    if (start_boundary) begin
+                        sttd_start <= ctrl_bits[0];
+                    end
+                    if (process_start) begin
+                        sttd_sampled <= start_boundary ? ctrl_bits[0] : sttd_start;
+                    end
                 end
             end
 

@@ -277,6 +277,21 @@ module tree_scheduler (
         end
     end
 
+    // Codes that the fixed entries hold or lie on the path of
+    function fixed_code;
+        input [3:0] stage;
+        input [8:0] code;
+        begin
+            if (stage == 4'd9) begin
+                fixed_code = (code <= 9'd3);
+            end else if (stage == 4'd8) begin
+                fixed_code = (code <= 9'd1);
+            end else begin
+                fixed_code = (code == 9'd0);
+            end
+        end
+    endfunction
+
     // Test both nodes of the pair
     reg       judge_valid;
     reg       judge_split0;
@@ -303,28 +318,14 @@ module tree_scheduler (
             judge_split1 <= node_short || even_split(child_min1, own_energy1, child_shift);
             judge_above0 <= own_normal0 >= {2'b00, threshold};
             judge_above1 <= own_normal1 >= {2'b00, threshold};
-            judge_open <= (test_stage == 4'd2) || !(even_split(own_min, parent_energy, own_shift) || short_evidence(test_stage - 4'd1, period_blocks, period_evidence));
+            judge_open <= (test_stage == 4'd2) || fixed_code(test_stage - 4'd1, {1'b0, test_pair})
+                       || !(even_split(own_min, parent_energy, own_shift) || short_evidence(test_stage - 4'd1, period_blocks, period_evidence));
             judge_covered <= covered;
             judge_stage <= test_stage;
             judge_pair <= test_pair;
             judge_last <= test_last;
         end
     end
-
-    // Codes that the fixed entries hold or lie on the path of
-    function fixed_code;
-        input [3:0] stage;
-        input [8:0] code;
-        begin
-            if (stage == 4'd9) begin
-                fixed_code = (code <= 9'd3);
-            end else if (stage == 4'd8) begin
-                fixed_code = (code <= 9'd1);
-            end else begin
-                fixed_code = (code == 9'd0);
-            end
-        end
-    endfunction
 
     // Select per the rule
     reg       list_valid;
