@@ -165,13 +165,18 @@ Field rules:
   are busy from a block's first stage-2 tap to its last energy write, and
   then while the scheduler runs. A read that reaches the core before the
   first tap is answered at once with the sums of the blocks before it. A
-  read can take up to about 7,000 cycles: a block's energy update ends by
-  cycle 5,666 with the longest-stall list, and the scheduler then runs for
-  about 1,280 cycles. The node index
+  read in a cycle in which a stall of the symbol output (the output queue
+  full) holds the update is answered as fast as from idle
+  banks, with the word as it stands: the sum up to the block in process
+  where that node's update is already written, and the sum before it
+  otherwise. A read therefore takes up to about 7,000 cycles whatever
+  ``sym_ready`` does: a block's energy update ends by cycle 5,666 with the
+  longest-stall list, counting only the cycles that no stall holds, and
+  the scheduler then runs for about 1,280 cycles. The node index
   is n = 2^k - 4 + c for code c at stage k. An index of 1,020 or more reads 0.
-  The words hold the sums of the current evidence period so far. Those of a
-  closed period stay readable until the first energy update of the next
-  period.
+  The words hold the sums of the current evidence period so far. The word of
+  a closed period stays readable until the node's first energy update of
+  the next period.
 * A shadow entry with a stage outside 2 to 9 or a code of 2^k or more is
   stored as written and treated as invalid when committed. ``ACTIVE`` reads
   such an entry with valid 0 and its stage and code as written.
@@ -179,7 +184,9 @@ Field rules:
 Fields of the ``sttd`` revision:
 
 * ``CTRL.STTD`` is sampled at the start boundary, the aligned boundary at
-  which capture begins, and holds until the next start. Set, it turns on the
+  which capture begins, and holds until the next start. It comes into use
+  when the start takes effect, after the block taken at the stop boundary
+  has finished (the specification's section Sample timeline). Set, it turns on the
   second estimate and pairwise combining. Clear, the revision gives the base
   revision's results for a list committed while it is clear.
 * ``CTRL.PCCPCH_STTD`` is sampled with ``CTRL.PCCPCH_EN`` at each boundary
@@ -200,7 +207,8 @@ Fields of the ``sttd`` revision:
 * ``PAIR_DROP_COUNT`` counts each half dropped at a boundary and each pair
   whose first half is missing, as the specification's pair store rules
   give, so each lost pair counts once. All drops of a boundary are added in
-  the boundary cycle. It stops at 65,535. ``STATUS.PAIR_DROP`` is sticky.
+  the boundary cycle, and those of a start in the cycle in which it takes
+  effect. It stops at 65,535. ``STATUS.PAIR_DROP`` is sticky.
 
 Symbol order in ``sttd``
 ~~~~~~~~~~~~~~~~~~~~~~~~

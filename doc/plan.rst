@@ -140,6 +140,13 @@ the next frame. When ``CTRL.RUN`` is cleared, capture stops at the next
 boundary, even if RUN is set again before it. The block captured before it
 is still processed, and a restart waits for a frame strobe as above.
 
+A stall of the symbol output can keep the block taken at the stop boundary
+in process past the next start boundary. The start then takes effect in the
+cycle after that block finishes, which is always before the first block of
+the new run is taken, so the block finishes with the flags and settings of
+its own run. The start boundary itself still begins capture and samples
+``CTRL.STTD``.
+
 Delay line and fingers
 ----------------------
 
@@ -419,8 +426,8 @@ scheduler's last list until a commit.
 
 A stop (``CTRL.RUN`` cleared while processing runs) drops a scheduler result
 that is pending, and the result of a scheduler run that is in work, from the
-cycle in which RUN clears. From then until the next start no scheduler run
-begins, not even for the block taken where capture stops. So the blocks
+cycle in which RUN clears. From then until the next start takes effect no
+scheduler run begins, not even for the block taken where capture stops. So the blocks
 after a restart use the list that was in use before the stop, until the first
 period after the restart closes.
 
@@ -944,7 +951,8 @@ otherwise. The registers that ``sttd`` adds are listed in the document titled
 Interface.
 
 ``CTRL.STTD`` switches the diversity path on. It is sampled at the start
-boundary and used until the next start. The start boundary is the aligned
+boundary and used from the cycle in which the start takes effect until the
+next start. The start boundary is the aligned
 boundary at which capture begins, 255 samples after the frame strobe that
 starts processing. A frame strobe counts for a restart only if it comes
 after the stop boundary, the boundary at which a stop ends capture. The base
@@ -1203,8 +1211,10 @@ below depends on blocks only, so the reference model follows it exactly.
   at this boundary, a finger's estimate-valid flag differs between the two
   blocks, or ``COMB_SHIFT`` differs. A completion with W[e] set gives no
   symbol, counts nothing more and clears W[e].
-* At the start boundary every F[e] and N[e] still set is dropped, and W is
-  cleared.
+* When a start takes effect every F[e] and N[e] still set is dropped, and W
+  is cleared. That is the cycle after the start boundary, or, if the block
+  taken at the stop boundary is still in process then, the cycle after it
+  finishes.
 * ``rst_n`` clears the three flags without counting.
 
 Block 0 after a start has zero weights for every finger, so the halves that
@@ -1216,8 +1226,9 @@ valid.
 
 Every dropped half and every dropped pair adds one to ``PAIR_DROP_COUNT``
 and sets ``STATUS.PAIR_DROP``, so each lost pair counts once. All drops of a
-boundary are added in the boundary cycle, before the block's own drops,
-which come when a completion finds no half. A dropped pair gives no
+boundary are added in the boundary cycle, and those of a start in the cycle
+in which it takes effect, before the block's own drops, which come when a
+completion finds no half. A dropped pair gives no
 symbol. After a discard no stale half is completed (finding C3 of
 the design review), and the block still in process when the discard happens
 finishes with its own flags. When one item of an SF 256 code both completes
