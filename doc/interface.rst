@@ -94,10 +94,11 @@ about 4 ``pclk`` cycles and 4 ``clk`` cycles through the bridge.
 Registers
 ---------
 
-All registers are in the core domain and reset with ``rst_n``. Fields marked
-(sttd) exist only in the ``sttd`` revision. The base revision reads them as 0
-and ignores writes to them, and it answers an access to ``PAIR_DROP_COUNT``
-with ``apb_slverr``, as for any address outside its map.
+All registers are in the core domain. All but ``ENERGY_DATA`` reset with
+``rst_n``. Fields marked (sttd) exist only in the ``sttd`` revision. The base
+revision reads them as 0 and ignores writes to them, and it answers an access
+to ``PAIR_DROP_COUNT`` with ``apb_slverr``, as for any address outside its
+map.
 
 =========  ====================  ====  ============  ============================================================
 Offset     Name                  Type  Reset         Fields
@@ -127,7 +128,7 @@ Offset     Name                  Type  Reset         Fields
                                                      [8:0] code
 0x080+4e   ``ACTIVE0..15``       RO    see below     Same layout, the list in use
 0x0C0      ``ENERGY_INDEX``      RW    0x0           [9:0] node index n for ``ENERGY_DATA``
-0x0C4      ``ENERGY_DATA``       RO    0x0           [31:0] energy word of node ``ENERGY_INDEX``
+0x0C4      ``ENERGY_DATA``       RO    none          [31:0] energy word of node ``ENERGY_INDEX``
 0x0C8      ``PAIR_DROP_COUNT``   RW    0x0           (sttd) [15:0] dropped pairs and halves. A write
                                                      clears it and ``STATUS.PAIR_DROP``
 =========  ====================  ====  ============  ============================================================
@@ -171,7 +172,8 @@ Field rules:
   is n = 2^k - 4 + c for code c at stage k. An index of 1,020 or more reads 0.
   The words hold the sums of the current evidence period so far. Those of a
   closed period stay readable until the first energy update of the next
-  period.
+  period. ``rst_n`` does not clear the energy words. Until the first energy
+  update after a reset, they read as they stand, unknown after power-up.
 * A shadow entry with a stage outside 2 to 9 or a code of 2^k or more is
   stored as written and treated as invalid when committed. ``ACTIVE`` reads
   such an entry with valid 0 and its stage and code as written.
@@ -263,7 +265,8 @@ Resets
 ========================  ==============================  =====================================================
 Reset                     Minimum length                  Effect
 ========================  ==============================  =====================================================
-``rst_n`` alone           8 ``pclk`` cycles (200 ns)      Core domain to reset values, configuration included.
+``rst_n`` alone           8 ``pclk`` cycles (200 ns)      Core domain, configuration included, to reset values
+                                                          except the energy words.
                                                           ``sym_valid`` low, samples and delay updates ignored,
                                                           every APB access ends at once with ``apb_slverr``.
                                                           Processing restarts only after RUN and a frame strobe.
