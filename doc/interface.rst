@@ -55,8 +55,9 @@ every 5,120 samples. Held for two cycles it marks slot 0 of a frame, and for
 one cycle any other slot. Nothing is captured before the first frame strobe
 after ``CTRL.RUN`` is set. A finger delay update (``srch_delay_valid`` with
 ``srch_finger`` and ``srch_delay``) takes effect at the first aligned block
-boundary after it. The last update of a finger before that boundary wins, and
-an update in the boundary cycle itself waits for the following one.
+boundary after it. The last update of a finger before that boundary wins.
+An update sampled in the ``fe_valid`` cycle of the boundary sample waits for
+the following boundary.
 
 Symbol output
 ~~~~~~~~~~~~~
@@ -116,8 +117,8 @@ Offset     Name                  Type  Reset         Fields
 0x020      ``STATUS``            RO    0x0           [0] RUNNING, [1] CODE_READY, [7:4] aligned slot,
                                                      [10:8] aligned block in slot, [16] OVERRUN,
                                                      [17] PAIR_DROP (sttd)
-0x024      ``OVERRUN_COUNT``     RW    0x0           [15:0] discarded blocks. A write clears it and
-                                                     ``STATUS.OVERRUN``
+0x024      ``OVERRUN_COUNT``     RW    0x0           [15:0] discarded blocks. It stops at 65,535. A
+                                                     write clears it and ``STATUS.OVERRUN``
 0x028      ``WINDOW_COUNT``      RO    0x0           [15:0] completed windows
 0x02C      ``BLOCK_CYCLES``      RO    0x0           [13:0] cycles to the last stage-9 write, [29:16] cycles
                                                      to the last energy write, of the last block whose FHT
@@ -146,7 +147,8 @@ Field rules:
   blocks that the period sums, W x ceil(ceil(N/2)/W), since it is compared
   with their sum. With N of 31 that can be more than the count of 16.
 * ``WINDOW_COUNT`` counts every window, whether or not its end closes a
-  period, when the energy update of its last block ends. It wraps to 0 after
+  period, when the energy update of its last block ends. A window cut short
+  by a commit that opens a period is not counted. It wraps to 0 after
   65,535.
 * ``BLOCK_CYCLES`` counts from the cycle of ``fe_valid`` of the boundary
   sample (cycle 0) to the cycle in which each write is presented at the SRAM
@@ -154,7 +156,12 @@ Field rules:
   block's last stage-9 write until its last energy write, a few cycles later.
   A block discarded at a boundary is not counted.
 * ``CODE`` must be written while ``CTRL.RUN`` is 0. The generator loads it
-  when RUN rises, and ``STATUS.CODE_READY`` is set n + 1 cycles later.
+  when RUN rises, and ``STATUS.CODE_READY`` is set n + 1 cycles later. It is
+  cleared when RUN is cleared.
+* ``STATUS.RUNNING`` is set from the start boundary until the stop boundary,
+  and 0 while waiting for a frame strobe.
+* The aligned slot and block in ``STATUS`` follow the aligned timeline from
+  the first frame strobe, whether or not processing runs.
 * ``CTRL.AUTO`` is sampled at each boundary at which the FHT takes a block.
 * ``COMB_SHIFT`` is sampled at the same boundaries.
 * ``ACTIVE0`` and ``ACTIVE1`` always read stage 8 with codes 0 and 1, with
@@ -196,9 +203,9 @@ Fields of the ``sttd`` revision:
   stage 9 with ``OFFSET`` 5 to 7. ``ACTIVE`` reads it with valid 0 and its
   other fields as written. With ``CTRL.STTD`` clear these fields are not
   judged. ``OFFSET`` is ignored for every entry but a pairwise stage-9 one.
-* ``ACTIVE1`` reads ``PAIR`` as ``CTRL.STTD`` and ``CTRL.PCCPCH_STTD`` both
-  set, and ``PHASE`` and ``OFFSET`` as 0. ``ACTIVE0`` reads all three as 0.
-  The scheduler writes all three as 0.
+* ``ACTIVE1`` reads ``PAIR`` from the ``CTRL.STTD`` and ``CTRL.PCCPCH_STTD``
+  bits as written, set where both are set, and ``PHASE`` and ``OFFSET`` as 0.
+  ``ACTIVE0`` reads all three as 0. The scheduler writes all three as 0.
 * ``PAIR_DROP_COUNT`` counts each half dropped at a boundary and each pair
   whose first half is missing, as the specification's pair store rules
   give, so each lost pair counts once. All drops of a boundary are added in
@@ -230,13 +237,16 @@ Scheduler result and pending commit at one boundary      ``CTRL.AUTO`` decides: 
                                                          at the first boundary with AUTO set, unless a newer
                                                          result replaces it. A commit taken opens a new evidence
                                                          period, and a result taken opens none
+``COMMIT`` pending with AUTO set and no result coming    Kept pending, and ``COMMIT`` reads 1, until a boundary
+                                                         at which AUTO is clear
 ``CTRL.RUN`` cleared with a scheduler result pending     The result is dropped, and so is that of a run in work.
                                                          No scheduler run starts until the next start, so the
                                                          blocks after the restart keep the list in use before
                                                          the stop
 Scheduler settings written inside a period               ``WINDOW``, ``THRESHOLD`` and ``RULE`` are taken at the
                                                          first block of the next period
-Delay update in a boundary cycle                         Applied at the following boundary
+Delay update in a boundary cycle                         An update sampled in the ``fe_valid`` cycle of the
+                                                         boundary sample waits for the following boundary
 Two delay updates of one finger in a block               The last one is applied
 Delay update inside an evidence period                   The period runs on, and the moved finger's estimate
                                                          restarts
@@ -253,6 +263,8 @@ APB access while ``rst_n`` is asserted                   Ends at once with ``apb
 ``CTRL.RUN`` cleared and set again before a frame        The strobe starts nothing, because it comes before the
 strobe inside the stop block                             stop boundary. Processing restarts at a later frame
                                                          strobe, and the stop block finishes with its own flags
+``CTRL.RUN`` cleared between a frame strobe and start    Nothing starts, and processing starts at a later frame
+                                                         strobe with RUN set
 ``CTRL.STTD`` written while running (sttd)               Used from the next start of processing
 Pairwise entry changed in mid-pair (sttd)                The old code's stored half is dropped and counted,
                                                          and so is the new code's first pair if its first
@@ -293,8 +305,8 @@ An access cut by a reset:
   normally, because the core may have answered it before the reset: a read
   then returns the word read before the reset, and a write has landed and
   is then cleared by the reset. An access that is still in progress after
-  the second edge ends with ``apb_slverr``. Either way a write cut by
-  ``rst_n`` leaves the register at its reset value.
+  the second edge ends with ``apb_slverr`` by the fourth edge. Either way a
+  write cut by ``rst_n`` leaves the register at its reset value.
 * A read cut by ``presetn`` is abandoned. An access phase that the master holds through ``presetn`` is
   carried out again after the settling time, so such a write lands twice.
   This is the specified behaviour. A write done twice has the effect of one
@@ -339,9 +351,11 @@ An access sampled at edge 2 or earlier therefore always ends with
 ``apb_slverr``, and one sampled at edge 4 or later is always served. Where
 ``rst_n`` rises within the setup and hold window of a ``clk`` edge, or the
 third ``clk`` edge falls within that window of edge 1, a synchronizer can
-take either edge, and an access sampled at edge 3 can end either way. After ``presetn`` the bridge takes no access until 3 ``pclk``
-cycles after its own synchronized release, that is until edge 5 after
-``presetn`` rises, and holds ``apb_ready`` low meanwhile. By then the core
-reset state has crossed, and the access is served, or ends with
-``apb_slverr`` if the core is still in reset. After both resets released
-together, the first access is therefore served.
+take either edge, and an access sampled at edge 3 can end either way.
+
+The first access that the bridge takes after ``presetn`` is sampled at edge 6
+after ``presetn`` rises. An access set up earlier waits in its access phase
+until then, with ``apb_ready`` low. By then the core reset state has crossed,
+and the access is served, or ends with ``apb_slverr`` if the core is still in
+reset. After both resets released together, the first access is therefore
+served.

@@ -166,7 +166,9 @@ at chip 0 of slot 0 and steps once for every captured chip. A strobe that
 comes early or late moves the aligned timeline, and the code stays out of
 phase until the next reload at slot 0, so the searcher must keep its strobes
 exactly 5,120 samples apart. A missing slot strobe is covered: the slot
-number steps when the slot sample index passes 5,119.
+number steps when the slot sample index passes 5,119. The slot number wraps
+from 14 to 0 by counting, and the generator reloads there as at a frame
+strobe.
 
 A block whose capture was cut short by a stop keeps the bank's older words
 at the chips that it did not capture.
@@ -376,7 +378,7 @@ Nodes are visited by stage (2 to 9) and code (ascending), and the selected
 ones fill list entries 2 to 15 in that order until the list is full. The new
 list takes effect at the next boundary at which the FHT takes a block, if
 ``CTRL.AUTO`` is set then. The scheduler writes every entry from 2 to 15,
-marking unused ones invalid.
+marking unused ones invalid with every field 0.
 
 A channel at SF 256 under a fixed entry's ancestor, such as S-CCPCH at SF 256
 code 3, is judged at the first period's close. It is selected, if its energy
