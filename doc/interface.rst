@@ -268,7 +268,7 @@ APB access while ``rst_n`` is asserted                   Ends at once with ``apb
                                                          a read before the clear shows them all and the clear
                                                          takes them all. A pair dropped later in the block is
                                                          counted in its own cycle
-``CTRL.RUN`` cleared, set again, strobe in stop block     The strobe starts nothing, because it comes before the
+``CTRL.RUN`` cleared, set again, strobe in stop block    The strobe starts nothing, because it comes before the
                                                          stop boundary. Processing restarts at a later frame
                                                          strobe, and the stop block finishes with its own flags
 Stop block still in process at the start boundary        The start takes effect in the cycle after that block
