@@ -43,7 +43,10 @@ NESTED_NODE = (6, 8)
 SCHEDULER_WINDOW = 5
 FIRST_PERIOD = dl.period_blocks(1)
 
-# Threshold of the second period, which would drop SF 32 code 7 from the first period's picks. The node energy
+# SF 8 code 1, which holds SF 32 code 7 and the nested node. Its parent lies on the fixed entries' line.
+SIBLINGS_NODE = (3, 1)
+
+# Threshold of the second period, which would drop SF 8 code 1 from the first period's picks. The node energy
 # sums the fingers, so four fingers need a higher one.
 RAISED_THRESHOLD = {3: 12 * dl.STANDARD_BLOCK_THRESHOLD, 4: 13 * dl.STANDARD_BLOCK_THRESHOLD}
 
@@ -331,6 +334,32 @@ def case_evidence_moves():
                 active=True)
 
 
+# CPICH, P-CCPCH and a DPCH at SF 128 code 1 on one path that every finger sits on. The DPCH's parent, SF 64
+# code 0, lies on the fixed entries' line and shares its energy evenly with the fixed entries' side, so only
+# rule 3 as now written lets the DPCH's own node pass.
+SIBLING_CODE = 0xB49
+SIBLING_DATA = (128, 1, 5.0)
+SIBLING_NODE = (7, 1)
+SIBLING_PERIODS = 2
+SIBLING_THRESHOLD = 600
+
+
+def case_fixed_sibling():
+    blocks = SIBLING_PERIODS * evidence_windows(1) + 1
+    channels = [dl.Channel(dl.PILOT, 256, 0, 5.0), dl.Channel(dl.BROADCAST, 256, 1, 4.0),
+                dl.Channel(dl.DATA, *SIBLING_DATA)]
+    path = dl.STANDARD_PATHS[0]
+    stream = dl.make_stream(SIBLING_CODE, channels, [dl.Path(path.delay, 1.0)], dl.STANDARD_NOISE,
+                            stream_length(blocks), FIRST_STROBE, seed=122)
+    script = Script()
+    script.setup(SIBLING_CODE, STANDARD_CTRL | rake.CTRL_AUTO, window=1, threshold=SIBLING_THRESHOLD,
+                 comb_shift=15)
+    script.write(0, rake.RULE, 0x208)
+    return Case("fixed_sibling", "CPICH, P-CCPCH and a DPCH at SF 128 code 1, the sibling of SF 128 code 0 on the "
+                "fixed entries' line, on one path with every finger on it, windows of 1.",
+                stream, initial_delays([path.delay] * 4), script.writes, active=True)
+
+
 def case_stop_pending():
     blocks = 2 * STOP_WINDOW + 1
     stop = block_start(blocks)
@@ -424,17 +453,66 @@ CASES = {
     "evidence_w3": lambda: case_evidence(3),
     "evidence_random": case_evidence_random,
     "evidence_moves": case_evidence_moves,
+    "fixed_sibling": case_fixed_sibling,
     "stop_pending": case_stop_pending,
 }
 
 
 # Checks that a case tests what it is meant to
 
-def check_picks(result, data):
+def under(node, sf, code):
+    stage, number = node
+    level = sf.bit_length() - 1
+    return level >= stage and code >> (level - stage) == number
+
+
+def expected_picks(window, data, merged=None):
+    """Picks of random-data channels `data` as (sf, code, amplitude), with the
+    channels below `merged` taken as that node."""
+    picks = [dl.expected_pick(sf, code, window.blocks, window.evidence) for sf, code, _ in data
+             if merged is None or not under(merged, sf, code)]
+    return sorted(picks + ([merged] if merged else []))
+
+
+def check_merge(window, node):
+    """A node taken for two channels below it must be the known limit: its
+    children share its energy within the split ratio, and its parent lies on
+    the fixed entries' line and splits too, so rule 3 as first written hid it."""
+    stage, code = node
+    parent = (stage - 1, code >> 1)
+    if not (rake.is_fixed_related(*parent) and node_splits(window, *parent) and node_splits(window, stage, code)):
+        raise AssertionError(f"window {window.index}: node {node} is not siblings of nearly equal power below "
+                             f"the fixed entries' line")
+
+
+def check_picks(result, data, merged=None):
     for window in result.windows:
-        expected = sorted(dl.expected_pick(sf, code, window.blocks, window.evidence) for sf, code, _ in data)
+        expected = expected_picks(window, data, merged)
         if sorted(window.selected) != expected:
             raise AssertionError(f"window {window.index} picked {window.selected}, expected {expected}")
+        if merged:
+            check_merge(window, merged)
+
+
+def picks_before_fix(window):
+    """Picks of a period with rule 3 as first written, which never passes a
+    node whose parent splits, even where that parent is on the fixed entries'
+    line and can't be selected itself."""
+    selected = []
+    for stage in range(2, rake.STAGES + 1):
+        for code in range(1 << stage):
+            if len(selected) == rake.LIST_ENTRIES - 2:
+                return selected
+            if node_energy(window, stage, code) < window.threshold or not node_splits(window, stage, code):
+                continue
+            if stage > 2 and node_splits(window, stage - 1, code >> 1):
+                continue
+            if rake.is_fixed_related(stage, code):
+                continue
+            if any((upper, code >> (stage - upper)) in selected for upper in range(2, stage)):
+                continue
+            selected.append((stage, code))
+    return selected
 
 
 def node_energy(window, stage, code):
@@ -458,19 +536,25 @@ def check_scheduler(case, result):
                          RAISED_THRESHOLD[case.fingers])]
     if periods != expected_periods:
         raise AssertionError(f"periods {periods}")
-    for window in result.windows:
-        expected = [dl.expected_pick(sf, code, window.blocks, window.evidence) for sf, code, _ in SCHEDULER_DATA]
-        if sorted(window.selected) != sorted(expected + [NESTED_NODE]):
+    # The first period takes SF 32 code 7 and the nested node as their common ancestor, which rule 3 as first
+    # written hid. The raised threshold of the second keeps that ancestor out, and each is picked on its own.
+    data = SCHEDULER_DATA + [(1 << NESTED_NODE[0], NESTED_NODE[1], 14.0)]
+    first, last = result.windows
+    for window, merged in ((first, SIBLINGS_NODE), (last, None)):
+        if sorted(window.selected) != expected_picks(window, data, merged):
             raise AssertionError(f"window {window.index} picked {window.selected}")
+        if sorted(picks_before_fix(window)) != expected_picks(window, data):
+            raise AssertionError(f"window {window.index} picks {picks_before_fix(window)} by the first rule 3")
+    check_merge(first, SIBLINGS_NODE)
+    if node_energy(last, *SIBLINGS_NODE) >= last.threshold:
+        raise AssertionError(f"node {SIBLINGS_NODE} passes the raised threshold")
 
     # The threshold written in the first period would change that period's picks
-    first = result.windows[0]
     if rake.schedule(first.words, first.blocks, result.windows[1].threshold, first.evidence,
                      first.split_shift) == first.selected:
         raise AssertionError("the raised threshold picks as the first one does")
 
     # The long window picks an SF 256 node, and the nested grandchild passes but for its ancestor
-    last = result.windows[-1]
     if not any(stage == 8 for stage, _ in last.selected):
         raise AssertionError("no SF 256 pick")
     stage, code = NESTED_NODE[0] + 2, NESTED_NODE[1] * 4
@@ -528,7 +612,10 @@ def check_evidence(case, result):
 
 
 def check_evidence_random(case, result):
-    check_picks(result, RANDOM_DATA)
+    # SF 32 code 7 and SF 128 code 21 share SF 8 code 1, which every period takes for both
+    check_picks(result, RANDOM_DATA, merged=SIBLINGS_NODE)
+    if any(sorted(picks_before_fix(window)) != expected_picks(window, RANDOM_DATA) for window in result.windows):
+        raise AssertionError("rule 3 as first written picks other than each channel on its own")
     if len(result.windows) != RANDOM_PERIODS:
         raise AssertionError(f"{len(result.windows)} periods")
 
@@ -556,6 +643,26 @@ def check_evidence_moves(result):
     listed = [block.index for block in result.blocks if MOVES_NODE in list_of(block)]
     if listed != MOVES_LISTED:
         raise AssertionError(f"SF 128 code 50 listed in blocks {listed}")
+
+
+def check_fixed_sibling(result):
+    # Every period picks the DPCH's node, whose parent splits evenly and which rule 3 as first written refused
+    stage, code = SIBLING_NODE
+    line = [(level, code >> (stage - level)) for level in range(2, stage)]
+    if len(result.windows) != SIBLING_PERIODS or any(window.selected != [SIBLING_NODE] for window in result.windows):
+        raise AssertionError(f"picks {[window.selected for window in result.windows]}")
+    for window in result.windows:
+        if not all(rake.is_fixed_related(*node) for node in line) or not node_splits(window, *line[-1]):
+            raise AssertionError(f"window {window.index}: the DPCH's parent does not split on the fixed line")
+        if picks_before_fix(window):
+            raise AssertionError(f"window {window.index}: rule 3 as first written picks {picks_before_fix(window)}")
+
+    # The list and the DPCH's symbols from the block after the first period on
+    listed = [block.index for block in result.blocks if list_of(block) == [SIBLING_NODE]]
+    tagged = sorted({symbol.block for symbol in result.symbols if symbol.tag == 2})
+    first = result.windows[0].last_block + 1
+    if listed != list(range(first, len(result.blocks))) or tagged != listed:
+        raise AssertionError(f"listed in blocks {listed}, symbols of tag 2 in blocks {tagged}")
 
 
 def check_stop_pending(result):
@@ -609,6 +716,8 @@ def check_case(case, result):
         check_evidence_random(case, result)
     if case.name == "evidence_moves":
         check_evidence_moves(result)
+    if case.name == "fixed_sibling":
+        check_fixed_sibling(result)
     if case.name == "stop_pending":
         check_stop_pending(result)
     if case.name == "delays":
