@@ -1382,6 +1382,10 @@ def check_stream_case(case, result, early):
         if any(block.entries[2:2 + len(PAIRING_LIST)] != pairing_words(True) for block in result.blocks) \
                 or tags != set(kept) | {0, 1}:
             raise AssertionError(f"lists or tags {sorted(tags)} against the pairing rules")
+    if case.name == "sttd_stall_start":
+        check_stall_start(case, result, runs)
+    if case.name == "sttd_stall_flip":
+        check_stall_flip(case, result, runs)
     if case.name == "sttd_copy_reset":
         offset = SAMPLE_CYCLES * (COPY_RESET_SAMPLES - 1) + BENCH_RESET_CYCLES
         cut = early.cut
@@ -1404,6 +1408,150 @@ def check_stream_case(case, result, early):
 CASES.update({"frame_meet": case_frame_meet, "pairing_off": case_pairing_off})
 CASES_STTD.update({"sttd_stop_frame": case_sttd_stop_frame, "sttd_pairing": case_sttd_pairing,
                    "sttd_copy_reset": case_sttd_copy_reset})
+
+
+# Stops whose block the receiver stalls across the next start. RUN is cleared and set again while the stop block
+# is captured, and the frame strobe of another downlink comes 769 samples after the stop boundary, so the start
+# boundary is one block after it. sym_ready is low from 20 samples (320 cycles) after the stop boundary to 376
+# samples after the start boundary, and the stop block then finishes well before the new run's first block is
+# taken, so no block overruns.
+STALL_STROBE = rake.BLOCK_SAMPLES - rake.ALIGN_DELAY
+STALL_LOW = 20
+STALL_HIGH = 1400
+OUTPUT_QUEUE = 8
+STALL_CYCLES = 400
+
+# Ten odd-phase SF 256 codes and four SF 512 codes at OFFSET 0 to 3, all pairwise, beside P-CCPCH pairwise
+STALL_DATA = [(256, code, 6.0, True, 1) for code in range(8, 72, 7)]
+STALL_DATA += [(512, 200 + 13 * offset, 6.0, True, 0, 2 * offset) for offset in range(4)]
+STALL_STOP = 2
+STALL_TAGS = range(2, 12)
+
+# Pairs within blocks only, from SF 8 to SF 256, and P-CCPCH alone. CTRL.STTD is turned over at each restart, and
+# turned back after the second start boundary while the stop block is still stalled, which must wait for the next
+# start.
+FLIP_DATA = [(8, 5, 14.0, True, 0), (16, 9, 10.0, True, 0), (32, 13, 8.0, True, 0), (64, 24, 8.0, True, 0),
+             (128, 40, 8.0, True, 0), (256, 200, 8.0, True, 0)]
+FLIP_CTRL = STANDARD_CTRL | rake.CTRL_STTD
+FLIP_STOP = 1
+FLIP_WRITE_AFTER = 100
+
+
+def stalled_stops(streams, stop_block, script, controls):
+    """Downlinks spliced so that each starts one block after the stop
+    boundary of the run before it, with RUN cleared and set again to the
+    next of `controls` in each stop block, and the ready list that stalls
+    each stop block across its start. Returns the stream, the stop
+    boundaries and the ready list."""
+    stream = streams[0]
+    start = block_start(0)
+    stops = []
+    ready = [(0, READY_RANDOM)]
+    for following, ctrl, restart_ctrl in zip(streams[1:], controls, controls[1:]):
+        capture = start + rake.BLOCK_SAMPLES * stop_block
+        script.write(capture + 100, rake.CTRL, ctrl & ~rake.CTRL_RUN)
+        script.write(capture + 300, rake.CTRL, restart_ctrl)
+        stop = capture + rake.BLOCK_SAMPLES
+        stream = spliced(stream, following, stop + STALL_STROBE - FIRST_STROBE)
+        ready += [(stop + STALL_LOW, READY_LOW), (stop + STALL_HIGH, READY_RANDOM)]
+        stops.append(stop)
+        start = stop + rake.BLOCK_SAMPLES
+    return stream, stops, ready
+
+
+def case_sttd_stall_start():
+    channels = sttd_channels(STALL_DATA)
+    first = sttd_stream(STALL_STOP + 2, seed=218, channels=channels)
+    second = sttd_stream(3, seed=219, channels=channels)
+    script = Script()
+    script.setup(STTD_CODE, STTD_CTRL, comb_shift=12, entries=sttd_entries(STALL_DATA), commit=True)
+    stream, _, ready = stalled_stops([first, second], STALL_STOP, script, [STTD_CTRL, STTD_CTRL])
+    return sttd_case("sttd_stall_start", f"Ten odd-phase SF 256 codes, four SF 512 codes at OFFSET 0 to 3 and "
+                     f"P-CCPCH, all pairwise. RUN cleared and set again in captured block {STALL_STOP}, a restart "
+                     f"one block after the stop boundary, and sym_ready low from {STALL_LOW} samples after the stop "
+                     f"boundary to {STALL_HIGH - rake.BLOCK_SAMPLES} after the start boundary, so the stop block "
+                     f"completes and stores halves after the start.", stream, script.writes, ready=ready,
+                     parts=[first, second])
+
+
+def case_sttd_stall_flip():
+    channels = sttd_channels(FLIP_DATA)
+    streams = [sttd_stream(FLIP_STOP + 2, seed=220 + n, channels=channels) for n in range(2)]
+    streams.append(sttd_stream(3, seed=222, channels=channels))
+    script = Script()
+    script.setup(STTD_CODE, FLIP_CTRL, comb_shift=10, entries=sttd_entries(FLIP_DATA), commit=True)
+    controls = [FLIP_CTRL, FLIP_CTRL ^ rake.CTRL_STTD, FLIP_CTRL]
+    stream, stops, ready = stalled_stops(streams, FLIP_STOP, script, controls)
+    script.write(stops[-1] + rake.BLOCK_SAMPLES + FLIP_WRITE_AFTER, rake.CTRL, FLIP_CTRL ^ rake.CTRL_STTD)
+    return sttd_case("sttd_stall_flip", f"Pairs within blocks from SF 8 to SF 256, P-CCPCH alone. Two stops in "
+                     f"captured block {FLIP_STOP}, each stop block stalled as in sttd_stall_start, with CTRL.STTD "
+                     f"turned over at each restart, from set to clear and back to set, and turned back to clear "
+                     f"{FLIP_WRITE_AFTER} samples after the second start boundary.", stream, script.writes,
+                     ready=ready, parts=streams)
+
+
+def check_stall(case, result, runs):
+    """Each stop block is stalled from before its first symbol can leave to
+    past the next start boundary, gives more symbols than the queues hold,
+    and finishes before the new run's first block is taken."""
+    starts = [run[0].boundary - rake.BLOCK_SAMPLES for run in runs[1:]]
+    stops = [run[-1].boundary for run in runs[:-1]]
+    lows = [(start, mode) for start, mode in case.ready if mode == READY_LOW]
+    if result.discarded or starts != [stop + rake.BLOCK_SAMPLES for stop in stops] or starts != result.starts[1:]:
+        raise AssertionError(f"stops at {stops}, starts at {result.starts}, discarded {result.discarded}")
+    if lows != [(stop + STALL_LOW, READY_LOW) for stop in stops]:
+        raise AssertionError(f"ready low at {lows} for stops at {stops}")
+    if not (STALL_LOW * SAMPLE_CYCLES <= STALL_CYCLES and rake.BLOCK_SAMPLES < STALL_HIGH
+            and STALL_HIGH + rake.BLOCK_DONE_SAMPLES < 2 * rake.BLOCK_SAMPLES):
+        raise AssertionError("the stall does not span the start or does not end before the next block is taken")
+    for run in runs[:-1]:
+        if len(run[-1].symbols) <= 2 * OUTPUT_QUEUE:
+            raise AssertionError(f"stop block {run[-1].index} gives {len(run[-1].symbols)} symbols")
+    return [run[-1] for run in runs[:-1]]
+
+
+def check_stall_start(case, result, runs):
+    stop_block, = check_stall(case, result, runs)
+    at_start = result.pair_drop_count - sum(block.pair_drops for block in result.blocks)
+    late = {symbol.tag for symbol in stop_block.symbols[2 * OUTPUT_QUEUE:]}
+    if stop_block.captured != STALL_STOP or stop_block.pair_drops or not stop_block.copied \
+            or not late & set(STALL_TAGS) or not stop_block.stored or at_start != stop_block.stored:
+        raise AssertionError(f"stop block: {stop_block.pair_drops} drops, {stop_block.copied} halves copied, tags "
+                             f"{sorted(late)} late, {stop_block.stored} stored, {at_start} dropped at the start")
+    errors, checked = decision_errors(result, case.parts[1], runs[1])
+    if errors > checked // 200 or checked < 50:
+        raise AssertionError(f"{errors} wrong decisions of {checked} after the restart")
+    print(f"make_cases: {case.name}: stop block {stop_block.captured} completes {stop_block.copied} halves and "
+          f"stores {stop_block.stored}, dropped at the start", flush=True)
+
+
+def check_stall_flip(case, result, runs):
+    stop_blocks = check_stall(case, result, runs)
+    modes = [{block.sttd for block in run} for run in runs]
+    if modes != [{True}, {False}, {True}] or result.registers.ctrl & rake.CTRL_STTD or result.pair_drop_count:
+        raise AssertionError(f"STTD by run {modes}, CTRL 0x{result.registers.ctrl:02x}, "
+                             f"{result.pair_drop_count} drops")
+
+    # The stop blocks' later symbols differ with STTD turned over
+    writes = [(index, address, data ^ rake.CTRL_STTD if address == rake.CTRL else data)
+              for index, address, data in case.writes]
+    twin = NotedRake(fingers=case.fingers, revision=case.revision).run(case.stream.samples, case.stream.strobes,
+                                                                        case.delay_updates, writes)
+    for block in stop_blocks:
+        other = twin.blocks[block.index]
+        if [(s.tag, s.i, s.q) for s in block.symbols[2 * OUTPUT_QUEUE:]] == \
+                [(s.tag, s.i, s.q) for s in other.symbols[2 * OUTPUT_QUEUE:]]:
+            raise AssertionError(f"stop block {block.index} gives its symbols whatever STTD is")
+
+    # The last run decodes with the STTD of its start boundary, though the register is clear
+    errors, checked = decision_errors(result, case.parts[2], runs[2])
+    if errors > checked // 200 or checked < 100:
+        raise AssertionError(f"{errors} wrong decisions of {checked} after the second restart")
+    print(f"make_cases: {case.name}: stop blocks {[block.index for block in stop_blocks]} give "
+          f"{[len(block.symbols) for block in stop_blocks]} symbols", flush=True)
+
+
+CASES_STTD.update({"sttd_stall_start": case_sttd_stall_start, "sttd_stall_flip": case_sttd_stall_flip})
 
 
 # Energy reads while the banks are busy. Windows of 1 block and N of 29 close the first period after 15
