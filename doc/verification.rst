@@ -60,16 +60,20 @@ writes in their places. Besides every symbol's tag, I and Q, it checks:
 * where the case gives them, the 1,020 energy words and the final list,
 * in ``sttd``, ``PAIR_DROP_COUNT`` and ``STATUS.PAIR_DROP`` at the end, then
   their clear. A base case must leave both at 0.
-* in a diversity case where ``sym_ready`` is never held low,
-  ``PAIR_DROP_COUNT`` and ``STATUS.PAIR_DROP`` after every block, against
-  the case's ``blockdrops.hex``, so that a pair dropped in the wrong block
-  fails.
+* in a diversity case, ``PAIR_DROP_COUNT`` and ``STATUS.PAIR_DROP`` after
+  every block, against the case's ``blockdrops.hex``, so that a pair
+  dropped in the wrong block fails. Blocks for which ``sym_ready`` is held
+  low are left out, as below.
 
 The readback of a block comes 640 samples after its boundary, or later where
 a scheduled register write is near, so that it moves no write of the case.
 Runs with ready held low (``backpressure``, ``overrun``, ``sttd_discard``)
-read the lists but not the block time or the drop count, because a stalled
-block may still be running then.
+read the lists but not the block time, because a stalled block may still
+be running then. For the same reason the drop count is not read after a
+block for which ready is held low at any sample from its boundary to the
+end of its readback, and the bench prints a line for each such block. The
+count after a later block is read, because the FHT takes a block only once
+the block before it has finished.
 
 A case can also place resets in its stream (``resets.hex``). For ``presetn``
 the bench starts a read in the first ``pclk`` cycle after the release, which
@@ -354,6 +358,80 @@ would close after block 5 and its result would change the list at block 6.
 The generator refuses the case unless every change of list in the table
 shows at the ports.
 
+Channels beside the fixed entries' line
+---------------------------------------
+
+The fixed entries (SF 256 codes 0 and 1) and their ancestors (code 0 from
+SF 4 to SF 128) are never selected. Rule 3 as first written passed a node only where its parent does
+not split evenly, so a channel whose parent lies on that line and splits
+was selected nowhere. The specification's rule 3 now also passes a node
+whose parent is a fixed entry or an ancestor of one.
+
+The case ``fixed_sibling`` (run ``scheduler``, every revision) streams
+CPICH (amplitude 5 a chip), P-CCPCH (4) and a DPCH at SF 128 code 1 (5,
+random QPSK) with noise on one path, with every finger on it, for 9 blocks.
+It runs with windows of 1 block, N of 8, a split shift of 2, ``THRESHOLD``
+600 and ``COMB_SHIFT`` 15. The DPCH's parent, SF 64 code 0, shares its
+energy about evenly with SF 128 code 0, which holds the fixed entries. The
+generator refuses the case unless both periods pick SF 128 code 1 alone,
+its parent splits, the rule with rule 3 as first written picks nothing,
+and the list and the DPCH's symbols (tag 2) begin at block 4.
+
+The new rule also moves the picks of three cases, whose stimulus is
+unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Picks under the new rule 3
+   * - ``scheduler``, ``base4_scheduler``
+     - The first period takes SF 32 code 7 and the nested SF 64 code 8 as
+       SF 8 code 1, whose children carry them within a power ratio of 7, so
+       the specification's known limit of siblings of nearly equal power
+       applies. The raised threshold of the second period keeps SF 8 code
+       1 out, and both are picked on their own again, the nested
+       grandchild still held back by its ancestor.
+   * - ``evidence_random``, ``base4_evidence_random``
+     - Every period takes SF 32 code 7 and SF 128 code 21 as SF 8 code 1.
+       SF 128 code 21 is therefore no longer judged on its own. The check
+       that some period picks wrongly on one block still holds, through
+       the children of SF 128 code 5.
+   * - ``base4_stop_pending``
+     - The first period takes SF 8 code 1 for SF 32 code 7. Finger 3 sits
+       on the weakest path and fills SF 16 code 2, which carries no
+       channel, to about a fifth of its sibling, so SF 8 code 1 splits (the
+       known limit of a finger on a weak path). The three-finger case keeps
+       its picks. Its own check looks only at the stop, so it still passes.
+
+The generator requires a node taken for two channels to be that known
+limit: its children split it and its parent lies on the fixed entries'
+line and splits too. For ``scheduler`` and ``evidence_random`` it also
+requires the rule with rule 3 as first written to give each channel on its
+own, so these cases fail on the old rule at the ports as well.
+
+Stop block held past a start
+----------------------------
+
+A stall of the symbol output can keep the block taken at the stop boundary
+in process past the next start boundary. In ``sttd`` the start must then
+wait for that block before it drops the pair store's flags and puts the
+sampled ``CTRL.STTD`` into use. The cases ``sttd_stall_start`` and
+``sttd_stall_flip`` (run ``sttd_discard``, ``sttd`` and ``sttd4``) check
+this. Each stop clears RUN 100 samples into the capture of the stop block
+and sets it again 200 samples later. The frame strobe of another downlink
+comes 769 samples after the stop boundary, so the start boundary is one
+block (16,384 cycles) after it. ``sym_ready`` is held low from 20 samples
+(320 cycles) after the stop boundary to 1,400 samples after it, 376 after
+the start boundary. The stop block then has at most 6,000 cycles of work
+left, which end before the new run's first block is taken at 2,048
+samples, so no block overruns and every symbol must leave.
+
+The bench sends a sample every 16 cycles. The specification allows samples
+every 8 cycles, where a block lasts 8,192 cycles, and no case runs at that
+rate, so the stall is set in samples rather than in cycles.
+
 Bench runs
 ----------
 
@@ -371,6 +449,21 @@ to 1.54 s and ``scheduler`` from 2.77 to 3.21 s in ``base`` (9.53 to 10.40 s
 for all twelve runs), and ``periods`` from 2.37 to 3.37 s and ``scheduler``
 from 3.81 to 4.31 s in ``sttd`` (30.05 to 31.65 s). The sign-off's bench
 check was not run again with them.
+
+The cases ``fixed_sibling``, ``sttd_stall_start`` and ``sttd_stall_flip``
+came later still. They simulate 167,000, 133,000 and 165,000 clk cycles,
+about 5% of the 9.0 million that the twelve ``sttd`` or ``sttd4`` runs
+simulate and 4% of the 3.9 million of ``base`` or ``base4``. Each as a run
+of its own, from a copy of the bench on the RTL of commit ``2881a91``, took
+0.6 to 0.7 s, 0.5 to 0.8 s and 0.6 s of processor time in Verilator. The
+twelve runs of each revision of commit ``a56df38``, timed one after another
+on the Verilator models that ``tb/run_bench.sh`` builds, took 12.9 s
+(``base``), 13.6 s (``base4``), 34.2 s (``sttd``) and 32.0 s (``sttd4``)
+at a load of 6 to 9 from other work, and a second pass of ``sttd`` at a
+load of 12 took 49.0 s, its unchanged ``sttd_frame`` run 8.1 s instead of
+4.4 s. No pass on an idle machine was made. Note that the sign-off's 40 s
+hold all the runs of a design description together, and that its bench
+check was not run with these cases.
 
 Base revision
 ~~~~~~~~~~~~~
@@ -417,13 +510,17 @@ Base revision
      - 0.91
    * - ``scheduler``
      - ``scheduler``, ``evidence_w1``, ``evidence_w2``, ``evidence_w3``,
-       ``evidence_random``, ``evidence_moves``, ``commit_meet``
+       ``evidence_random``, ``evidence_moves``, ``commit_meet``,
+       ``fixed_sibling``
      - Evidence periods: settings written inside a period wait for the next,
        S-CCPCH at SF 256 code 3 picked after 4, 2 and 2 windows of 1, 2 and
        3 blocks from a start, random data at SF 128 and SF 256 over three
        periods with no wrong pick, and finger 2 moved for every third block
        while periods still close and SF 128 code 50 is listed from block 8.
        A scheduler result meeting a pending commit with AUTO clear and set.
+       A DPCH whose parent lies on the fixed entries' line, and siblings of
+       nearly equal power taken as their parent there (see Channels beside
+       the fixed entries' line).
      - 4.55
    * - ``stop_pending``
      - ``stop_pending``
@@ -466,7 +563,8 @@ Base revision
 Diversity revision
 ~~~~~~~~~~~~~~~~~~
 
-Every diversity case runs with ``CTRL.STTD`` set on a two-antenna downlink.
+Every diversity case runs with ``CTRL.STTD`` set on a two-antenna downlink,
+except for the second of the three runs of ``sttd_stall_flip``.
 The base cases run with ``CTRL.STTD`` clear, folded into fewer runs, and
 must give the base results. ``apb`` and ``resets`` check the ``sttd``
 register map.
@@ -500,10 +598,13 @@ register map.
        frame, 76 blocks.
      - 6.80
    * - ``sttd_discard``
-     - ``sttd_discard``, ``sttd_stop``, ``sttd_stop_frame``
+     - ``sttd_discard``, ``sttd_stop``, ``sttd_stop_frame``,
+       ``sttd_stall_start``, ``sttd_stall_flip``
      - A block discarded between the halves of pairs, and a stop and
        restart with halves stored. RUN cleared and set again in slot 14
-       block 4, before the frame strobe in that block.
+       block 4, before the frame strobe in that block. A stop block held
+       past the next start boundary by a stall, with pairs to complete and
+       halves stored, and with ``CTRL.STTD`` turned over at the restart.
      - 6.15
    * - ``sttd_worst``
      - ``sttd_worst``, ``worst_list``, ``sttd_pairing``
@@ -574,8 +675,9 @@ Verilator, and passed. The others were not run again there.
 Stream cases
 ~~~~~~~~~~~~
 
-These cases check a stop that meets a start, the pairing fields of the
-code list and a core reset inside the pair store's copy. Each is written by
+These cases check a stop that meets a start, a stop block held past a
+start, the pairing fields of the code list and a core reset inside the
+pair store's copy. Each is written by
 ``model/make_cases.py``, which refuses a case that misses its purpose, as
 the last column says.
 
@@ -620,6 +722,31 @@ the last column says.
        ``PHASE`` off stage 8 or ``OFFSET`` 5 to 7 read valid 0 with their
        other fields as written in every block and give no symbol. The
        others give symbols.
+   * - ``sttd_stall_start``
+     - Ten odd-phase SF 256 codes (8 to 71 in steps of 7), four SF 512
+       codes at ``OFFSET`` 0 to 3 (200, 213, 226 and 239) and P-CCPCH, all
+       pairwise, ``COMB_SHIFT`` 12. A stop in captured block 2, held past
+       the start as in Stop block held past a start.
+     - The stop block completes the 13 halves of block 1 with no drop and
+       gives 29 symbols, those after the first 16 including completed
+       pairs, and stores 12 halves, which are dropped and counted at the
+       start. ``PAIR_DROP_COUNT`` reads 24 after block 1 and 48 after the
+       first block of the new run, the 12 halves of the start and 12 pairs
+       of that block that find no first half. The stop block's own count is
+       not read, since ready is held low then. The pairs after the restart
+       decode.
+   * - ``sttd_stall_flip``
+     - Pairs within blocks only, at SF 8, 16, 32, 64, 128 and 256, and
+       P-CCPCH alone. Two stops in captured block 1, each held past its
+       start, with ``CTRL.STTD`` turned over in the restart's write, from
+       set to clear and back to set. ``CTRL.STTD`` is cleared again 100
+       samples after the second start boundary, while the stop block is
+       still held.
+     - Each stop block is combined with the ``CTRL.STTD`` of its own run,
+       and the model gives other symbols for it with ``CTRL.STTD`` turned
+       over. The third run decodes pairwise, with the value sampled at its
+       start boundary, although ``CTRL`` then reads ``STTD`` clear. No pair
+       is dropped.
    * - ``sttd_copy_reset``
      - Fourteen odd-phase SF 256 entries and P-CCPCH, pairwise. ``rst_n``
        alone 34 samples after the boundary that takes captured block 3,
@@ -1016,6 +1143,60 @@ run of its own.
        -17421 Q 16167`` on the RTL of release 1.1, which never listed SF 128
        code 50. The case passes on the ECO's RTL.
 
+The tests of rule 3 beside the fixed entries' line and of a stop block
+held past a start were run on the RTL of commit ``c16674a``, before the
+mend of commit ``2881a91``, in Verilator on all four revisions. Since a
+run stops after 20 errors and the changed ``scheduler`` case comes first in
+its run, each new or changed case was also run as a run of its own from a
+copy of the bench and the design descriptions. Every one failed, with the
+messages below (``base`` and ``sttd``, the four-finger revisions alike but
+for the values). On the RTL of ``2881a91`` all twelve runs of every
+revision passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Change
+     - Case
+     - First messages on the RTL before it
+   * - Rule 3 beside the fixed entries' line
+     - ``fixed_sibling``
+     - ``symbol 16 of block 4: tag 0 I 140 Q 135, expected tag 2 I -73 Q
+       70``, then ``ACTIVE2 in block 4: 0x00000000, expected
+       0x80070001``. The old RTL picked nothing.
+   * - Rule 3 beside the fixed entries' line
+     - ``scheduler``, ``evidence_random``
+     - ``symbol 16 of block 4: tag 2 I 4981 Q 5117, expected tag 2 I 2721
+       Q 458`` and ``symbol 16 of block 4: tag 2 I -5006 Q -5402, expected
+       tag 2 I 297 Q -2772``. The old RTL listed SF 32 code 7 where SF 8
+       code 1 is due. ``base4_stop_pending`` failed alike (run
+       ``stop_pending`` of ``base4``).
+   * - Start on a stop block in process
+     - ``sttd_stall_start``
+     - ``symbol 16 of block 2: tag 14 I -1207 Q -1181, expected tag 5 I
+       -1917 Q 2275``, then ``PAIR_DROP_COUNT after block 3: 57, expected
+       48``. The old RTL dropped and counted the flags of halves that the
+       stop block had still to complete, so their pairs gave no symbol and
+       were counted again. The bench reads the count after block 3 only
+       since it reads counts after the blocks that follow a stall.
+   * - Start on a stop block in process
+     - ``sttd_stall_flip``
+     - ``symbol 144 of block 1: tag 3 I -98 Q 584, expected tag 2 I -376 Q
+       459``, the 15th symbol of the first stop block, combined alone with
+       the new ``CTRL.STTD``. With the first stall taken out, the second
+       stop block failed at its 12th symbol (``symbol 401 of block 3``).
+       In ``sttd`` the case without the stalls, and with the stalls but
+       without turning ``CTRL.STTD`` over, passed on that RTL, as did
+       ``sttd_stall_start`` without its stall.
+
+The generator's new checks were each seen to refuse a bad input:
+``fixed_sibling``, ``scheduler`` and ``evidence_random`` generated with the
+model before commit ``c16674a``, a stall that ends before the start
+boundary, a stall that begins 30 samples after the stop boundary, the
+flip case without the flip, and the flip case with no pairwise entry and
+zero samples, whose stop blocks give the same symbols either way.
+
 Failures on the diversity RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1399,10 +1580,21 @@ result meeting a commit, run in Verilator only.
      - ``frame`` (case ``frame_meet``), and ``sttd_discard`` (case
        ``sttd_stop_frame``) with halves completed and stored by the stop
        block.
+   * - Stop block still in process at the start boundary
+     - Open. No base case holds a stop block past a start, so the rule
+       that it finishes with its own run's settings is not checked.
+     - ``sttd_discard`` (cases ``sttd_stall_start`` and
+       ``sttd_stall_flip``), the stop block's pairs completed and its
+       halves dropped once, the count after the next block, and the stop
+       block combined with its own run's ``CTRL.STTD``. Partly, the cycle
+       in which the start takes effect is not seen at the ports.
    * - ``CTRL.STTD`` written while running (sttd)
      - not applicable
      - ``apb``, STTD set while running leaves pairwise entries combined
-       alone. Partly, its use from the next start is not checked.
+       alone. ``sttd_discard`` (case ``sttd_stall_flip``), STTD turned
+       over with the restart's write is used from the next start, and a
+       write after the start boundary leaves the run on the sampled
+       value.
    * - Pairwise entry changed in mid-pair (sttd)
      - not applicable
      - ``sttd_pairs`` (case ``sttd_commit``), entry 3 changed to code 45
@@ -1456,7 +1648,7 @@ Four-finger derivative
 the same names. With the define the bench expects ``ID`` to read
 0x4F56_5204, reads ``DELAY3`` as 44 after finger 3's update in ``apb``
 (three fingers read 0), and loads each case from the folder named
-``base4_`` followed by the base case's name. The model writes all 18 of
+``base4_`` followed by the base case's name. The model writes all 21 of
 them at four fingers with::
 
     python3 model/make_cases.py --revision base4
@@ -1468,8 +1660,10 @@ with two exceptions:
 
 * ``base4_scheduler`` raises the threshold of its second period to 13
   blocks' worth instead of 12. The node energy sums four fingers, so 12
-  would no longer drop SF 32 code 7 from the first period's picks, which
-  is what the case checks.
+  would not have dropped SF 32 code 7 from the first period's picks under
+  rule 3 as first written. The first period now picks SF 8 code 1 in its
+  place, which either threshold drops, and the case keeps 13 so that its
+  stimulus is unchanged.
 * ``base4_delays`` also moves finger 3 onto the path at 255 for block 3
   and back to 0 with the boundary sample of block 7. This restarts the
   finger that three fingers lack, once from an ordinary update and once
@@ -1957,7 +2151,18 @@ of the interface have no test yet:
   stream far enough to see, only ``ACTIVE2`` and ``COMMIT``,
 * an ``ENERGY_DATA`` read that lands in the first cycle of an update or in
   its last, as distinct from the cycles around them (see Energy reads while
-  the banks are busy).
+  the banks are busy),
+* in ``base``, a stop block held past the next start, whose window must
+  close without a scheduler run,
+* samples every 8 cycles, the closest the specification allows, at which a
+  stall of the same length in cycles spans more of a block.
+
+Some checks are weaker than they look. ``evidence_random`` no longer judges
+SF 128 code 21 on its own (see Channels beside the fixed entries' line).
+The write of ``CTRL.STTD`` after the second start boundary of
+``sttd_stall_flip`` could not fail on the RTL of ``c16674a``, which puts
+the value into use at the start boundary. It guards against a start that
+samples the register only when it takes effect.
 
 The table in Resets and requests that meet lists the rows that the bench
 checks only in part.
