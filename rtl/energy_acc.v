@@ -265,6 +265,7 @@ module energy_acc #(
             port_wait <= 1'b0;
             port_settle <= 1'b0;
             port_take <= 1'b0;
+            port_held_take <= 1'b0;
             port_bank <= 1'b0;
             energy_rd_ack <= 1'b0;
             energy_rd_data <= 32'd0;
