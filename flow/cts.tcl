@@ -34,7 +34,7 @@ clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size $trunk_fanout_mo
     -buf_list $trunk_leaf_cells -sink_clustering_buffer $trunk_sink_cell -max_skew $cts_leaf_skew -apply_ndr none
 
 flow_step "split clock nets over the fanout limit"
-trunk_split_fanout
+trunk_split_fanout {pclk}
 detailed_placement
 
 flow_step "tap the SRAM clocks from the trunk"

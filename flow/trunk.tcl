@@ -392,15 +392,17 @@ proc trunk_balance {heads srams advance} {
 
 # Split every clock net that drives more than the fanout limit into groups under new buffers;
 # the tree builder leaves a net of ten loads or fewer as it is
-proc trunk_split_fanout {} {
+proc trunk_split_fanout {port_nets} {
     global trunk_fanout_most trunk_head_cell
     set split 0
     foreach net [[ord::get_db_block] getNets] {
         set driver [trunk_driver $net]
         if {$driver eq "NULL"} {
-            continue
-        }
-        if {[$net getSigType] ne "CLOCK" && ![string match *gcp* [[$driver getMaster] getName]]} {
+            # The tree builder can hang a small clock's leaf buffers straight on its port
+            if {[$net getName] ni $port_nets} {
+                continue
+            }
+        } elseif {[$net getSigType] ne "CLOCK" && ![string match *gcp* [[$driver getMaster] getName]]} {
             continue
         }
         set loads {}
