@@ -355,9 +355,7 @@ a scratch copy of the bench, and only faults that a case shows are listed.
      - high
      - A moved finger opens no period. The sums stay valid across a move,
        and the estimator and the ``sttd`` weight rule still restart the
-       finger. The plan, the interface and the model follow, and the RTL of
-       release 1.1 is changed by the functional ECO ``period_moves`` on both
-       revisions.
+       finger. The plan, the interface, the model and the RTL follow.
      - Model checks ``test_frequent_moves_still_list_a_new_channel`` and
        ``test_moved_finger_keeps_the_period``, failing before. Bench case
        ``evidence_moves`` (run ``scheduler``, both revisions), which fails

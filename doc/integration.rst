@@ -10,14 +10,7 @@ Hand-off views
 
 Each revision (``base``, ``sttd``, ``base4`` and ``sttd4``) is handed off as a set of
 views that ``make views-revision REVISION=NAME`` builds from the routed
-block that ships. For ``base`` and ``sttd`` that is the release 1.1 block
-with the functional ECO ``period_moves``, and the views go to
-``build/eco/period_moves/NAME/views`` (``build/flow/NAME/views`` with
-``ECO=``). The ECO changes a few gates of the period rule and moves no port,
-pin, clock tree cell or placed cell of release 1.1, so the ports, timing and
-power figures below hold for both. ``base4`` and ``sttd4`` have layouts of
-their own, and their views go to ``build/flow/base4/views`` and
-``build/flow/sttd4/views``. Nothing in
+block of that revision into ``build/flow/NAME/views``. Nothing in
 the list is committed, so every view rebuilds from a clean checkout. The target ends by checking the views against
 each other.
 

@@ -175,8 +175,9 @@ Field rules:
   first tap is answered at once with the sums of the blocks before it. A
   read in a cycle in which a stall of the symbol output (the output queue
   full) holds the update is answered as fast as from idle banks, with the
-  word as it stands: the sum up to the block in process where that node's
-  update is already written, and the sum before it otherwise. A read therefore takes up to about 7,000 cycles whatever
+  word as it stands: the sum before the block in process and the energies
+  of that block's taps that the update has already written, all, some or
+  none of them. A read therefore takes up to about 7,000 cycles whatever
   ``sym_ready`` does: a block's energy update ends by cycle 5,666 with the
   longest-stall list, counting only the cycles that no stall holds, and
   the scheduler then runs for about 1,280 cycles. The node index

@@ -657,10 +657,8 @@ Four-finger derivative
 
 ``base4`` is the base revision with ``FINGERS`` set to 4, the count that this
 document plans and that the memories, the ports (``srch_finger`` is 2 bits),
-the register fields and the cycle budget are sized for. Its RTL is that of
-release 1.2, the release 1.1 RTL with the ECO ``period_moves`` (run record
-titled ECO period_moves), which the flow applies to a copy of the tree as it
-does for the ECO's blocks. The define ``OVSF_RAKE_FOUR_FINGERS`` sets
+the register fields and the cycle budget are sized for. Its RTL is the
+base revision's. The define ``OVSF_RAKE_FOUR_FINGERS`` sets
 ``FINGERS`` to 4 in ``ovsf_rake``, and without it the parameter stays 3.
 ``base4`` keeps the base revision's outline, pins and locked limits, and
 ``ID`` reads 0x4F56_5204. You build it with ``make REVISION=base4``. The
