@@ -360,6 +360,35 @@ def case_fixed_sibling():
                 stream, initial_delays([path.delay] * 4), script.writes, active=True)
 
 
+# SF 8 codes 2 and 3 within a power ratio of 7 and SF 32 code 7, on one path that every finger sits on. Their
+# parent, SF 4 code 1, splits evenly but stays under THRESHOLD, which SF 8 code 2 passes, so rule 3 refuses SF 8
+# code 2. A rule 3 that took any parent of code 1 to 3 for one on the fixed entries' line would select it.
+PARENT_DATA = [(8, 2, 9.0), (8, 3, 5.0), (32, 7, 8.0)]
+PARENT_NODE = (3, 2)
+PARENT_PICKS = [(5, 7)]
+PARENT_PERIODS = 2
+
+# THRESHOLD of each finger, since the node energy sums them
+PARENT_FINGER_THRESHOLD = 8500
+
+
+def case_split_parent(fingers=rake.FINGERS):
+    blocks = PARENT_PERIODS * evidence_windows(1) + 1
+    channels = [dl.Channel(dl.PILOT, 256, 0, 5.0), dl.Channel(dl.BROADCAST, 256, 1, 4.0)]
+    channels += [dl.Channel(dl.DATA, sf, code, amplitude) for sf, code, amplitude in PARENT_DATA]
+    path = dl.STANDARD_PATHS[0]
+    stream = dl.make_stream(592, channels, [dl.Path(path.delay, 1.0)], dl.STANDARD_NOISE, stream_length(blocks),
+                            FIRST_STROBE, seed=123)
+    script = Script()
+    script.setup(592, STANDARD_CTRL | rake.CTRL_AUTO, window=1, threshold=fingers * PARENT_FINGER_THRESHOLD,
+                 comb_shift=10)
+    script.write(0, rake.RULE, 0x208)
+    return Case("split_parent", "CPICH, P-CCPCH, SF 8 codes 2 and 3 at a power ratio of 3.2 and SF 32 code 7 on "
+                "one path with every finger on it, windows of 1. SF 4 code 1 splits under THRESHOLD, and only "
+                "SF 32 code 7 is selected.", stream, initial_delays([path.delay] * 4), script.writes, active=True,
+                fingers=fingers)
+
+
 def case_stop_pending():
     blocks = 2 * STOP_WINDOW + 1
     stop = block_start(blocks)
@@ -454,6 +483,7 @@ CASES = {
     "evidence_random": case_evidence_random,
     "evidence_moves": case_evidence_moves,
     "fixed_sibling": case_fixed_sibling,
+    "split_parent": case_split_parent,
     "stop_pending": case_stop_pending,
 }
 
@@ -494,10 +524,9 @@ def check_picks(result, data, merged=None):
             check_merge(window, merged)
 
 
-def picks_before_fix(window):
-    """Picks of a period with rule 3 as first written, which never passes a
-    node whose parent splits, even where that parent is on the fixed entries'
-    line and can't be selected itself."""
+def picks_by_rule(window, parent_open):
+    """Picks of a period with a rule 3 that passes a node under a splitting
+    parent only where `parent_open(stage, code)` holds for that parent."""
     selected = []
     for stage in range(2, rake.STAGES + 1):
         for code in range(1 << stage):
@@ -505,7 +534,7 @@ def picks_before_fix(window):
                 return selected
             if node_energy(window, stage, code) < window.threshold or not node_splits(window, stage, code):
                 continue
-            if stage > 2 and node_splits(window, stage - 1, code >> 1):
+            if stage > 2 and node_splits(window, stage - 1, code >> 1) and not parent_open(stage - 1, code >> 1):
                 continue
             if rake.is_fixed_related(stage, code):
                 continue
@@ -513,6 +542,19 @@ def picks_before_fix(window):
                 continue
             selected.append((stage, code))
     return selected
+
+
+def picks_before_fix(window):
+    """Picks of a period with rule 3 as first written, which never passes a
+    node whose parent splits, even where that parent is on the fixed entries'
+    line and can't be selected itself."""
+    return picks_by_rule(window, lambda stage, code: False)
+
+
+def picks_with_low_codes_open(window):
+    """Picks of a period with a rule 3 that takes every parent of code 0 to 3
+    as a fixed entry or an ancestor of one, at any stage."""
+    return picks_by_rule(window, lambda stage, code: code <= 3)
 
 
 def node_energy(window, stage, code):
@@ -665,6 +707,35 @@ def check_fixed_sibling(result):
         raise AssertionError(f"listed in blocks {listed}, symbols of tag 2 in blocks {tagged}")
 
 
+def check_split_parent(result):
+    # The node passes every test but rule 3, and its parent splits under THRESHOLD away from the fixed line
+    stage, code = PARENT_NODE
+    parent = (stage - 1, code >> 1)
+    if len(result.windows) != PARENT_PERIODS or any(window.selected != PARENT_PICKS for window in result.windows):
+        raise AssertionError(f"picks {[window.selected for window in result.windows]}")
+    for window in result.windows:
+        if (node_energy(window, *PARENT_NODE) < window.threshold or not node_splits(window, *PARENT_NODE)
+                or rake.is_fixed_related(*PARENT_NODE)):
+            raise AssertionError(f"window {window.index}: node {PARENT_NODE} fails a test besides rule 3")
+        if (node_energy(window, *parent) >= window.threshold or not node_splits(window, *parent)
+                or rake.is_fixed_related(*parent) or parent[1] > 3):
+            raise AssertionError(f"window {window.index}: parent {parent} is not a low code splitting under "
+                                 f"THRESHOLD")
+        if picks_by_rule(window, rake.is_fixed_related) != window.selected:
+            raise AssertionError(f"window {window.index}: the checks' rule picks other than the model")
+
+        # Rule 3 opened for every parent of code 1 to 3 picks the node as well
+        if PARENT_NODE not in picks_with_low_codes_open(window):
+            raise AssertionError(f"window {window.index}: the open low codes pick "
+                                 f"{picks_with_low_codes_open(window)}")
+
+    # The list from the block after the first period on
+    listed = [block.index for block in result.blocks if list_of(block) == PARENT_PICKS]
+    first = result.windows[0].last_block + 1
+    if listed != list(range(first, len(result.blocks))):
+        raise AssertionError(f"listed in blocks {listed}")
+
+
 def check_stop_pending(result):
     if len(result.windows) != 2:
         raise AssertionError(f"{len(result.windows)} scheduler runs")
@@ -718,6 +789,8 @@ def check_case(case, result):
         check_evidence_moves(result)
     if case.name == "fixed_sibling":
         check_fixed_sibling(result)
+    if case.name == "split_parent":
+        check_split_parent(result)
     if case.name == "stop_pending":
         check_stop_pending(result)
     if case.name == "delays":
@@ -1796,6 +1869,7 @@ def revision_cases(revision):
     if revision == "base4":
         cases = {BASE4_PREFIX + name: make for name, make in CASES.items()}
         cases[BASE4_PREFIX + "scheduler"] = lambda: case_scheduler(FOUR_FINGERS)
+        cases[BASE4_PREFIX + "split_parent"] = lambda: case_split_parent(FOUR_FINGERS)
         cases[BASE4_PREFIX + "delays"] = lambda: case_delays(FOUR_FINGERS)
         return cases, FOUR_FINGERS
     return CASES, rake.FINGERS
