@@ -793,6 +793,8 @@ def check_case(case, result):
         check_split_parent(result)
     if case.name == "stop_pending":
         check_stop_pending(result)
+    if case.name == "stop_stall":
+        check_stop_stall(case, result)
     if case.name == "delays":
         restarts = [(block.index, block.restarted) for block in result.blocks if block.restarted]
         expected = [(0, list(range(case.fingers))), (2, [2]), (4, [1]), (6, [2]), (7, [0])]
@@ -1056,7 +1058,13 @@ CASES_STTD = {
 
 class NotedRake(rake.Rake):
     """The model, noting PAIR_DROP_COUNT after each block that it processes,
-    the halves that the block copies and those that it stores."""
+    the halves that the block copies and those that it stores, and the start
+    boundaries in the base revision too."""
+
+    def _start_capture(self, sample, captured):
+        if captured == 0 and self.revision != "sttd":
+            self.starts.append(sample)
+        super()._start_capture(sample, captured)
 
     def _process(self, sample, captured):
         self.copied = 0
@@ -1627,6 +1635,110 @@ def check_stall_flip(case, result, runs):
 CASES_STTD.update({"sttd_stall_start": case_sttd_stall_start, "sttd_stall_flip": case_sttd_stall_flip})
 
 
+# A base stop block stalled across the next start, with AUTO set and periods of one block (windows of 1, N of 2),
+# so that the stop block closes a period of its own. SF 64 code 40 is on air up to the stop block and again after
+# the restart, and SF 128 code 90 in the stop block alone, so a scheduler run on the stop block's period would
+# list SF 128 code 90 where the list before the stop has SF 64 code 40.
+HELD_DATA = [(32, 7, 8.0)]
+HELD_BEFORE = (64, 40, 8.0)
+HELD_ONLY = (128, 90, 8.0)
+HELD_RULE = 0x202
+
+# THRESHOLD of each finger, since the node energy sums them
+HELD_FINGER_THRESHOLD = 6700
+
+
+class LateCancelRake(NotedRake):
+    """The model with the scheduler cancelled only until the start boundary,
+    so that a stop block whose energies come after it runs the scheduler
+    for its own period, and the new run's first block takes the result."""
+
+    def _process(self, sample, captured):
+        super()._process(sample, captured)
+        if self.stopped and self.period_closed:
+            threshold, evidence, split_shift = self.period_settings
+            selected = rake.schedule(self.words, self.period_blocks, threshold, evidence, split_shift)
+            self.schedule_pending = rake.schedule_entries(selected)
+
+
+def held_stream(channels, blocks, seed):
+    path = dl.STANDARD_PATHS[0]
+    return dl.make_stream(592, channels, [dl.Path(path.delay, 1.0)], dl.STANDARD_NOISE, stream_length(blocks),
+                          FIRST_STROBE, seed=seed)
+
+
+def case_stop_stall(fingers=rake.FINGERS):
+    switch = STALL_STOP * rake.BLOCK_CHIPS
+    channels = dl.standard_channels(HELD_DATA, pilot=5.0, broadcast=4.0)
+    first = held_stream(channels + [dl.Channel(dl.DATA, *HELD_BEFORE, stop_chip=switch),
+                                    dl.Channel(dl.DATA, *HELD_ONLY, start_chip=switch)], STALL_STOP + 2, seed=232)
+    second = held_stream(channels + [dl.Channel(dl.DATA, *HELD_BEFORE)], 3, seed=233)
+    ctrl = STANDARD_CTRL | rake.CTRL_AUTO
+    script = Script()
+    script.setup(592, ctrl, window=1, threshold=fingers * HELD_FINGER_THRESHOLD, comb_shift=10)
+    script.write(0, rake.RULE, HELD_RULE)
+    stream, _, ready = stalled_stops([first, second], STALL_STOP, script, [ctrl, ctrl])
+    delays = [dl.STANDARD_PATHS[0].delay] * 4
+    return Case("stop_stall", f"CPICH, P-CCPCH, SF 32 code 7 and SF 64 code 40 on one path with every finger on it, "
+                f"and SF 128 code 90 in place of SF 64 code 40 in captured block {STALL_STOP} alone. AUTO set, "
+                f"windows of 1 and N of 2. RUN cleared and set again in captured block {STALL_STOP}, a restart one "
+                f"block after the stop boundary, and sym_ready low from {STALL_LOW} samples after the stop "
+                f"boundary to {STALL_HIGH - rake.BLOCK_SAMPLES} after the start boundary, so the stop block's "
+                f"period closes after the start.", stream, initial_delays(delays), script.writes, ready=ready,
+                active=True, fingers=fingers)
+
+
+def check_stop_stall(case, result):
+    runs = sttd_runs(result)
+    stop_block, = check_stall(case, result, runs)
+    registers = result.registers
+    controls = [data for index, address, data in case.writes if address == rake.CTRL]
+    if stop_block.captured != STALL_STOP or not all(data & rake.CTRL_AUTO for data in controls):
+        raise AssertionError(f"stop block {stop_block.captured}, CTRL written as {controls}")
+
+    # The stop block opens a period and closes it, but the model runs no scheduler for it
+    if not (stop_block.period_first and rake.window_length(registers.window) == 1 and registers.evidence <= 2):
+        raise AssertionError("the stop block does not close a period of its own")
+    if any(window.last_block == stop_block.index for window in result.windows):
+        raise AssertionError("the model runs the scheduler for the stop block")
+
+    # Its period's picks differ from the list before the stop, which the new run's first block keeps
+    stop_window = rake.Window(index=len(result.windows), last_block=stop_block.index, length=1, blocks=1,
+                              threshold=registers.threshold, evidence=registers.evidence,
+                              split_shift=registers.split_shift, selected=[], words=stop_block.words)
+    stop_window.selected = picks_by_rule(stop_window, rake.is_fixed_related)
+    before, restart = runs[0][-2], runs[1][0]
+    kept = list_of(stop_block)
+    before_node = (HELD_BEFORE[0].bit_length() - 1, HELD_BEFORE[1])
+    only_node = (HELD_ONLY[0].bit_length() - 1, HELD_ONLY[1])
+    if list_of(before) != kept or list_of(restart) != kept or before_node not in kept or only_node in kept:
+        raise AssertionError(f"lists {list_of(before)}, {kept} and {list_of(restart)} about the stop")
+    if only_node not in stop_window.selected or before_node in stop_window.selected:
+        raise AssertionError(f"the stop block's period picks {stop_window.selected}")
+
+    # Rule 3 as first written picks alike, so only the stop block's scheduler run can change the list
+    for window in result.windows + [stop_window]:
+        if picks_before_fix(window) != window.selected:
+            raise AssertionError(f"window {window.index}: rule 3 as first written picks {picks_before_fix(window)}")
+
+    # A scheduler run on the stop block gives the new run's first block other symbols, and nothing before it
+    late = LateCancelRake(fingers=case.fingers, revision=case.revision).run(case.stream.samples, case.stream.strobes,
+                                                                           case.delay_updates, case.writes)
+    def block_symbols(part, first, last):
+        return [(s.block, s.tag, s.i, s.q) for s in part.symbols if first <= s.block <= last]
+
+    if (list_of(late.blocks[restart.index]) != stop_window.selected
+            or block_symbols(late, 0, stop_block.index) != block_symbols(result, 0, stop_block.index)
+            or block_symbols(late, restart.index, restart.index) == block_symbols(result, restart.index,
+                                                                                  restart.index)):
+        raise AssertionError("a scheduler run on the stop block does not change the new run's first block alone")
+    print(f"make_cases: {case.name}: stop block {stop_block.index} keeps {kept}, its period would pick "
+          f"{stop_window.selected}", flush=True)
+
+
+CASES.update({"stop_stall": case_stop_stall})
+
+
 # Energy reads while the banks are busy. Windows of 1 block and N of 29 close the first period after 15
 # blocks, so the scheduler runs only after block 14, the last block but one, and the bench reads across the
 # updates of the others.
@@ -1870,6 +1982,7 @@ def revision_cases(revision):
         cases = {BASE4_PREFIX + name: make for name, make in CASES.items()}
         cases[BASE4_PREFIX + "scheduler"] = lambda: case_scheduler(FOUR_FINGERS)
         cases[BASE4_PREFIX + "split_parent"] = lambda: case_split_parent(FOUR_FINGERS)
+        cases[BASE4_PREFIX + "stop_stall"] = lambda: case_stop_stall(FOUR_FINGERS)
         cases[BASE4_PREFIX + "delays"] = lambda: case_delays(FOUR_FINGERS)
         return cases, FOUR_FINGERS
     return CASES, rake.FINGERS
