@@ -411,6 +411,34 @@ line and splits too. For ``scheduler`` and ``evidence_random`` it also
 requires the rule with rule 3 as first written to give each channel on its
 own, so these cases fail on the old rule at the ports as well.
 
+The case ``split_parent`` (run ``scheduler``, every revision) answers
+survivor 96 of the sign-off's mutant check on ``base`` in run
+``mut-base-1``. That control mutant holds the test ``stage == 9`` of
+``fixed_code`` at 1 in the copy that rule 3 uses, so rule 3 passes every
+child of a splitting parent whose code is 1 to 3, at any stage. At three
+fingers the model's other cases pick alike under that rule. At four, with
+finger 3 on the weakest path, most of them pick otherwise, so only the
+three-finger revisions let it through. ``split_parent`` streams
+CPICH (5), P-CCPCH (4), SF 8 code 2 (9), SF 8 code 3 (5) and SF 32 code 7
+(8) with noise on one path, with every finger on it, for 9 blocks. It runs
+with windows of 1 block, N of 8, a split shift of 2, ``THRESHOLD`` 8,500
+times the fingers and ``COMB_SHIFT`` 10. SF 4 code 1 splits between its
+children at a power ratio of 3.2 but stays under ``THRESHOLD``, which SF 8
+code 2 passes. Rule 3 alone refuses SF 8 code 2, so both periods pick SF
+32 code 7 alone. The generator refuses the case unless SF 8 code 2 fails
+rule 3 and no other test, its parent is a code of 1 to 3 off the fixed
+entries' line that splits under ``THRESHOLD``, the picks with rule 3 open
+for codes 1 to 3 include SF 8 code 2, and the list of SF 32 code 7 begins
+at block 4.
+
+A copy of the RTL of commit ``59a4971`` with the mutant, put into a copy
+of ``fixed_code`` that only the judge of rule 3 calls, failed the ``base``
+run ``scheduler`` in Verilator with ``symbol 16 of block 4: tag 2 I 215 Q
+-251, expected tag 2 I -847 Q -978``, the first symbol of SF 8 code 2
+where SF 32 code 7 is due. The unchanged copy passed. The sign-off's bench
+and mutant check on ``base`` with this case and ``stop_stall`` (run
+``mut-t3-base``) caught mutant 96 in run ``scheduler`` (see Mutants).
+
 Stop block held past a start
 ----------------------------
 
@@ -427,6 +455,28 @@ block (16,384 cycles) after it. ``sym_ready`` is held low from 20 samples
 the start boundary. The stop block then has at most 6,000 cycles of work
 left, which end before the new run's first block is taken at 2,048
 samples, so no block overruns and every symbol must leave.
+
+The same stall matters to the scheduler in every revision. From a stop
+until the start takes effect no scheduler run may begin, not even for the
+stop block, so the new run's first block keeps the list in use before the
+stop. The case ``stop_stall`` (run ``stop_pending``, ``base`` and
+``base4``) stops and stalls as above in captured block 2, with AUTO set,
+windows of 1 block and N of 2, so the stop block closes a period of its
+own. CPICH (5), P-CCPCH (4), SF 32 code 7 (8) and SF 64 code 40 (8) are on
+one path with every finger on it, and SF 128 code 90 (8) takes the place of
+SF 64 code 40 in the stop block alone. ``THRESHOLD`` is 6,700 times the
+fingers and ``COMB_SHIFT`` 10. The list before the stop is block 0's
+result, SF 32 code 7 and SF 64 code 40, since the stop drops block 1's. A
+scheduler run on the stop block's period would list SF 128 code 90 in place
+of SF 64 code 40.
+
+The generator refuses the case unless every ``CTRL`` write keeps AUTO, the
+stop block closes a period for which the model runs no scheduler, that
+period's picks differ from the list kept as just said, rule 3 as first
+written picks alike in every period, and a model that runs the scheduler
+for the stop block changes the new run's first block and no block before
+it. The first block after a start has zero weights, so its symbols are 0
+and only their tags and ``ACTIVE`` show a wrong list there.
 
 The bench sends a sample every 16 cycles. The specification allows samples
 every 8 cycles, where a block lasts 8,192 cycles, and no case runs at that
@@ -464,6 +514,19 @@ load of 12 took 49.0 s, its unchanged ``sttd_frame`` run 8.1 s instead of
 4.4 s. No pass on an idle machine was made. Note that the sign-off's 40 s
 hold all the runs of a design description together, and that its bench
 check was not run with these cases.
+
+The cases ``split_parent`` and ``stop_stall`` came after those. They add
+166,690 clk cycles to ``scheduler`` (1,333,349 to 1,500,039 in ``base``)
+and 133,921 to ``stop_pending`` (207,934 to 341,855). On the RTL of commit
+``59a4971``, the twelve runs of each revision, one after another as
+``tb/run_bench.sh`` times them in wall-clock seconds at a load of 1.3 to
+1.7, took 11.5 s (``base``), 12.9 s (``base4``), 35.9 s (``sttd``) and
+35.2 s (``sttd4``). Their ``scheduler`` runs took 3.9, 4.1, 6.1 and 5.8 s,
+and ``stop_pending`` 0.9 s in ``base`` and ``base4``. The sign-off's bench
+check on ``base`` in run ``mut-t3-base`` counted 19.2 s of simulation
+against 16.8 s in ``mut-base-1`` without these cases, both on a machine
+shared with other work. ``sttd`` and ``sttd4`` stay about 4 s inside the
+limit of 40 s.
 
 Base revision
 ~~~~~~~~~~~~~
@@ -511,7 +574,7 @@ Base revision
    * - ``scheduler``
      - ``scheduler``, ``evidence_w1``, ``evidence_w2``, ``evidence_w3``,
        ``evidence_random``, ``evidence_moves``, ``commit_meet``,
-       ``fixed_sibling``
+       ``fixed_sibling``, ``split_parent``
      - Evidence periods: settings written inside a period wait for the next,
        S-CCPCH at SF 256 code 3 picked after 4, 2 and 2 windows of 1, 2 and
        3 blocks from a start, random data at SF 128 and SF 256 over three
@@ -519,13 +582,15 @@ Base revision
        while periods still close and SF 128 code 50 is listed from block 8.
        A scheduler result meeting a pending commit with AUTO clear and set.
        A DPCH whose parent lies on the fixed entries' line, and siblings of
-       nearly equal power taken as their parent there (see Channels beside
-       the fixed entries' line).
+       nearly equal power taken as their parent there, or refused under a
+       low code off it (see Channels beside the fixed entries' line).
      - 4.55
    * - ``stop_pending``
-     - ``stop_pending``
+     - ``stop_pending``, ``stop_stall``
      - A stop while the second period's list is pending, and a restart on a
-       frame strobe that must keep the first list and its tags.
+       frame strobe that must keep the first list and its tags. A stop
+       block that closes a period, held past the next start by a stall,
+       with no scheduler run for it (see Stop block held past a start).
      - 0.52
    * - ``overrun``
      - ``overrun``
@@ -985,6 +1050,18 @@ revision's draw.
        start cycles, and the next select cycle overwrites them before any
        update reads the register.
 
+The sign-off's bench and mutant check on the ``base`` RTL of commit
+``59a4971`` (run ``mut-base-1``) also left control mutant 96, the test
+``stage == 9`` of ``fixed_code`` held at 1 in rule 3's copy, which a case
+can reach. ``split_parent`` was added for it (see Channels beside the fixed
+entries' line). With that case and ``stop_stall`` in the bench, the same
+check (run ``mut-t3-base``, ``--only bench,mutants``, 8 minutes) caught 27
+of 30 mutants over all modules (2 more proved equivalent) and 19 of 20 in
+control logic (1 proved equivalent, 1 set aside), mutant 96 in run
+``scheduler``. Its survivors are 14, 20 and 23 over all modules, as in the
+table above, and 98 in control logic, the saturation of B that the table
+gives as 97.
+
 First draw's survivors on the final bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1189,6 +1266,14 @@ revision passed.
        In ``sttd`` the case without the stalls, and with the stalls but
        without turning ``CTRL.STTD`` over, passed on that RTL, as did
        ``sttd_stall_start`` without its stall.
+   * - Start on a stop block in process
+     - ``stop_stall``
+     - ``symbol 80 of block 3: tag 0 I 0 Q 0, expected tag 3 I 0 Q 0``,
+       then ``ACTIVE3 in block 3: 0x8007005a, expected 0x80060028``, in
+       ``base`` and ``base4`` alike. The old RTL ran the scheduler for the
+       stop block once the start boundary had passed, and the new run's
+       first block took SF 128 code 90 from it. The case without its stall
+       passed on that RTL.
 
 The generator's new checks were each seen to refuse a bad input:
 ``fixed_sibling``, ``scheduler`` and ``evidence_random`` generated with the
@@ -1196,6 +1281,16 @@ model before commit ``c16674a``, a stall that ends before the start
 boundary, a stall that begins 30 samples after the stop boundary, the
 flip case without the flip, and the flip case with no pairwise entry and
 zero samples, whose stop blocks give the same symbols either way.
+
+``stop_stall`` came later. It was run on that RTL as the second case of the
+``stop_pending`` run of the current bench, after ``stop_pending`` had
+passed, and the run passed on the RTL of commit ``59a4971``. Its generator
+checks were seen to refuse the downlink without its change, N of 8, a stall
+that ends before the start boundary, AUTO clear at the restart and a twin
+model without the stop block's scheduler run. Those of ``split_parent``
+refused SF 8 code 3 silent, a ``THRESHOLD`` under the parent's energy, and,
+with the test of the parent's code taken out, the channels moved to SF 16
+codes 8 and 9, whose parent SF 8 code 4 the open codes 1 to 3 leave shut.
 
 Failures on the diversity RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1581,13 +1676,16 @@ result meeting a commit, run in Verilator only.
        ``sttd_stop_frame``) with halves completed and stored by the stop
        block.
    * - Stop block still in process at the start boundary
-     - Open. No base case holds a stop block past a start, so the rule
-       that it finishes with its own run's settings is not checked.
+     - ``stop_pending`` (case ``stop_stall``), the stop block closes a
+       period after the start boundary and starts no scheduler run, so the
+       new run's first block keeps the list of before the stop. Partly,
+       the cycle in which the start takes effect is not seen at the ports.
      - ``sttd_discard`` (cases ``sttd_stall_start`` and
        ``sttd_stall_flip``), the stop block's pairs completed and its
        halves dropped once, the count after the next block, and the stop
        block combined with its own run's ``CTRL.STTD``. Partly, the cycle
-       in which the start takes effect is not seen at the ports.
+       in which the start takes effect is not seen at the ports, and the
+       scheduler's side is checked in ``base`` and ``base4`` only.
    * - ``CTRL.STTD`` written while running (sttd)
      - not applicable
      - ``apb``, STTD set while running leaves pairwise entries combined
