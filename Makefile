@@ -158,7 +158,7 @@ check-clocks: $(FINAL)/$(DESIGN_TOP).def
 	@echo "check: timing the placed block, whose SRAM clocks have no advance, which the check must refuse"
 	@if CHECK_CORNER=slow CHECK_ESTIMATE=1 CHECK_DEF=$(BUILD)/place.def $(LAYOUT) scripts/clock_report.tcl > $(BUILD)/clocks_placed.log 2>&1; then \
 	    echo "check: FAIL the placed block passed"; exit 1; fi
-	@grep "FAIL slow u_work0_ram.u_macro hold" $(BUILD)/clocks_placed.log
+	@grep -m 3 -E "FAIL slow u_[a-z0-9]+_ram.u_macro hold" $(BUILD)/clocks_placed.log
 	@echo "check: the placed block was refused"
 
 # TopMetal2 stays empty in the stream; a copy with two wide straps must be refused
