@@ -1419,6 +1419,115 @@ def write_block_views(case, result, folder):
         write_lines(folder / "commits.hex", [f"{int(block.commit_pending):01x}" for block in result.blocks])
 
 
+# Energy reads while the receiver stalls. Every SF 4 code is listed, so with ready low the combiner stalls the FHT
+# a few taps into stage 2 and the energy update holds there. Ready falls 5 samples before the boundary that takes
+# block 2 and stays low for 40,000 cycles, then falls again before the boundary of the next block taken and stays
+# low long enough for the bench to read every word while that block is held.
+STALL_CASE = "energy_stall"
+STALL_BLOCK = 2
+STALL_LEAD = 5
+STALL_LENGTHS = (2500, 3300)
+STALL_CODE = 592
+STALL_TAIL = 512
+STAGE_2_TAPS = rake.BLOCK_CHIPS
+
+# A stalled block still runs stages 3 to 9 after its stall ends, and is done within the block budget. A boundary
+# between the two could go either way, so the case must place none there.
+STALL_REST = 7 * rake.BLOCK_CHIPS // SAMPLE_CYCLES
+STALL_DONE = rake.BLOCK_DONE_SAMPLES
+
+
+def stall_timeline():
+    """Ready stretches as (first low sample, first high sample), the captured
+    blocks that the stalls discard, and the stream length."""
+    stretches = []
+    discards = []
+    captured = STALL_BLOCK
+    for length in STALL_LENGTHS:
+        low = block_start(captured + 1) - STALL_LEAD
+        high = low + length
+        stretches.append((low, high))
+        captured += 1
+        while block_start(captured + 1) < high + STALL_REST:
+            discards.append(captured)
+            captured += 1
+        if block_start(captured + 1) < high + STALL_DONE:
+            raise ValueError(f"the boundary at sample {block_start(captured + 1)} may meet the block stalled "
+                             f"until sample {high}")
+    return stretches, discards, stretches[-1][1] + STALL_TAIL
+
+
+def case_energy_stall():
+    stretches, discards, length = stall_timeline()
+    channels = [dl.Channel(dl.PILOT, 256, 0, 6.0), dl.Channel(dl.BROADCAST, 256, 1, 5.0)]
+    channels += [dl.Channel(dl.DATA, 4, code, 8.0) for code in range(4)]
+    stream = dl.make_stream(STALL_CODE, channels, dl.STANDARD_PATHS, dl.STANDARD_NOISE, length, FIRST_STROBE,
+                            seed=122)
+    script = Script()
+    script.setup(STALL_CODE, STANDARD_CTRL, comb_shift=5, entries=[(2, code) for code in range(4)], commit=True)
+    ready = [(0, READY_ALWAYS)]
+    for low, high in stretches:
+        ready += [(low, READY_LOW), (high, READY_ALWAYS)]
+    case = Case(STALL_CASE, f"Every SF 4 code, ready low for {STALL_LENGTHS[0] * SAMPLE_CYCLES} cycles from "
+                f"{STALL_LEAD} samples before the boundary of block {STALL_BLOCK} and again before that of the next "
+                "block taken, with the words before and after each stalled block and its stage-2 tap energies.",
+                stream, initial_delays(dl.STANDARD_DELAYS), script.writes, discards=discards, ready=ready,
+                energy=True, overrun=True)
+    case.stretches = stretches
+    return case
+
+
+def stalled_blocks(case, result):
+    """The blocks that the stalls hold, each the first taken at or after its
+    stretch's low sample."""
+    blocks = []
+    for low, _ in case.stretches:
+        block = next(block for block in result.blocks if block.boundary >= low)
+        if block.boundary != low + STALL_LEAD:
+            raise AssertionError(f"ready falls at sample {low}, not {STALL_LEAD} before block {block.index}")
+        blocks.append(block)
+    return blocks
+
+
+def write_stall_views(case, result, folder):
+    """The words before and after each stalled block, and its stage-2 tap
+    energies in tap order."""
+    if case.name != STALL_CASE:
+        return
+    if result.discarded != case.discards:
+        raise AssertionError(f"discarded {result.discarded}, expected {case.discards}")
+    staged = NotedRake(fingers=case.fingers, revision=case.revision, keep_stages=True).run(
+        case.stream.samples, case.stream.strobes, case.delay_updates, case.writes, case.discards)
+    words = []
+    taps = []
+    previous = None
+    for block in stalled_blocks(case, result):
+        before = result.blocks[block.index - 1].words
+        after = block.words
+
+        # Check that each word tells its side of the update, and each stage-2 count of taps its own word
+        if block.period_first or len(block.symbols) != STAGE_2_TAPS + 4:
+            raise AssertionError(f"block {block.index}: period first {block.period_first}, "
+                                 f"{len(block.symbols)} symbols")
+        if np.any(after <= before):
+            raise AssertionError(f"block {block.index} leaves {int(np.sum(after <= before))} words unchanged")
+        energies = rake.tap_energy(staged.blocks[block.index].stages[1])
+        if np.any(energies == 0) or not np.array_equal(staged.blocks[block.index].words, after):
+            raise AssertionError(f"block {block.index}: {int(np.sum(energies == 0))} stage-2 taps without energy")
+        if previous is not None and not np.array_equal(previous, before):
+            raise AssertionError(f"block {block.index} does not follow the last stalled block's words")
+        previous = after
+        words += [f"{int(word):08x}" for word in np.concatenate([before, after])]
+        taps += [f"{int(energy):08x}" for energy in energies]
+        print(f"make_cases: {case.name}: block {block.index} stalled from sample {block.boundary - STALL_LEAD}",
+              flush=True)
+    write_lines(folder / "stallwords.hex", words)
+    write_lines(folder / "stalltaps.hex", taps)
+
+
+CASES.update({STALL_CASE: case_energy_stall})
+
+
 # Files
 
 def write_lines(path, lines):
@@ -1572,6 +1681,7 @@ def main(argv=None):
         check_stream_case(case, result, early)
         write_case(case, result, arguments.out / name, early)
         write_block_views(case, result, arguments.out / name)
+        write_stall_views(case, result, arguments.out / name)
         print(f"make_cases: {name}: {len(case.stream.samples)} samples, {summarize(result)}", flush=True)
     print(f"make_cases: wrote {len(names)} cases to {arguments.out}")
     return 0

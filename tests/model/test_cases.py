@@ -13,7 +13,8 @@ CASES = make_cases.CASES_DIR
 REQUIRED = ["README.txt", "samples.hex", "events.hex", "apb.hex", "expected.hex", "boundaries.hex", "ready.hex"]
 WIDTHS = {"samples.hex": 4, "events.hex": 8, "apb.hex": 17, "expected.hex": 12, "boundaries.hex": 6,
           "energy.hex": 8, "active.hex": 8, "overrun.hex": 4, "ready.hex": 8,
-          "lists.hex": 8, "lists_sttd.hex": 8, "resetwindow.hex": 6, "energyblocks.hex": 11, "commits.hex": 1}
+          "lists.hex": 8, "lists_sttd.hex": 8, "resetwindow.hex": 6, "energyblocks.hex": 11, "commits.hex": 1,
+          "stallwords.hex": 8, "stalltaps.hex": 8}
 ENDS = {"apb.hex": "f" * 17, "expected.hex": "0" * 12, "boundaries.hex": "ffffff", "ready.hex": "ffffffff"}
 
 
