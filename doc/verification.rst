@@ -326,6 +326,88 @@ and the read in the scheduler's run 1,298 cycles after it in both
 revisions. The longest wait was 4,149 cycles, a start read held through the
 update.
 
+Energy reads while the receiver stalls
+--------------------------------------
+
+A read that finds the energy update held by a stall of the symbol output
+must be answered as fast as from idle banks, so that no read waits on
+``sym_ready``. The case ``energy_stall`` (run ``energy`` in ``base`` and
+``base4``, ``periods`` in ``sttd`` and ``sttd4``) lists every SF 4 code
+beside CPICH and P-CCPCH, so every stage-2 tap is a symbol, and holds
+``sym_ready`` low twice:
+
+* from 5 samples before the boundary that takes block 2, for 40,000
+  cycles. The next two captured blocks are discarded.
+* from 5 samples before the boundary that takes block 3 (the sixth block
+  captured), for 52,800 cycles. Three more blocks are discarded, and the
+  stream ends before the next boundary.
+
+The queues fill a few taps into stage 2, so each stall holds the update
+with nodes 0 to 3 (the nodes in flight) partly updated and every other node
+at its word before the block. The model gives the 1,020 words before and
+after each stalled block (``stallwords.hex``) and the block's 512 stage-2
+tap energies in tap order (``stalltaps.hex``). The generator refuses a
+boundary between 224 and 375 samples after a stall ends, where the RTL's
+speed would decide whether the block is taken.
+
+Before block 0 the bench times four reads with the banks idle, as in
+``energy_wait``. Each read set up while ``sym_ready`` is low must then end
+within that time plus 4 ``clk`` periods (32.6 ns), and before ``sym_ready``
+rises. The margin allows the core one more ``clk`` cycle, which can cost a
+whole ``pclk`` period at the port. Reads start 3,000 cycles into a stall,
+when the FHT has long been held, and none starts in its last 100 cycles.
+The reads are:
+
+* In the first stall, four reads every 3,000 cycles, in turn nodes 0 to 3,
+  nodes 4, 5, 1018 and 1019, nodes 11, 12, 507 and 508, and nodes 300, 301,
+  700 and 701, then nodes 0 to 5, 1018 and 1019 at 1,500 cycles before
+  ``sym_ready`` rises. The first read is set up 3,026 cycles in.
+* Between the stalls, nodes 0 to 3, which must hold their words after
+  block 2.
+* In the second stall, every node, then the last group of the first stall
+  again.
+
+A node from 4 up must read its word before the stalled block. The
+Interface's field rule for ``ENERGY_DATA``, the word after the block where
+the node's update is written and the word before it otherwise, does not fit
+a stage-2 node, which takes 128 taps a block. Such a node must read its
+word before the block plus the energies of its first taps, and the four
+counts of taps must follow from one count of the block's taps written. Each
+node must read the same word at every read of one stall. The last read of
+each bank in a stall is of a node outside stage 2, so that a read that
+replaces the word which the held update has read shows in the words after
+the block. With the reads between the stalls, the second stall shows every
+word after block 2, and the case's ``energy.hex`` gives every word after
+block 3, read after the stream. The symbols and ``OVERRUN_COUNT`` (5) are
+checked as in every case run.
+
+On the RTL of commit ``c16674a``, which served a read only with the banks
+idle, the test failed in every revision. The first read of the first
+stall waited 41,606 cycles in ``base`` and ``base4`` and 41,105 in ``sttd``
+and ``sttd4``, until the stall ended and the block's update finished:
+
+.. code-block:: text
+
+    ERROR [energy] cycle 651004: ENERGY_DATA read of node 0 set up 3026 cycles into stall 1 (block 2): done after 338587.5 ns (41606 cycles), over the bound of 195.1 ns (idle read 162.5 ns and 4 clk periods), ending after ready rose
+
+On the mended RTL (merge ``3313528``) the four runs passed in Verilator,
+also from a random start (``-r``), and in the simulator. Every read in a
+stall took 137.5 ns, against 162.5 ns for an idle read and
+the bound of 195.1 ns. The stall held the update after 9 of block 2's 512
+stage-2 taps in ``base`` and ``base4``, and after 10 in ``sttd`` and
+``sttd4``, and the same counts in block 3.
+
+Two copies of the mended RTL, made outside the repository and not among
+those of ``scripts/fault_copies.sh``, failed the case in ``base``. In one
+the held update takes the word at the bank output after a held read
+(``ENERGY_DATA of node 3 after block 2: 0x000016e7, expected
+0x00002f03``). In the other a held read also loads the bank address of the
+held update (``ENERGY_DATA of node 0 after block 2: 0x00001be5, expected
+0x0000420a``). A first version of the test, whose last reads in a stall
+were of the nodes in flight, passed on an RTL copy of the first kind,
+because those reads put back at the bank output the word that the held
+update had read.
+
 Scheduler result meeting a commit
 ---------------------------------
 
@@ -372,6 +454,15 @@ for all twelve runs), and ``periods`` from 2.37 to 3.37 s and ``scheduler``
 from 3.81 to 4.31 s in ``sttd`` (30.05 to 31.65 s). The sign-off's bench
 check was not run again with them.
 
+The case ``energy_stall`` came later still. On merge ``3313528``,
+``tb/run_bench.sh`` took 2.09 s for ``energy`` and 14.74 s for all twelve
+runs in ``base``, 3.40 s and 16.02 s in ``base4``, 4.54 s for ``periods``
+and 35.85 s in all in ``sttd``, and 4.28 s and 33.84 s in ``sttd4``. The
+machine ran other jobs then, and the same run's time moved by up to half
+between repeats. A copy of the bench that ran the case alone took 0.84 to
+1.37 s of processor time in ``sttd4``. The sign-off's bench check was not
+run with the case.
+
 Base revision
 ~~~~~~~~~~~~~
 
@@ -409,11 +500,12 @@ Base revision
        blocks and in a boundary cycle.
      - 0.86
    * - ``energy``
-     - ``energy_w1``, ``energy_w5``, ``energy_wait``
+     - ``energy_w1``, ``energy_w5``, ``energy_wait``, ``energy_stall``
      - All 1,020 energy words after periods of 1 and of 5 blocks, sibling
        SF 16 codes toggling the stall, clamped outputs. ``ENERGY_DATA``
        reads across the start and the end of an update and in the
-       scheduler's run.
+       scheduler's run, and while ready is held low for 40,000 and 52,800
+       cycles.
      - 0.91
    * - ``scheduler``
      - ``scheduler``, ``evidence_w1``, ``evidence_w2``, ``evidence_w3``,
@@ -526,7 +618,7 @@ register map.
      - 2.17
    * - ``periods``
      - ``delays``, ``energy_w1``, ``energy_w5``, ``stop_pending``,
-       ``energy_wait``
+       ``energy_wait``, ``energy_stall``
      - As in the base runs of these names.
      - 2.61
    * - ``scheduler``
@@ -1329,6 +1421,13 @@ result meeting a commit, run in Verilator only.
        scheduler's run, each with the model's sums and its wait. Partly,
        the ports can't tell which read landed in the first or last cycle.
      - ``periods`` (case ``energy_wait``) as in base.
+   * - A read in a cycle in which a stall of the symbol output holds the
+       update is answered as from idle banks
+     - ``energy`` (case ``energy_stall``), 1,084 reads in two stalls held
+       in stage 2, each timed and its word checked, and every word after
+       each stalled block. Partly, no stall holds the update beyond
+       stage 2, and no read comes as a stall begins or ends.
+     - ``periods`` (case ``energy_stall``) as in base.
    * - ``COMMIT`` written in a boundary cycle
      - ``apb``, a ``COMMIT`` swept across a boundary in steps of at most a
        clk period, with exactly one step from applied to pending. Partly,
@@ -1958,6 +2057,11 @@ of the interface have no test yet:
 * an ``ENERGY_DATA`` read that lands in the first cycle of an update or in
   its last, as distinct from the cycles around them (see Energy reads while
   the banks are busy).
+* an ``ENERGY_DATA`` read set up as a stall of the symbol output begins or
+  ends, in one of the combiner's own stalls with ``sym_ready`` high, or in
+  a stall that holds the update beyond stage 2. A list of SF 512 codes
+  would stall it in stage 9, where each node takes one tap a block (see
+  Energy reads while the receiver stalls).
 
 The table in Resets and requests that meet lists the rows that the bench
 checks only in part.
