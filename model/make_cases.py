@@ -1682,7 +1682,7 @@ def write_block_views(case, result, folder):
 # low long enough for the bench to read every word while that block is held.
 STALL_CASE = "energy_stall"
 STALL_BLOCK = 2
-STALL_LEAD = 5
+STALL_AHEAD = 5
 STALL_LENGTHS = (2500, 3300)
 STALL_CODE = 592
 STALL_TAIL = 512
@@ -1701,7 +1701,7 @@ def stall_timeline():
     discards = []
     captured = STALL_BLOCK
     for length in STALL_LENGTHS:
-        low = block_start(captured + 1) - STALL_LEAD
+        low = block_start(captured + 1) - STALL_AHEAD
         high = low + length
         stretches.append((low, high))
         captured += 1
@@ -1726,7 +1726,7 @@ def case_energy_stall():
     for low, high in stretches:
         ready += [(low, READY_LOW), (high, READY_ALWAYS)]
     case = Case(STALL_CASE, f"Every SF 4 code, ready low for {STALL_LENGTHS[0] * SAMPLE_CYCLES} cycles from "
-                f"{STALL_LEAD} samples before the boundary of block {STALL_BLOCK} and again before that of the next "
+                f"{STALL_AHEAD} samples before the boundary of block {STALL_BLOCK} and again before that of the next "
                 "block taken, with the words before and after each stalled block and its stage-2 tap energies.",
                 stream, initial_delays(dl.STANDARD_DELAYS), script.writes, discards=discards, ready=ready,
                 energy=True, overrun=True)
@@ -1740,8 +1740,8 @@ def stalled_blocks(case, result):
     blocks = []
     for low, _ in case.stretches:
         block = next(block for block in result.blocks if block.boundary >= low)
-        if block.boundary != low + STALL_LEAD:
-            raise AssertionError(f"ready falls at sample {low}, not {STALL_LEAD} before block {block.index}")
+        if block.boundary != low + STALL_AHEAD:
+            raise AssertionError(f"ready falls at sample {low}, not {STALL_AHEAD} before block {block.index}")
         blocks.append(block)
     return blocks
 
@@ -1776,7 +1776,7 @@ def write_stall_views(case, result, folder):
         previous = after
         words += [f"{int(word):08x}" for word in np.concatenate([before, after])]
         taps += [f"{int(energy):08x}" for energy in energies]
-        print(f"make_cases: {case.name}: block {block.index} stalled from sample {block.boundary - STALL_LEAD}",
+        print(f"make_cases: {case.name}: block {block.index} stalled from sample {block.boundary - STALL_AHEAD}",
               flush=True)
     write_lines(folder / "stallwords.hex", words)
     write_lines(folder / "stalltaps.hex", taps)
