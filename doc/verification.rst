@@ -394,8 +394,9 @@ and ``sttd4``, until the stall ended and the block's update finished:
 
     ERROR [energy] cycle 651004: ENERGY_DATA read of node 0 set up 3026 cycles into stall 1 (block 2): done after 338587.5 ns (41606 cycles), over the bound of 195.1 ns (idle read 162.5 ns and 4 clk periods), ending after ready rose
 
-On the mended RTL (merge ``3313528``) the four runs passed in Verilator,
-also from a random start (``-r``), and in the simulator. Every read in a
+On the mended RTL (merge ``3313528``, and again on merge ``4763ace``,
+which adds the reset of the held read's take flag) the four runs passed in
+Verilator, also from a random start (``-r``), and in the simulator. Every read in a
 stall took 137.5 ns, against 162.5 ns for an idle read and
 the bound of 195.1 ns. The stall held the update after 9 of block 2's 512
 stage-2 taps in ``base`` and ``base4``, and after 10 in ``sttd`` and
