@@ -598,7 +598,6 @@ load of 12 took 49.0 s, its unchanged ``sttd_frame`` run 8.1 s instead of
 hold all the runs of a design description together, and that its bench
 check was not run with these cases.
 
-<<<<<<< HEAD
 The cases ``split_parent`` and ``stop_stall`` came after those. They add
 166,690 clk cycles to ``scheduler`` (1,333,349 to 1,500,039 in ``base``)
 and 133,921 to ``stop_pending`` (207,934 to 341,855). On the RTL of commit
@@ -611,8 +610,8 @@ check on ``base`` in run ``mut-t3-base`` counted 19.2 s of simulation
 against 16.8 s in ``mut-base-1`` without these cases, both on a machine
 shared with other work. ``sttd`` and ``sttd4`` stay about 4 s inside the
 limit of 40 s.
-=======
-The case ``energy_stall`` was added after them. On merge ``3313528``,
+
+The case ``energy_stall`` was added beside them. On merge ``3313528``,
 ``tb/run_bench.sh`` took 2.09 s for ``energy`` and 14.74 s for all twelve
 runs in ``base``, 3.40 s and 16.02 s in ``base4``, 4.54 s for ``periods``
 and 35.85 s in all in ``sttd``, and 4.28 s and 33.84 s in ``sttd4``. The
@@ -620,7 +619,6 @@ machine ran other jobs then, and the same run's time moved by up to half
 between repeats. A copy of the bench that ran the case alone took 0.84 to
 1.37 s of processor time in ``sttd4``. The sign-off's bench check was not
 run with the case.
->>>>>>> energy-read-test
 
 Base revision
 ~~~~~~~~~~~~~
