@@ -18,7 +18,7 @@ MODELS=(
     "survivor15 base4 work0_read_high same"
     "survivor20 base4 halve_stage_bit3 same"
     "survivor25 base4 estimate_valid_finger2 same"
-    "survivor27 base4 cap_bank_inverted same"
+    "survivor28 base4 cap_bank_inverted same"
     "restart_finger3 base4 restart_finger3 differ"
     "base base original reference"
     "restart_three_fingers base restart_finger2 differ"
