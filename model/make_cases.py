@@ -389,6 +389,35 @@ def case_split_parent(fingers=rake.FINGERS):
                 fingers=fingers)
 
 
+# Nested channels at SF 16, 32 and 64 beside CPICH and P-CCPCH, on one path that every finger sits on, with N of
+# 4 so a period closes after every second window of 1. Each is selected and fills list entries 2 to 4 in visit
+# order. Its grandchild passes rules 1 to 4, and only rule 5's look at that one list entry keeps it out.
+ANCESTOR_DATA = [(16, 10, 16.0), (32, 12, 11.0), (64, 8, 8.0)]
+ANCESTOR_PICKS = [(sf.bit_length() - 1, code) for sf, code, _ in ANCESTOR_DATA]
+ANCESTOR_PERIODS = 2
+ANCESTOR_EVIDENCE = 4
+
+# THRESHOLD of each finger, a period of 2 blocks
+ANCESTOR_FINGER_THRESHOLD = 20000
+
+
+def case_selected_ancestor(fingers=rake.FINGERS):
+    blocks = ANCESTOR_PERIODS * evidence_windows(1, ANCESTOR_EVIDENCE) + 1
+    channels = [dl.Channel(dl.PILOT, 256, 0, 5.0), dl.Channel(dl.BROADCAST, 256, 1, 4.0)]
+    channels += [dl.Channel(dl.NESTED, sf, code, amplitude) for sf, code, amplitude in ANCESTOR_DATA]
+    path = dl.STANDARD_PATHS[0]
+    stream = dl.make_stream(592, channels, [dl.Path(path.delay, 1.0)], dl.STANDARD_NOISE, stream_length(blocks),
+                            FIRST_STROBE, seed=125)
+    script = Script()
+    script.setup(592, STANDARD_CTRL | rake.CTRL_AUTO, window=1, threshold=fingers * ANCESTOR_FINGER_THRESHOLD,
+                 comb_shift=10)
+    script.write(0, rake.RULE, 0x200 | ANCESTOR_EVIDENCE)
+    return Case("selected_ancestor", "CPICH, P-CCPCH and nested channels at SF 16 code 10, SF 32 code 12 and SF 64 "
+                "code 8 on one path with every finger on it, windows of 1 and N of 4. The three fill list entries "
+                "2 to 4, and each one's grandchild passes rules 1 to 4 but is refused for that ancestor.",
+                stream, initial_delays([path.delay] * 4), script.writes, active=True, fingers=fingers)
+
+
 def case_stop_pending():
     blocks = 2 * STOP_WINDOW + 1
     stop = block_start(blocks)
@@ -484,6 +513,7 @@ CASES = {
     "evidence_moves": case_evidence_moves,
     "fixed_sibling": case_fixed_sibling,
     "split_parent": case_split_parent,
+    "selected_ancestor": case_selected_ancestor,
     "stop_pending": case_stop_pending,
 }
 
@@ -524,9 +554,10 @@ def check_picks(result, data, merged=None):
             check_merge(window, merged)
 
 
-def picks_by_rule(window, parent_open):
+def picks_by_rule(window, parent_open, unseen=()):
     """Picks of a period with a rule 3 that passes a node under a splitting
-    parent only where `parent_open(stage, code)` holds for that parent."""
+    parent only where `parent_open(stage, code)` holds for that parent, and
+    a rule 5 blind to the list positions `unseen`, counted from list entry 2."""
     selected = []
     for stage in range(2, rake.STAGES + 1):
         for code in range(1 << stage):
@@ -538,10 +569,16 @@ def picks_by_rule(window, parent_open):
                 continue
             if rake.is_fixed_related(stage, code):
                 continue
-            if any((upper, code >> (stage - upper)) in selected for upper in range(2, stage)):
+            seen = [node for position, node in enumerate(selected) if position not in unseen]
+            if selected_ancestors(seen, stage, code):
                 continue
             selected.append((stage, code))
     return selected
+
+
+def selected_ancestors(selected, stage, code):
+    ancestors = [(upper, code >> (stage - upper)) for upper in range(2, stage)]
+    return [node for node in ancestors if node in selected]
 
 
 def picks_before_fix(window):
@@ -736,6 +773,33 @@ def check_split_parent(result):
         raise AssertionError(f"listed in blocks {listed}")
 
 
+def check_selected_ancestor(result):
+    if len(result.windows) != ANCESTOR_PERIODS:
+        raise AssertionError(f"{len(result.windows)} scheduler runs")
+    for window in result.windows:
+        if window.blocks != ANCESTOR_EVIDENCE // 2 or window.evidence != ANCESTOR_EVIDENCE:
+            raise AssertionError(f"window {window.index}: {window.blocks} blocks with N of {window.evidence}")
+        if window.selected != ANCESTOR_PICKS or picks_by_rule(window, rake.is_fixed_related) != window.selected:
+            raise AssertionError(f"window {window.index} picked {window.selected}")
+
+        # Each grandchild passes rules 1 to 4, and a rule 5 blind to its ancestor's list position picks it too
+        for position, (stage, code) in enumerate(ANCESTOR_PICKS):
+            grandchild = (stage + 2, code * 4)
+            parent = (stage + 1, code * 2)
+            if (node_energy(window, *grandchild) < window.threshold or not node_splits(window, *grandchild)
+                    or node_splits(window, *parent) or rake.is_fixed_related(*grandchild)):
+                raise AssertionError(f"window {window.index}: node {grandchild} fails a test besides rule 5")
+            blind = picks_by_rule(window, rake.is_fixed_related, unseen=[position])
+            if blind != window.selected + [grandchild]:
+                raise AssertionError(f"window {window.index}: rule 5 blind to position {position} picks {blind}")
+
+    # No list before the first period closes, the nested channels' after
+    lists = [list_of(block) for block in result.blocks]
+    first = result.windows[0].last_block + 1
+    if first != ANCESTOR_EVIDENCE // 2 or lists != [[]] * first + [ANCESTOR_PICKS] * (len(lists) - first):
+        raise AssertionError(f"lists per block {lists}")
+
+
 def check_stop_pending(result):
     if len(result.windows) != 2:
         raise AssertionError(f"{len(result.windows)} scheduler runs")
@@ -791,6 +855,8 @@ def check_case(case, result):
         check_fixed_sibling(result)
     if case.name == "split_parent":
         check_split_parent(result)
+    if case.name == "selected_ancestor":
+        check_selected_ancestor(result)
     if case.name == "stop_pending":
         check_stop_pending(result)
     if case.name == "stop_stall":
@@ -2091,6 +2157,7 @@ def revision_cases(revision):
         cases = {BASE4_PREFIX + name: make for name, make in CASES.items()}
         cases[BASE4_PREFIX + "scheduler"] = lambda: case_scheduler(FOUR_FINGERS)
         cases[BASE4_PREFIX + "split_parent"] = lambda: case_split_parent(FOUR_FINGERS)
+        cases[BASE4_PREFIX + "selected_ancestor"] = lambda: case_selected_ancestor(FOUR_FINGERS)
         cases[BASE4_PREFIX + "stop_stall"] = lambda: case_stop_stall(FOUR_FINGERS)
         cases[BASE4_PREFIX + "delays"] = lambda: case_delays(FOUR_FINGERS)
         return cases, FOUR_FINGERS
