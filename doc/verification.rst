@@ -522,6 +522,59 @@ where SF 32 code 7 is due. The unchanged copy passed. The sign-off's bench
 and mutant check on ``base`` with this case and ``stop_stall`` (run
 ``mut-t3-base``) caught mutant 96 in run ``scheduler`` (see Mutants).
 
+The case ``selected_ancestor`` (run ``scheduler``, every revision) answers
+control survivor 111 of the sign-off's mutant check on ``base4`` in run
+``base4-6`` (RTL of commit ``59a4971``, bench of commit ``683e35e``). The
+check works on the elaborated netlist, where the loop that sets
+``covered`` becomes one compare for each of the 14 entries of the list
+being built. Mutant 111 holds the compare of the second of them, list
+entry 3, at 0, so rule 5 misses an ancestor that a period selected second.
+By the model, the other ``base4`` cases whose picks depend on rule 5 are
+``scheduler``, ``evidence_random``, ``stop_pending`` and ``stop_stall``.
+Their ancestors sit in list entry 2, except in the second period of
+``scheduler``, whose list would take effect after the case's last block.
+
+``selected_ancestor`` streams CPICH (5), P-CCPCH (4) and nested channels
+at SF 16 code 10 (16), SF 32 code 12 (11) and SF 64 code 8 (8) with noise
+on one path, with every finger on it, for 5 blocks. It runs with windows of
+1 block, N of 4, so each period holds 2 blocks, a split shift of 2,
+``THRESHOLD`` 20,000 times the fingers and ``COMB_SHIFT`` 10. Both periods
+pick the three nested nodes, which fill list entries 2, 3 and 4. The
+grandchild of each (SF 64 code 40, SF 128 code 48 and SF 256 code 32)
+passes rules 1 to 4, and rule 5 refuses it for that one ancestor. The
+generator's copy of the rule takes the list positions that rule 5 ignores.
+It refuses the case unless both periods pick the three nodes, each
+grandchild passes rules 1 to 4, the rule blind to one position picks that
+position's grandchild and nothing else besides, and the list begins at
+block 2. Its checks refused ``THRESHOLD`` above the nested nodes, random
+data in place of the nested channels, SF 64 code 52 in place of code 8, a
+model blind to list entry 3, AUTO clear, and N of 3 or 8.
+
+On copies of the RTL of commit ``59a4971`` with the bench and cases of
+commit ``9c0a9cf``, ``tb/run_bench.sh -R base4 -s verilator scheduler``
+gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - RTL copy
+     - Outcome
+   * - Unchanged
+     - Passed.
+   * - Compare of list entry 3 held at 0, as mutant 111
+     - Every earlier case passed, then ``selected_ancestor`` failed with
+       ``symbol 64 of block 2: tag 5 I -6931 Q -7010, expected tag 0 I 5694
+       Q 5736``, SF 128 code 48 listed in entry 5.
+   * - Every compare of the loop held at 0
+     - ``scheduler`` failed first with ``symbol 80 of block 4: tag 3 I 5626
+       Q 5320, expected tag 3 I 7314 Q -9785``. With ``selected_ancestor``
+       moved to the front of the run, it failed with ``symbol 57 of block
+       2: tag 5 I 4953 Q -4903, expected tag 4 I -2532 Q 2261``.
+
+The sign-off's mutant check was not run with the case. A compare of list
+entries 5 to 15 held at 0 still changes the picks of no ``base4`` case.
+
 Stop block held past a start
 ----------------------------
 
@@ -620,6 +673,15 @@ between repeats. A copy of the bench that ran the case alone took 0.84 to
 1.37 s of processor time in ``sttd4``. The sign-off's bench check was not
 run with the case.
 
+The case ``selected_ancestor`` came next. It adds 101,155 clk cycles to
+``scheduler`` (1,500,039 to 1,601,194 in ``base`` and ``base4``, and
+1,601,606 in ``sttd`` and ``sttd4``). With the bench of commit ``9c0a9cf``,
+``tb/run_bench.sh`` took 4.54, 6.29, 10.03 and 8.33 s for ``scheduler`` in
+``base``, ``base4``, ``sttd`` and ``sttd4``, one after another at a load
+rising from 3 to 12 from other work, and then 15.8 s for the twelve
+``base4`` runs together at a load of 12. No pass was made on an idle
+machine, and the sign-off's bench check was not run with the case.
+
 Base revision
 ~~~~~~~~~~~~~
 
@@ -667,7 +729,7 @@ Base revision
    * - ``scheduler``
      - ``scheduler``, ``evidence_w1``, ``evidence_w2``, ``evidence_w3``,
        ``evidence_random``, ``evidence_moves``, ``commit_meet``,
-       ``fixed_sibling``, ``split_parent``
+       ``fixed_sibling``, ``split_parent``, ``selected_ancestor``
      - Evidence periods: settings written inside a period wait for the next,
        S-CCPCH at SF 256 code 3 picked after 4, 2 and 2 windows of 1, 2 and
        3 blocks from a start, random data at SF 128 and SF 256 over three
@@ -676,7 +738,8 @@ Base revision
        A scheduler result meeting a pending commit with AUTO clear and set.
        A DPCH whose parent lies on the fixed entries' line, and siblings of
        nearly equal power taken as their parent there, or refused under a
-       low code off it (see Channels beside the fixed entries' line).
+       low code off it. Grandchildren refused only for an ancestor in list
+       entry 2, 3 or 4 (see Channels beside the fixed entries' line).
      - 4.55
    * - ``stop_pending``
      - ``stop_pending``, ``stop_stall``
