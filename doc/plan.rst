@@ -622,9 +622,10 @@ or the netlist takes more than 60% of the L. That gate is an early warning
 only, because the layout adds 21 to 26% to the synthesized cell area (scan
 flops, the clock tree, buffering and hold cells). The floorplan check of the
 routed block holds the 60% bound on the routed cells, and it is the check
-that counts. At release 1.1 the routed blocks take 54.6% (``base``) and
-59.8% (``sttd``) of the L, which leaves about 168,000 and 7,000 um2 of cell
-area below the bound. The routed ``base4`` block takes 56.6%.
+that counts. At release 1.5 the routed blocks take 54.8% (``base``) and
+56.8% (``base4``) of the L, which leaves about 161,000 and 98,500 um2 of
+cell area below the bound, and ``sttd`` takes 60.1%, about 3,100 um2 over
+it, a listed miss of the floorplan check.
 
 The strips block Metal1 to Metal4, and Metal5 runs east to west over them,
 so north-south traffic passes only through the gaps and around the strips'
@@ -936,8 +937,10 @@ The total matched the estimate (890,838 um2 routed, 64.1% of the L), and
 the block routed with no violation at the stock placement density, with
 every region above the ``sttd`` reference. The estimate's split by region
 was therefore wrong, and no region needed a lower density or padding.
-The floorplan check fails the block at 64.1% against its bound of 63.4%,
-and that miss stays listed (see the run record).
+The floorplan check failed that block at 64.1% against its bound of
+63.4%. The layout of release 1.5, from the RTL with its three mends, holds
+899,781 um2 of cells, 64.4% of the L, and that miss stays listed (the run
+record titled Release 1.5).
 
 Diversity revision
 ------------------
@@ -1308,13 +1311,13 @@ cell area (14.3 um2) the added cells would give about 53.3%, but multiplier
 cells are larger than the average, so this is a low estimate. The
 floorplan accepts up to 60%, which leaves 276,700 um2 for the added cells.
 The ``sttd`` synthesis of the RTL replaces these figures. From the same
-tree it gives 41,790 cells against the base's 34,407 (+21.5%) and 615,744
-um2 of cell area against 492,068 (+25.1%, 123,676 um2 of the 276,700 that
-the floorplan leaves), so utilization over the L is 55.2% after synthesis.
-The deviation from the requirements is therefore larger than estimated
-above. The layout then adds about 23%, so the routed ``sttd`` block takes
-59.8% of the L and leaves about 7,000 um2 below the 60% bound (see
-Floorplan). The run record titled Diversity revision RTL gives where the cells go.
+tree at release 1.5 it gives 42,304 cells against the base's 34,902
+(+21.2%) and 621,817 um2 of cell area against 497,898 (+24.9%, 123,919 um2
+of the 276,700 that the floorplan leaves), so utilization over the L is
+55.4% after synthesis. The deviation from the requirements is therefore
+larger than estimated above. The layout then adds about 23%, so the routed
+``sttd`` block takes 60.1% of the L, about 3,100 um2 over the 60% bound
+(see Floorplan). The run record titled Diversity revision RTL gives where the cells go.
 
 Known limits
 ~~~~~~~~~~~~

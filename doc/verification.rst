@@ -2032,7 +2032,7 @@ them, and the bench was left as it is:
      - ``estimate_valid[2]`` inverted where an unmoved finger holds it at a
        block start
      - As mutant 23 of ``base``, on finger 2.
-   * - 27
+   * - 28
      - ``cap_bank`` of the delay line inverted at its output, including
        the path that holds it
      - The register then toggles in every cycle of the delay line's clock
@@ -2042,10 +2042,9 @@ them, and the bench was left as it is:
        stage 1 was reading, and failed ``workload`` on the assertion
        ``sram_512x64: read enabled with a write`` of ``u_capture0_ram``.
 
-Mutants 5 and 27 change the outputs at three fingers and become
+Mutants 5 and 28 change the outputs at three fingers and become
 equivalent at four only by the parity of a cycle count. The sign-off's
-proof of each stopped after 8 frames from zeros (``Reached limit on the
-number of timeframes``), so they stay survivors. The bar of 26 of 30 is
+proof of neither ends in a verdict, so they stay survivors. The bar of 26 of 30 is
 therefore missed by the draw and not by a case, and this is left open.
 
 The mutant check runs two analyses on each survivor, and its logs under
@@ -2053,28 +2052,30 @@ The mutant check runs two analyses on each survivor, and its logs under
 proof of equivalence at the ports (``proofN.log``), under a limit of 20 s
 of processor time. The second (``spreadN.log``) asks whether all that the
 change reaches is an SRAM's pins while it is idle or reads that no output
-uses, which sets a mutant aside. It runs under a limit of 13 s. Run
-``base4-4`` repeated the mutant check alone with ``patience = 20`` in the
-configuration:
+uses, which sets a mutant aside. It runs under a limit of 13 s. In run
+``base4-6`` (release 1.5, the RTL of commit ``59a4971``) the draw left the
+same five kinds of survivor, with the inverted ``cap_bank`` numbered 28
+instead of 27:
 
 =======  =====================================  =====================================
 Mutant   Bounded proof                          Set-aside analysis
 =======  =====================================  =====================================
-5        Frame limit: ``Reached limit on the    Time-out: killed at its 13 s limit
-         number of timeframes (8)``             after frame 87 (11.1 s logged)
-15       Refuted: ``Output 0 of miter ...       Time-out: killed at its 13 s limit
-         was asserted in frame 0``, since the   after frame 154 (12.3 s logged)
-         SRAM's read enable is an output of
-         the cut design
-20       Frame limit, as for 5                  Time-out: killed after frame 103
-                                                (11.4 s logged)
-25       Frame limit, as for 5                  Time-out: killed after frame 152
-                                                (11.9 s logged)
-27       Frame limit, as for 5                  Finished: ``Output 0 of miter
+5        Killed at its 20 s limit before it     Time-out: killed at its 13 s limit
+         printed a line (empty log)             after frame 134 (11.2 s logged)
+15       Killed at its 20 s limit, as for 5     Time-out: killed after frame 37
+                                                (11.6 s logged)
+20       Frame limit: ``Reached limit on the    Time-out: killed after frame 81
+         number of timeframes (8)``             (10.4 s logged)
+25       Killed at its 20 s limit, as for 5     Time-out: killed after frame 87
+                                                (11.5 s logged)
+28       Frame limit, as for 20                 Finished: ``Output 0 of miter
                                                 "spread" was asserted in frame 13``,
                                                 so the change reaches more than an
                                                 idle pin or an unused read
 =======  =====================================  =====================================
+
+Run ``base4-4`` of release 1.4 had repeated the mutant check alone with
+``patience = 20`` in the configuration, on that release's draw.
 
 A time-out stopped the set-aside analysis of mutants 5, 15, 20 and 25, so
 the check was run again with the configuration's ``patience`` key raised
