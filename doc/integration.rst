@@ -35,9 +35,10 @@ SPEF files hold the same wires.
 Each timing model is written with its corner alone loaded, from the
 functional constraints without the driving cells of the inputs. Its arcs
 start at the pins, so count the delay of your own drivers on top. On the base
-revision, against flat timing of the routed block, the models' input arcs give
-0.04 to 0.13 ns less slack on both setup and hold, and their output arcs
-agree.
+block of release 1.1, against flat timing of the routed block, the models'
+input arcs gave 0.04 to 0.13 ns less slack on both setup and hold, and their
+output arcs agreed. That comparison was not repeated on the blocks of release
+1.5.
 
 The flattened constraints name the block's ports and leaf pins. Their port
 delays count from the register nearest the mean clock arrival, as the block
@@ -83,20 +84,20 @@ and fails on any difference.
      - ends with ``apb_slverr``
      - served
    * - Clock latency, slow
-     - 2.30 to 2.51 ns
-     - 2.24 to 2.47 ns
-     - 2.36 to 2.56 ns
-     - 2.54 to 2.73 ns
+     - 2.35 to 2.55 ns
+     - 2.39 to 2.63 ns
+     - 2.64 to 2.76 ns
+     - 2.68 to 2.85 ns
    * - Power, workload
-     - 16.1 mW
-     - 16.8 mW
+     - 16.3 mW
+     - 17.3 mW
      - 18.0 mW
-     - 18.9 mW
+     - 19.7 mW
    * - Cells, synthesized
-     - 34,407
-     - 41,790
-     - 37,497
-     - 49,657
+     - 34,902
+     - 42,304
+     - 38,040
+     - 50,103
 
 With ``CTRL.STTD`` clear, ``sttd`` gives the base revision's symbols,
 energies and picks, only sooner, since its combiner takes a symbol a cycle.
@@ -138,25 +139,24 @@ Port       Frequency       Notes
 =========  ==============  ====================================================
 
 The block's clock trees are built and balanced inside it. Budget the
-latencies below from each clock port to the registers, measured on the
-routed blocks of release 1.1, ``signoff-9`` (``base``) and ``sttd-3``
-(``sttd``), on ``base4`` in run ``base4-2`` and on ``sttd4`` in run
-``sttd4-2``, extracted for timing.
+latencies below from each clock port to the registers, measured by the
+clock check on the routed blocks of release 1.5 (runs ``signoff-17``,
+``sttd-11``, ``base4-6`` and ``sttd4-4``), extracted for timing.
 Budget the larger figure if the chip may take more than one revision. The SRAMs are
-clocked from the trunk ahead of the registers, at 0.41 to 1.13 ns (slow) and
-0.17 to 0.53 ns (fast), which the block's own hold budget needs.
+clocked from the trunk ahead of the registers, at 0.39 to 1.12 ns (slow) and
+0.17 to 0.52 ns (fast), which the block's own hold budget needs.
 
 =====================  =========================  =========================
 Port and revision      Slow, late (ns)            Fast, late (ns)
 =====================  =========================  =========================
-``clk``, ``base``      2.30 to 2.51, mean 2.37    1.01 to 1.09, mean 1.04
-``clk``, ``sttd``      2.24 to 2.47, mean 2.35    0.97 to 1.10, mean 1.02
-``pclk``, ``base``     0.67 to 0.68               0.29 to 0.30
-``pclk``, ``sttd``     0.41 to 0.42               0.18
-``clk``, ``base4``     2.36 to 2.56, mean 2.45    1.03 to 1.12, mean 1.07
-``pclk``, ``base4``    0.83 to 0.85               0.36
-``clk``, ``sttd4``     2.54 to 2.73, mean 2.63    1.09 to 1.24, mean 1.14
-``pclk``, ``sttd4``    0.47 to 0.48               0.20
+``clk``, ``base``      2.35 to 2.55, mean 2.42    1.03 to 1.16, mean 1.06
+``clk``, ``sttd``      2.39 to 2.63, mean 2.50    1.04 to 1.17, mean 1.09
+``pclk``, ``base``     0.74 to 0.75               0.32
+``pclk``, ``sttd``     0.37 to 0.38               0.16
+``clk``, ``base4``     2.64 to 2.76, mean 2.69    1.14 to 1.25, mean 1.20
+``pclk``, ``base4``    0.73                       0.31
+``clk``, ``sttd4``     2.68 to 2.85, mean 2.77    1.14 to 1.25, mean 1.19
+``pclk``, ``sttd4``    0.47                       0.20
 =====================  =========================  =========================
 
 In scan shift both clocks run at 25 MHz. ``test_mode`` bypasses the reset
