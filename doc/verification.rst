@@ -989,26 +989,29 @@ the design and is not part of the bench.
 Coverage
 --------
 
-The sign-off's coverage check, run on the ECO's RTL in ``signoff-12`` and
-``sttd-6`` with every test of this document in the bench, gave these
-figures against bars of 90%. They equal those of the bench of commit
-``e214d93``, since the new cases reach no line or branch that the others
-missed:
+The sign-off's coverage check, run on the RTL of release 1.5 in
+``signoff-17`` and ``sttd-11`` with every test of this document in the
+bench, gave these figures against bars of 90%:
 
 ========  ======================  =====================
 Revision  Lines                   Branches
 ========  ======================  =====================
-``base``  99.5% (1,101 of 1,106)  97.7% (499 of 511)
-``sttd``  99.7% (1,454 of 1,459)  98.3% (699 of 711)
+``base``  99.7% (1,129 of 1,132)  97.8% (525 of 537)
+``sttd``  99.8% (1,484 of 1,487)  98.4% (730 of 742)
 ========  ======================  =====================
+
+Of the energy read's kept word, ``base`` takes only the copy from energy
+bank 1 and ``sttd`` only that from bank 0, since in each the stalls of
+``energy_stall`` hold the update with its read on one bank. The other
+bank's copy is not reached in either revision.
 
 ``coverage/uncovered.txt`` in the sign-off output lists the rest. In both
 revisions they are the saturation of the period count B (see the survivors
 below), the energy word's saturation (the words can't reach 2^32 - 1 in a
 period), the fingers' clamps at 127 and -127, the overrun count's limit of
 65,535, two register-file branches that only a gated clock in reset would
-take, the fixed-entry test at stage 9, and both nodes of a pair appended to
-the list in one cycle. ``base`` also misses the slot number's wrap from 14,
+take, and both nodes of a pair appended to the list in one cycle, besides
+the kept word's copy of one bank above. ``base`` also misses the slot number's wrap from 14,
 which ``sttd_frame`` reaches, and ``sttd`` misses the pair drop count's
 limit of 65,535. Both limits are proved on the register file instead, as
 Counter limits below describes.
@@ -1132,7 +1135,8 @@ the first 200 of the 65,536 cycles and was stopped.
 Mutants
 -------
 
-In the same runs the bench caught, against bars of 26 of 30 and 14 of 20:
+In the runs ``signoff-17`` and ``sttd-11`` of release 1.5 the bench caught,
+against bars of 26 of 30 and 14 of 20:
 
 ========  ======================================  ===========================================
 Revision  Drawn over all modules                  Control logic
@@ -1154,7 +1158,8 @@ of block 6: tag 14 I -4677 Q -4368, expected tag 11 I -7841 Q -6826``. The
 two mutants of the first draw were not drawn again, and their reruns on the
 final bench are given below. The survivors below change no port and
 no register that software reads. Their numbers are those of each
-revision's draw.
+revision's draw in release 1.5, which left the same kinds as the draws
+before it.
 
 .. list-table::
    :header-rows: 1
@@ -1188,7 +1193,7 @@ revision's draw.
        pilot of the block, which every block taken has, sets it again before
        the next block start. A finger that moved, or the first block after
        a start, takes the other branch.
-   * - 97 (``base``), 100 (``sttd``)
+   * - 98 (``base``), 101 (``sttd``)
      - B's saturation at 16 never taken
      - With N at most 31, a period that has not closed holds at most 15
        blocks, so B reaches at most 20 at the next window end. A period
@@ -1196,7 +1201,7 @@ revision's draw.
        true count leave stage 8 short of N pairs, and both give stage 7 at
        least 32, so every gate test comes out the same and the saturation
        changes no output.
-   * - 109 (``sttd``)
+   * - 111 (``sttd``)
      - The estimator's turned pilot Q loaded in every enabled cycle, not
        only in the finger select cycles
      - Every reader of the turned pilot (the base update, the hold of the
@@ -1999,8 +2004,8 @@ Mutants in control logic           19 of 20 (1 proved equivalent, 1 set       14
 =================================  =========================================  ===========
 
 The uncovered lines and branches are those of ``base`` (see Coverage), and
-the control draw's one survivor is B's saturation, mutant 97 as in
-``base``. The check over all modules fails. None of its five survivors
+the control draw's survivors are B's saturation, mutant 98 as in
+``base``, and mutant 111 (see below). The check over all modules fails. None of its five survivors
 changes a port or a register that software reads, so no test can catch
 them, and the bench was left as it is:
 
@@ -2118,10 +2123,10 @@ that stretch again cycle by cycle and names the first cycle and the ports
 that differ.
 
 Each copy runs 8 seeds of 4,000,000 cycles, 32,000,000 cycles in all.
-Over the eight seeds the unchanged ``base4`` copy took 2,515,762
-samples, 2,225 delay updates and 39,858 APB accesses (7,709 of them
-refused), started processing 55 times, saw 16 core and 173 APB resets,
-and gave 526,504 symbols. A
+In run ``long-15`` (release 1.5) the unchanged ``base4`` copy took, over
+the eight seeds, 2,515,762 samples, 2,225 delay updates and 40,362 APB
+accesses (7,806 of them refused), started processing 56 times, saw 16 core
+and 175 APB resets, and gave 529,713 symbols. A
 run that does not reach its last cycle, an APB access that never ends, or
 an unchanged copy with too few symbols fails the check, and so does a
 survivor that differs. The results were:
@@ -2133,7 +2138,7 @@ Mutant     Result
 15         No difference at any output in 32,000,000 cycles, 8 seeds
 20         No difference at any output in 32,000,000 cycles, 8 seeds
 25         No difference at any output in 32,000,000 cycles, 8 seeds
-27         No difference at any output in 32,000,000 cycles, 8 seeds
+28         No difference at any output in 32,000,000 cycles, 8 seeds
 =========  ==========================================================
 
 Three copies that are not equivalent run alongside, and the check fails if
@@ -2144,7 +2149,7 @@ Copy                               First difference, seed 1
 =================================  ===================================================
 Mutant 5's change on finger 3      Cycle 52,783, ``sym_q`` 0x0000 instead of 0x0001
 Mutant 5's change on ``base``      Cycle 52,783, ``sym_i`` 0xFFFF instead of 0xFFFE
-Mutant 27's change on ``base``     Cycle 52,767, ``sym_i`` 0x0001 instead of 0xFFFE
+Mutant 28's change on ``base``     Cycle 52,767, ``sym_i`` 0x0001 instead of 0xFFFE
                                    and ``sym_q`` 0xFFFE instead of 0x0000
 =================================  ===================================================
 
@@ -2289,14 +2294,14 @@ it is:
      - In ``stage_after == 9``, bit 3 of ``stage_after`` stuck at 1
      - As mutant 20 of ``base``.
      - Frame 38
-   * - 99 (control)
+   * - 100 (control)
      - B's saturation at 16 never taken
-     - As mutant 97 of ``base``. The period count does not depend on the
+     - As mutant 98 of ``base``. The period count does not depend on the
        fingers.
      - Frame 13
-   * - 109 (control)
+   * - 111 (control)
      - The estimator's turned pilot Q loaded in every enabled cycle
-     - As mutant 109 of ``sttd``. At four fingers the select cycles load
+     - As mutant 111 of ``sttd``. At four fingers the select cycles load
        fingers 0 to 3 and each update reads the register in the next cycle,
        finger 3's in the cycle after the last select cycle. The extra loads
        come in that cycle, after the read, and in the pair step and block
@@ -2337,19 +2342,19 @@ describes, from random bits that the base revisions leave unused, so the
 * in every other stretch of 2^21 cycles no ``COMMIT`` write takes a list,
   so that evidence periods can run to the limit of 16 blocks.
 
-Each copy runs 8 seeds of 4,000,000 cycles. Over the eight seeds the
-unchanged ``sttd4`` copy took 2,515,824 samples, 593 delay updates (2,225
-for ``base4``) and 39,861 APB accesses (7,634 of them refused), started processing 54 times,
-saw 16 core and 173 APB resets, and gave 377,329 symbols. The results
-were:
+Each copy runs 8 seeds of 4,000,000 cycles. In run ``long-15`` the
+unchanged ``sttd4`` copy took, over the eight seeds, 2,515,824 samples, 593
+delay updates (2,225 for ``base4``) and 40,523 APB accesses (7,757 of them
+refused), started processing 56 times, saw 16 core and 175 APB resets, and
+gave 399,658 symbols. The results were:
 
 =========  ==========================================================
 Mutant     Result
 =========  ==========================================================
 17         No difference at any output in 32,000,000 cycles, 8 seeds
 24         No difference at any output in 32,000,000 cycles, 8 seeds
-99         No difference at any output in 32,000,000 cycles, 8 seeds
-109        No difference at any output in 32,000,000 cycles, 8 seeds
+100        No difference at any output in 32,000,000 cycles, 8 seeds
+111        No difference at any output in 32,000,000 cycles, 8 seeds
 =========  ==========================================================
 
 Three ``sttd4`` copies that are not equivalent run alongside, and each
@@ -2358,8 +2363,8 @@ differed on the first seed:
 ======================================  ===================================================
 Copy                                    First difference, seed 1
 ======================================  ===================================================
-B saturating at 8 blocks, not 16        Cycle 2,405,019, an APB read answered with
-                                        0x000B9A1F where the unchanged copy still waits
+B saturating at 8 blocks, not 16        Cycle 2,363,593, an APB read answered with
+                                        0x000B6A0D where the unchanged copy still waits
 Finger 3's turned pilot Q not loaded    Cycle 73,699, ``sym_i`` 0x0001 instead of 0x0007
 in its select cycle                     and ``sym_q`` 0xFFFA instead of 0xFFF7
 Second weights held at zero             Cycle 60,764, ``sym_i`` 0x0001 instead of 0xFFFA
@@ -2370,7 +2375,8 @@ The first copy differs only after cycle 2,097,152, where the first stretch
 without commits begins, so the stimulus does reach periods longer than 8
 blocks. The ``base4`` and ``base`` copies gave the results of Differential
 runs of the survivors again, cycle for cycle. The whole script, 18 copies
-in all, took 442 s on 4 cores, the builds included. As for ``base4``, this
+in all, took 869 s on 4 cores in ``long-15``, the builds included, on a
+machine that ran sign-off runs beside it. As for ``base4``, this
 is random simulation and not a proof, and it does not change the
 sign-off's figures, which here meet both bars.
 
