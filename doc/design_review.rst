@@ -371,8 +371,7 @@ a scratch copy of the bench, and only faults that a case shows are listed.
      - medium
      - The plan gives the room after layout and names the floorplan check
        of the routed block as the one that holds the bound. The floorplan
-       stage's gate stays on the synthesized netlist as an early warning,
-       since the layout scripts of release 1.1 are frozen.
+       stage's gate stays on the synthesized netlist as an early warning.
      - Floorplan check of the routed block in ``make signoff``: 54.6% and
        59.8% of the L in ``signoff-12`` and ``sttd-6``.
    * - L3

@@ -691,3 +691,223 @@ the L.
      - not run
      - not run
      - :doc:`release-1.4`
+   * - base-flow-1
+     - ``base`` of commit ``2881a91`` (the three mends) through every stage to the stream (detailed route, flow's own timing)
+     - +0.362
+     - 0
+     - +0.045
+     - none (1 edge over the adjusted capacity by 1 track, with free tracks)
+     - 0
+     - 39,592
+     - 604,375
+     - :doc:`release-1.5`
+   * - sttd-flow-1
+     - ``sttd`` of ``2881a91`` to the stream; floorplan check FAIL at 60.1% against 60%
+     - +0.190
+     - 0
+     - +0.011
+     - none, with free tracks
+     - 0
+     - 48,222
+     - 766,121
+     - :doc:`release-1.5`
+   * - sttd4-flow-3
+     - ``sttd4`` of ``2881a91`` to the stream
+     - +0.231
+     - 0
+     - +0.043
+     - none, with free tracks
+     - 0
+     - 56,941
+     - 897,063
+     - :doc:`release-1.5`
+   * - base4-flow-2
+     - ``base4`` of ``2881a91`` to the stream
+     - +0.167
+     - 0
+     - +0.039
+     - none, with free tracks
+     - 0
+     - 43,115
+     - 666,520
+     - :doc:`release-1.5`
+   * - pre-base-1
+     - whole sign-off of ``base-flow-1`` with ``--record``, PASS (29 passed); the four-state reset check of the routed netlist FAIL, ``scan_out[1]`` unknown after reset
+     - +0.545
+     - 0
+     - +0.038
+     - none
+     - 0
+     - 39,592
+     - 604,375
+     - :doc:`release-1.5`
+   * - sttd-flow-2
+     - ``sttd`` of ``59a4971`` (reset of the held read's flag), stopped at global route on ``pclk``'s fanout of 14 against 8
+     - +0.053 (global routes)
+     - 0
+     - +0.033
+     - none (141 edges over the adjusted capacity, with free tracks)
+     - not run
+     - 48,413
+     - 766,867
+     - :doc:`release-1.5`
+   * - sttd4-flow-4
+     - ``sttd4`` of ``59a4971`` to the stream
+     - +0.203
+     - 0
+     - +0.022
+     - none, with free tracks
+     - 0
+     - 57,309
+     - 899,781
+     - :doc:`release-1.5`
+   * - mut-base-1
+     - the sign-off's bench and mutant checks of ``base`` on ``59a4971``, PASS; control survivor 96 (rule 3's fixed-code compare) left
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`release-1.5`
+   * - sttd-flow-3
+     - ``sttd`` of ``5e830e5`` (``pclk``'s net split at the clock tree) to the stream; floorplan check FAIL at 60.1% against 60%
+     - +0.279
+     - 0
+     - +0.036
+     - none (141 edges over the adjusted capacity by 179 tracks, with free tracks)
+     - 0
+     - 48,397
+     - 766,784
+     - :doc:`release-1.5`
+   * - base4-flow-3
+     - ``base4`` of ``5e830e5`` to the stream
+     - +0.509
+     - 0
+     - +0.046
+     - none (1 edge over by 1 track, with free tracks)
+     - 0
+     - 43,006
+     - 665,134
+     - :doc:`release-1.5`
+   * - base-flow-2
+     - ``base`` of ``5e830e5`` to the stream
+     - +0.494
+     - 0
+     - +0.029
+     - none (1 edge over by 1 track, with free tracks)
+     - 0
+     - 39,374
+     - 602,847
+     - :doc:`release-1.5`
+   * - sttd4-flow-5
+     - ``sttd4`` of ``5e830e5`` to the stream, the same block as ``sttd4-flow-4``; floorplan check FAIL at 64.4% against 63.4%
+     - +0.203
+     - 0
+     - +0.022
+     - none (69 edges over the adjusted capacity by 73 tracks, with free tracks)
+     - 0
+     - 57,309
+     - 899,781
+     - :doc:`release-1.5`
+   * - pre-sttd-1
+     - whole sign-off of ``sttd-flow-3`` with ``--record`` and the bench of ``a56df38``, PASS (29 passed); own checks PASS but the floorplan check and the clock check's refusal of the placed block, whose grep looked for W0 alone
+     - +0.474
+     - 0
+     - +0.031
+     - none
+     - 0
+     - 48,397
+     - 766,784
+     - :doc:`release-1.5`
+   * - mut-t3-base
+     - the sign-off's bench and mutant checks of ``base`` with the case ``split_parent``, PASS; mutant 96 caught
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`release-1.5`
+   * - base4-6
+     - whole sign-off of ``base4-flow-3`` with ``--record``, OPEN on the mutants' pending row alone (28 passed); own checks PASS
+     - +0.581
+     - 0
+     - +0.047
+     - none
+     - 0
+     - 43,006
+     - 665,134
+     - :doc:`release-1.5`
+   * - sttd4-4
+     - whole sign-off of ``sttd4-flow-5`` with ``--record``, PASS (29 passed); own checks PASS but the floorplan check (64.4% against 63.4%)
+     - +0.338
+     - 0
+     - +0.021
+     - none
+     - 0
+     - 57,309
+     - 899,781
+     - :doc:`release-1.5`
+   * - sttd-11
+     - whole sign-off of ``sttd-flow-3`` with ``--record``, PASS (29 passed); own checks PASS but the floorplan check (60.1% against 60%)
+     - +0.474
+     - 0
+     - +0.031
+     - none
+     - 0
+     - 48,397
+     - 766,784
+     - :doc:`release-1.5`
+   * - signoff-17
+     - whole sign-off of ``base-flow-2`` with ``--record``, PASS (29 passed); own checks PASS
+     - +0.643
+     - 0
+     - +0.052
+     - none
+     - 0
+     - 39,374
+     - 602,847
+     - :doc:`release-1.5`
+   * - pins-15
+     - ``make check-pins`` on the four routed blocks, PASS (172 pins equal), the moved pin refused
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`release-1.5`
+   * - long-15
+     - ``make signoff-long``: bench in the simulator and from random starts in Verilator on all four, the 19 first-draw ``sttd`` mutants, the differential runs of the survivors, PASS (every check and every damaged copy)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`release-1.5`
+   * - views-15
+     - ``make views`` on the four routed blocks, PASS (27 checks each), the damaged abstract refused
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`release-1.5`
+   * - ci-15
+     - ``.ci/run`` in a clean clone of ``4b3eb32`` with an empty home folder, PASS in 17.9 minutes; the four bench, coverage and mutant checks PARTIAL, ``base4`` open on its mutants row
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`release-1.5`
